@@ -28,6 +28,7 @@ module helvetios_rq_tb;
   logic clk;
   logic ring_clk;
   logic rst_n;
+  logic ports_judged;  // outputs are random until the first reset has acted
   logic ring_rst_n;
   real clock_period;
 
@@ -111,6 +112,7 @@ module helvetios_rq_tb;
     ring_clk = 1'b0;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    ports_judged = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -187,6 +189,7 @@ module helvetios_rq_tb;
 
   output_link_monitor link_monitor (
     .clk       (clk),
+    .judged    (ports_judged),
     .out_valid (out_valid),
     .out_data  (out_data),
     .out_ready (out_ready)
@@ -228,6 +231,7 @@ module helvetios_rq_tb;
 
   ring_controller ring (
     .ring_clk       (ring_clk),
+    .judged         (ports_judged),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -519,6 +523,7 @@ module helvetios_rq_tb;
     @(posedge ring_clk);
     #(11.1);
     rst_n = 1'b1;
+    ports_judged = 1'b1;
     repeat (4) @(posedge ring_clk);
   endtask
 

@@ -1,6 +1,7 @@
 // Output link monitor that compares every word with the expected stream.
 module output_link_monitor (
   input  logic        clk,
+  input  logic        judged,       // low until the first reset has acted
   input  logic        out_valid,
   input  logic [31:0] out_data,
   output logic        out_ready
@@ -151,7 +152,7 @@ module output_link_monitor (
   always @(posedge clk) begin
     cycle++;
 
-    if (out_valid && out_ready) begin
+    if (judged && out_valid && out_ready) begin
       received++;
 
       if (index >= limit) begin

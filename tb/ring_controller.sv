@@ -1,6 +1,7 @@
 // Register ring controller that sends frames to the node and checks what comes back.
 module ring_controller (
   input  logic       ring_clk,
+  input  logic       judged,       // low until the first reset has acted
   output logic       ring_in_valid,
   output logic [7:0] ring_in_data,
   input  logic       ring_out_valid,
@@ -69,7 +70,7 @@ module ring_controller (
     if (ring_in_valid && !previous_valid) sent_start = cycle;
     previous_valid = ring_in_valid;
 
-    if (ring_out_valid) begin
+    if (judged && ring_out_valid) begin
       if (receive_length == 0) begin
         receive_start = cycle;
         receive_bytes = '0;
