@@ -24,8 +24,8 @@ detail_route: $(RUN_DIR)/9_detail_route.odb
 final: $(RUN_DIR)/final.odb $(RUN_DIR)/final.gds
 
 # CI
-# The bench and the placement run side by side under make -j2.
-ci: ci_bench ci_placement
+# The bench, the placement and the IEEE 1180 run on the RTL share two jobs under make -j2.
+ci: ci_bench ci_placement ieee1180_rtl
 
 ci_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
@@ -51,6 +51,12 @@ reset_x: $(RUN_DIR)/synth.v
 
 scan_shift: $(RUN_DIR)/5_1_scan_chains.odb
 	python3 scripts/check_scan_shift.py $< $(RUN_DIR)/scan_shift
+
+# IEEE 1180 ON THE RTL
+.PHONY: ieee1180_rtl
+
+ieee1180_rtl:
+	python3 scripts/check_ieee1180_rtl.py --build build/ieee1180_rtl
 
 clean:
 	rm -rf $(RUN_DIR)
