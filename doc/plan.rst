@@ -405,10 +405,17 @@ overflow, so they are not saturated. The model's integer IDCT gives these figure
      - 0.0023
      - 0.00001
 
-The limits are 1, 0.06, 0.02, 0.015 and 0.0015, and zero input gives zero output. The RTL is bit-exact
-with the model. That was shown by unit benches of both transforms at 3, 4 and 6 multipliers with
-random stalls, and is exercised by every bench run, but the IEEE 1180 blocks themselves have not been
-run through the RTL.
+The limits are 1, 0.06, 0.02, 0.015 and 0.0015, and zero input gives zero output.
+
+The same blocks also go through the RTL inverse DCT (``make ieee1180_rtl``, commit 770fc1f, 4
+multipliers, 10,000 blocks in each of the six sets and one zero block). Every one of the 3,840,064
+samples equals the model's output saturated to 8 bits, and zero input gives zero output. The RTL
+saturates to -128 to 127, because the error frame holds 8 bits, so its own figures are measured against
+the double-precision reference clipped to that range. In the 5, 5 sets no sample is clipped and the
+figures equal the model's. In the 256, 255 and 300, 300 sets about half the reference samples are
+clipped, and their figures (peak MSE 0.0059 and 0.0058) are lower than a full-range measurement would
+give. Full-range accuracy therefore rests on the model's test above together with the RTL's sample-exact
+match to the model.
 
 The reciprocal ``floor(2^17 / D)`` makes the quotient estimate the true quotient or one less for every
 reachable divisor (1 to 28,560) and dividend. ``python3 -m model.prove_reciprocal`` checks all
