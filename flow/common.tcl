@@ -23,6 +23,12 @@ proc read_constraints {file} {
   if {$unmatched} {
     error "$file: $unmatched warnings while reading the constraints"
   }
+  # The functional SDC holds scan_en at 0. The flow leaves it free, so that the resizer buffers its net, which reaches every scan flop, and repairs hold on the scan data paths, which sign-off times in shift mode.
+  # It gets the scan ports' budget of a fifth of the period against the register mean, so that its tree is timed and not only sized.
+  unset_case_analysis [get_ports scan_en]
+  set core [at_mean_arrival clk]
+  set_input_delay {*}$core -max 1.7 [get_ports scan_en]
+  set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 }
 
 proc load_stage {odb} {

@@ -78,6 +78,37 @@ proc report_corners {file} {
     puts $report [format "%-6s %-9s %8.3f %8.3f %8.3f %8.3f" $corner clk $low $mean $high [expr {$high - $low}]]
   }
 
+  # Registers on port paths, whose budgets count from the register mean, and how far their clock lies from it.
+  puts $report "\nPORT REGISTERS"
+  puts $report [format "%-6s %8s %8s %8s" corner count earliest latest]
+  set port_registers {}
+  foreach port [get_ports -quiet -filter "direction == input"] {
+    if {[get_full_name $port] in {clk ring_clk rst_n ring_rst_n scan_en scan_mode}} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -only_cells] {
+      dict set port_registers [get_full_name $pin] 1
+    }
+  }
+  foreach port [get_ports -quiet -filter "direction == output"] {
+    foreach pin [get_fanin -to $port -startpoints_only -only_cells] {
+      dict set port_registers [get_full_name $pin] 1
+    }
+  }
+  foreach corner {slow fast} {
+    set offsets {}
+    dict for {name -} $port_registers {
+      foreach clock_pin [get_pins -quiet $name/CLK] {
+        if {![catch {clock_arrival [get_full_name $clock_pin] $corner} arrival]} {
+          lappend offsets [expr {$arrival - [dict get $means $corner]}]
+        }
+      }
+    }
+    if {[llength $offsets]} {
+      puts $report [format "%-6s %8d %8.3f %8.3f" $corner [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+  }
+
   puts $report "\nSRAM CLOCK PINS"
   puts $report [format "%-56s %-6s %8s %8s" pin corner arrival early]
   foreach pin [sram_clock_pins] {

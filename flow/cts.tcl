@@ -30,13 +30,17 @@ estimate_parasitics -placement
 
 # CLOCK FANOUT
 # The kit's fanout limit of 8 holds on clock nets too, and the tree builder left the compact ring clock tree with a root that drives 32 buffers. Such loads are split by position into groups of 8, each behind its own buffer, so that every branch keeps the same depth.
+# Loads are taken from STA's own pins of the net, because instance names with escaped brackets can't be found again by a get_pins pattern.
 proc split_clock_net {net} {
+  set sta_net [get_nets [$net getName]]
   set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] - x y
-      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
+  foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] - x y
+    lappend loads [list $x $y $pin]
+  }
+  if {[llength $loads] != [llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]} {
+    error "[$net getName]: STA and the database disagree on its loads"
   }
   set groups [expr {([llength $loads] + 7) / 8}]
   set loads [lsort -integer -index 0 $loads]
@@ -46,7 +50,7 @@ proc split_clock_net {net} {
     set group [lrange $loads $start [expr {$start + $size - 1}]]
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($micron)}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($micron)}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -load_pins [lmap load $group {lindex $load 2}] \
       -buffer_name clkbuf_split -net_name clk_split -location [list $x $y]
   }
 }
@@ -57,6 +61,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[llength [$net getITerms]] - 1 > 8} {
       puts "CTS splitting [$net getName], [expr {[llength [$net getITerms]] - 1}] loads"
       split_clock_net $net
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] - 1 > 8} {
+      error "[$net getName] still drives [expr {[llength [$net getITerms]] - 1}] clock loads"
     }
   }
 }

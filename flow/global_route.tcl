@@ -2,6 +2,49 @@ source flow/corners.tcl
 load_corners $run/7_cts.odb
 read_built_constraints
 
+# SRAM ANTENNA DIODES
+# The macros' LEFs carry no antenna values, so check_antennas sees neither the gates behind their inputs nor the gates that their outputs drive across the macro edge. Each such pin gets a diode beside it. Clock pins are left out, because their buffers sit close and a diode would add load to the tree.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set targets {}
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lappend targets $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend targets $load
+        }
+      }
+    }
+    foreach target $targets {
+      lassign [$target getAvgXY] - x y
+      set diode [odb::dbInst_create $block $diode_master sram_antenna_$diodes]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+puts "ANTENNA diodes at SRAM pins $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # LAYERS
 # Metal1 is kept mostly for pin access under the rails, and crowding Metal2 slows detailed routing, so the lower layers lose most of their capacity.
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
