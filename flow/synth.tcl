@@ -8,7 +8,7 @@ set run $::env(RUN_DIR)
 read_liberty -overwrite -setattr liberty_cell -lib $slow_cell_lib {*}$slow_macro_libs
 
 # RTL
-set slang_args [list --top $top --ignore-assertions]
+set slang_args [list --top $top --ignore-assertions --keep-hierarchy]
 foreach name [concat $macro_names sg13g2_slgcp_1] {
   lappend slang_args --blackboxed-module $name
 }
@@ -20,6 +20,13 @@ foreach parameter [split [string trim $::env(SYNTH_PARAMETERS)]] {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
+
+# FLATTENING
+# The hierarchy is kept through reading and flattened here, as sign-off reads the RTL, so that arrays of registers are widened into the same words and the netlist's registers carry the RTL reading's names.
+yosys proc
+yosys setattr -mod -unset keep_hierarchy
+yosys setattr -unset keep_hierarchy
+yosys flatten -noscopeinfo
 
 # COARSE SYNTHESIS
 synth -flatten -top $top -run :fine
