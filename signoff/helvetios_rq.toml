@@ -101,5 +101,82 @@ reason = "bursts start on 16-byte beats"
 
 [[allow]]
 what = "constant_output"
+names = ["axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every write burst starts at the first line of a macroblock's column in the error frame, on a 64-byte boundary"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[4]"]
+reason = "every window read starts on an even field line of a column, or at a 4 KB boundary, so on a 32-byte boundary"
+
+[[allow]]
+what = "constant_output"
 names = ["axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
 reason = "bursts have at most 24 beats"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid[3]"]
+reason = "write responses are only counted, since every outstanding write is waited for alike, and every read ID has a top bit of 0"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "error_coefficient_store"
+text = ["2'd0 : queue_tail + 2'd1", "2'd0 : queue_head + 2'd1"]
+reason = "the inverse DCT builds the store with QUEUE_DEPTH 1, so both queue pointers stay at 0 and the increment arm of their wrap is never taken"
+
+[[coverage.exclude]]
+module = "error_writeback"
+text = ["if (burst_second) begin", "end else if (split) begin", "end else if (split && !burst_second) begin"]
+reason = "every write part starts on a multiple of its own length in beats (8 or 4 in a frame picture, 16 or 8 in a field picture, whose height level_input requires to be even), so no part reaches a 4 KB boundary and split is never set"
+
+[[coverage.exclude]]
+module = "motion_compensation"
+text = ["default: write_target_busy = 1'b0;"]
+reason = "window_write_macro is loaded from the RID of a read beat, and every read burst is issued with a macro field of 0 to 2, so an AXI4 interconnect never returns macro 3"
+
+[[coverage.exclude]]
+module = "reciprocal"
+text = ["(matrix_weight == 8'd0) ? 8'd1 : matrix_weight"]
+reason = "register_ring already stores a written weight of 0 as 1 and resets every entry to a nonzero default, so no matrix entry is 0 here"
+
+[[coverage.exclude]]
+module = "reset_synchronizer"
+text = ["scan_mode ? reset_n_in : second_stage"]
+reason = "scan_mode is held low in functional operation, so the raw reset is selected only in scan test, which the scan shift simulation of the netlist drives"
+
+[[coverage.exclude]]
+module = "ring_node"
+text = ["end else if (byte_index != PAST_FRAME) begin"]
+reason = "byte_index reaches PAST_FRAME only on a fifth valid byte in a row, and the ring protocol puts an idle cycle after every four-byte frame"
+
+[[coverage.exclude]]
+module = "transform_engine"
+text = ["default: magnitude = 0;"]
+reason = "basis is called only with frequencies 0 to 7 and an odd index factor 2k + 1, so the folded angle is never 8 and a listed case item always matches"
+
+[[coverage.exclude]]
+module = "transform_engine"
+text = [
+  "(step * MULTIPLIERS + lane) / 4 == step * MULTIPLIERS / 4 + offset",
+  "(step * MULTIPLIERS / 4 + offset) * 4 + 3 <= step_last(step)",
+  "if (offset == 0 && group_from_carry) begin",
+  "if (offset > 0 && group_done[offset - 1]) begin",
+]
+reason = "with TRANSFORM_MULTIPLIERS at 4 the products of each step form exactly one whole group, so no group is carried between steps and no two groups complete in one cycle, which only 3, 5 and 6 multipliers need"
+
+[[coverage.exclude]]
+module = "transform_engine"
+text = ["always_ff @(posedge carry_clk) begin"]
+reason = "carry_clk is gated by carry_load, which is never set with TRANSFORM_MULTIPLIERS at 4, and by scan_en, which is held low in functional operation"
+
+[[coverage.exclude]]
+module = "window_fill"
+text = ["end else if (release_counted && skipped_releases != 3'd0) begin"]
+reason = "the first record of a picture reaches compensation only when write-back is idle, which needs the residuals and therefore the window releases of every earlier macroblock, so skipped_releases is always loaded with 0"
+
+[[coverage.exclude]]
+module = "window_fill"
+text = ["if (fetch_skip) begin", "end else if (fetch_skip) begin"]
+reason = "compensation starts a macroblock only after window_ready shows every column up to window_high answered, and the next head's window_low is at most window_high + 1, so the fetch is never behind the window and fetch_skip is never asserted"
