@@ -405,7 +405,8 @@ def review_intra_dc(case, header, bases, mb_x, mb_y, profile):
 
 def case_matrices():
     case = Case("matrices", 107, "loaded matrices, an I picture whose first block has DC level 100 at "
-                "old scale 8 and new scale 16, then a P picture mixing intra and non-intra macroblocks")
+                "old scale 8 and new scale 16, then a P picture mixing intra and non-intra macroblocks, "
+                "then a one-macroblock P picture predicted from the one-macroblock I picture just before it")
     rng = case.random
     intra = [rng.randint(1, 255) for _ in range(64)]
     non_intra = [rng.randint(1, 255) for _ in range(64)]
@@ -419,6 +420,13 @@ def case_matrices():
                  Profile(old_scales=(4, 20)), dc_precision=0, special={0: review_intra_dc})
     case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 1, (0x0C1000, 0x0C0000, 0x0C2000),
                  Profile(intra=0.4, old_scales=(4, 20)), dc_precision=1)
+
+    # The P picture's window covers all of the I picture, so its reads must wait for every write of it.
+    case.stale_frame(0x0C4000, 1, 1)
+    case.stale_frame(0x0C5000, 1, 1)
+    case.picture(PICTURE_I, STRUCTURE_FRAME, 1, 1, (0x0C4000, 0x0C2000, 0x0C2000), Profile(old_scales=(4, 20)))
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 1, 1, (0x0C5000, 0x0C4000, 0x0C2000),
+                 Profile(intra=0.0, skipped=0.0, outside=0.0, old_scales=(4, 20)))
     return case
 
 

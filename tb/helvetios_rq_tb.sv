@@ -13,6 +13,7 @@ module helvetios_rq_tb;
   localparam longint DRAIN_LIMIT = 200000;
   localparam longint ERROR_GRACE = 2000;
   localparam int MID_BURST_WAIT = 1500;
+  localparam longint REPEAT_START = 400;    // release to the first input word of a repeat
 
   // REGISTER ADDRESSES
   localparam logic [11:0] CONTROL = 12'h000;
@@ -99,6 +100,11 @@ module helvetios_rq_tb;
   logic [15:0] non_intra_first;     // value held at NON_INTRA_MATRIX + 0
   int writes_done;                  // ring writes since the last core reset
 
+  // REPEATS
+  logic [255:0] port_trace [$];     // port outputs in every cycle since the release
+  logic [255:0] first_trace [$];
+  bit tracing;
+
   // RUN STATE
   longint cycle;
   longint first_error_cycle;
@@ -125,6 +131,7 @@ module helvetios_rq_tb;
     two_parts = 1'b0;
     non_intra_first = 16'd16;
     writes_done = 0;
+    tracing = 1'b0;
   end
 
   helvetios_rq dut (
@@ -288,6 +295,13 @@ module helvetios_rq_tb;
   end
 
   always @(posedge clk) cycle++;
+
+  always @(posedge clk) begin
+    if (tracing) begin
+      port_trace.push_back({in_ready, out_valid, out_data, axi_arvalid, axi_arid, axi_araddr, axi_arlen, axi_rready,
+                            axi_awvalid, axi_awid, axi_awaddr, axi_awlen, axi_wvalid, axi_wlast, axi_wdata, axi_bready});
+    end
+  end
 
   // ERRORS
   function automatic void report(input string message);
@@ -505,6 +519,16 @@ module helvetios_rq_tb;
     end
   endtask
 
+  // Any write clears a count, which reads 0 once its copy has followed the core.
+  task automatic clear_counts();
+    ring_write(OUT_OF_WINDOW, 16'hffff);
+    ring_write(READ_ERRORS, 16'hffff);
+    ring_write(WRITE_ERRORS, 16'hffff);
+    ring_write(FORMAT_ERRORS, 16'hffff);
+    repeat (32) @(posedge ring_clk);
+    check_counts_clear("after a clearing write");
+  endtask
+
   task automatic check_counts_clear(input string moment);
     ring.read_check(OUT_OF_WINDOW, 16'h0000, {"OUT_OF_WINDOW ", moment});
     ring.read_check(READ_ERRORS, 16'h0000, {"READ_ERRORS ", moment});
@@ -614,10 +638,83 @@ module helvetios_rq_tb;
     link_driver.force_valid = 1'b0;
   endtask
 
+  // Part two runs twice more, each after a core reset. The releases fall on clk edges of opposite parity, and
+  // the link and AXI partners keep fixed timing. A core reset must leave nothing of the traffic before it, so
+  // both repeats must show the same port outputs in every cycle from the release on.
+  task automatic repeat_part_two(input int parity);
+    longint release_cycle;
+
+    link_driver.gaps = 1'b0;
+    axi_memory.reorder = 1'b0;
+    link_monitor.select("high");
+
+    @(posedge clk);
+    #(clock_period * 0.5);
+    rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    @(posedge clk);
+    if (cycle % 2 != longint'(parity)) @(posedge clk);
+    #(clock_period * 0.5);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    $display("repeat of part two, core reset released at cycle %0d", release_cycle);
+    port_trace.delete();
+    tracing = 1'b1;
+
+    repeat (3) @(posedge ring_clk);
+    writes_done = 0;
+    non_intra_first = 16'd16;
+    play_ring_writes(1'b1);
+    if (cycle - release_cycle >= REPEAT_START) begin
+      report($sformatf("ring writes of the repeat took %0d cycles", cycle - release_cycle));
+    end
+
+    while (cycle - release_cycle < REPEAT_START) @(posedge clk);
+    #(clock_period * 0.25);
+    link_monitor.restart(marks[1]);
+    link_driver.start(marks[0], link_driver.count);
+
+    while (!link_monitor.done()) @(posedge clk);
+    link_driver.wait_idle();
+    drain();
+    tracing = 1'b0;
+
+    check_counts();
+  endtask
+
+  task automatic compare_repeats();
+    int length;
+
+    length = first_trace.size() < port_trace.size() ? first_trace.size() : port_trace.size();
+    $display("repeats traced for %0d and %0d cycles", first_trace.size(), port_trace.size());
+    for (int i = 0; i < length; i++) begin
+      if (port_trace[i] !== first_trace[i]) begin
+        report($sformatf("repeats differ %0d cycles after the release, ports %064x, first repeat %064x", i + 1,
+                         port_trace[i], first_trace[i]));
+        return;
+      end
+    end
+    if (first_trace.size() != port_trace.size()) begin
+      report($sformatf("repeats took %0d and %0d cycles", first_trace.size(), port_trace.size()));
+    end
+  endtask
+
+  task automatic drain();
+    longint drain_start;
+
+    drain_start = cycle;
+    repeat (QUIET_CYCLES) @(posedge clk);
+    while (!(axi_memory.idle() && longint'(axi_memory.quiet_cycles) >= QUIET_CYCLES)) begin
+      @(posedge clk);
+      if (cycle - drain_start > DRAIN_LIMIT) begin
+        finish_run("AXI traffic did not end after the last output word");
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     longint macroblock_cycles;
-    longint drain_start;
     int compared;
     int mismatches;
 
@@ -659,20 +756,14 @@ module helvetios_rq_tb;
     link_driver.wait_idle();
 
     // DRAIN
-    drain_start = cycle;
-    repeat (QUIET_CYCLES) @(posedge clk);
-    while (!(axi_memory.idle() && longint'(axi_memory.quiet_cycles) >= QUIET_CYCLES)) begin
-      @(posedge clk);
-      if (cycle - drain_start > DRAIN_LIMIT) begin
-        finish_run("AXI traffic did not end after the last output word");
-      end
-    end
+    drain();
 
     // CHECKS
     axi_memory.check_expected({folder, "expected.hex"}, compared, mismatches);
     $display("memory beats compared %0d, mismatches %0d", compared, mismatches);
 
     check_counts();
+    clear_counts();
 
     macroblock_cycles = link_monitor.macroblock_cycles();
     if (test == "workload" || test == "alternate_scan") begin
@@ -682,6 +773,17 @@ module helvetios_rq_tb;
     end
     if (test == "alternate_scan" && macroblock_cycles > MACROBLOCK_BUDGET) begin
       report($sformatf("%0d cycles a macroblock, more than %0d", macroblock_cycles, MACROBLOCK_BUDGET));
+    end
+
+    // REPEATS
+    if (two_parts) begin
+      repeat_part_two(0);
+      first_trace = port_trace;
+      repeat_part_two(1);
+      compare_repeats();
+
+      axi_memory.check_expected({folder, "expected.hex"}, compared, mismatches);
+      $display("memory beats compared after the repeats %0d, mismatches %0d", compared, mismatches);
     end
 
     finish_run("");
