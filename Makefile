@@ -58,5 +58,30 @@ scan_shift: $(RUN_DIR)/5_1_scan_chains.odb
 ieee1180_rtl:
 	python3 scripts/check_ieee1180_rtl.py --build build/ieee1180_rtl
 
+# SIGN-OFF
+# Rebuilds every result from the committed files to GDS, then runs the sign-off and the project's own checks. Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff own_checks latency ieee1180 floorplan_check scan_shift_final
+
+signoff: $(RUN_DIR)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own_checks || status=1; \
+	exit $$status
+
+own_checks: latency ieee1180 ieee1180_rtl reset_x scan_shift_final floorplan_check
+
+latency:
+	python3 scripts/check_latency.py --build build/check_latency
+
+ieee1180:
+	python3 model/ieee1180.py
+
+floorplan_check: $(RUN_DIR)/6_detail_place.odb
+	openroad -python -exit scripts/check_floorplan.py $<
+
+scan_shift_final: $(RUN_DIR)/final.odb
+	python3 scripts/check_scan_shift.py $< $(RUN_DIR)/scan_shift_final
+
 clean:
 	rm -rf $(RUN_DIR)
