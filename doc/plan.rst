@@ -311,6 +311,21 @@ transforms keep 64-entry stores of 12 to 18 bits in registers, because the eight
 and the configuration, compensation and requantization pipelines hold about 18,000 registers in all.
 The locked size bar allows 93,000 logic cells.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 693d55a, the last commit that changed ``rtl/``. Later RTL changes need a
+reason from a report, a review finding or a failing test. The frozen RTL synthesizes (commit d2d49bc)
+to 87,644 logic cells of 1.494 mm2, without the macros and the buffers that ABC inserts and the
+floorplan removes. The table above was made with the flat reading of the RTL that synthesis used
+before, which gave 87,757 cells at 4 multipliers. With the 17,162 flops swapped for their scan twins the cells take 1.743 mm2, and
+with the eight macros (1.074 mm2) the rule below gives a core of (1.743 + 1.074) / 0.52 + 0.0225 =
+5.44 mm2. The outline of 2,890 x 1,930 um (5.58 mm2, 3:2, wide east-west) was sized from the placed
+area of an earlier run and is kept. At detailed placement the frozen netlist, with one tie cell for
+each tied pin, the port buffers and the resizer's buffers (1.922 mm2 of cells), fills 54.1% of it
+less the keep-out, within the 3 points that the floorplan check allows. The die is 2,930 x 1,970 um,
+5.77 mm2.
+
 Floorplan
 ---------
 

@@ -1,5 +1,7 @@
 include = "signoff/helvetios_rq.limits.toml"
 design = "design.json"
+# 110,000 placed cells on 5.8 mm2: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/helvetios_rq/synth.v"
