@@ -203,7 +203,8 @@ out of order, a picture header field out of range (type, structure, width 1 to 1
 height in a field picture), ``mb_x`` and ``mb_y`` out of raster order, and an old scale of 0 or above 112.
 Reserved bits are ignored. A picture header that arrives early is counted once and starts the new
 picture. While input is dropped, only a malformed picture header is counted. A macroblock cut short by
-an error is completed on the output with zero levels, and a header group cut short is not sent. The block also drops input while ``CONTROL.enable`` is 0 and after a core reset,
+an error is completed with zero input levels, so it is requantized with its drift and written back as
+any other macroblock, and a header group cut short is not sent. The block also drops input while ``CONTROL.enable`` is 0 and after a core reset,
 each time up to the next picture header. Dropped words are accepted and discarded.
 
 Vectors and prediction

@@ -475,10 +475,15 @@ runs are:
    * - ``backpressure``
      - long output stalls
    * - ``format_error``
-     - malformed words, recovery at the next picture header, ``CONTROL.enable``
+     - malformed words, address and vector words out of order, malformed and early picture headers, a
+       macroblock cut short in its level words, a picture without macroblocks, recovery at the next
+       picture header, ``CONTROL.enable``, write responses held back 800 cycles
 
-The AXI memory model returns bursts of different IDs out of order and interleaved, checks the protocol,
-and fails on a write to any beat that the case does not expect. The project's own checks are the
+The AXI memory model returns bursts of different IDs out of order and interleaved, can hold write
+responses back, checks the protocol, and fails on a write to any beat that the case does not expect.
+``core_reset`` also replays its second part after core resets released on clock edges of both
+parities and compares every core output cycle by cycle, and every run clears the four counts over the
+ring at its end and reads them back as 0. The project's own checks are the
 read-to-port latency on the workload (``scripts/check_latency.py``), the four-state reset simulation
 of the synthesized netlist in Icarus (``scripts/check_reset_x.py``), the floorplan and scan targets on
 the placed database (``scripts/check_floorplan.py``), the reciprocal proof and the IEEE 1180 test.

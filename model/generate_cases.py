@@ -9,6 +9,7 @@ from .error_frame import (
     BEAT_BYTES, CB, CR, MEMORY_BYTES, chroma_address, frame_bytes, luma_address,
 )
 from .helvetios_rq import READ_FAULT, WRITE_FAULT, HelvetiosRq
+from .link import MACROBLOCK_WORDS
 from .prediction import predict_direction
 from .registers import CONTROL, INTRA_MATRIX, NON_INTRA_MATRIX, ring_entry
 from .window import Window
@@ -633,9 +634,19 @@ def case_backpressure():
     return case
 
 
+def macroblock_start(first, index):
+    return first + 4 + index * MACROBLOCK_WORDS
+
+
+def swap_words(case, one, other):
+    case.words[one], case.words[other] = case.words[other], case.words[one]
+
+
 def case_format_error():
-    case = Case("format_error", 112, "words before the first picture header, an unlisted kind and a "
-                "misplaced level word, each followed by recovery at the next picture header")
+    case = Case("format_error", 112, "words before the first picture header, an unlisted kind, a "
+                "misplaced level word, address and vector words out of order, malformed and early picture "
+                "headers, a macroblock cut short in its level words and a picture without macroblocks, each "
+                "followed by recovery at the next picture header, for held-back write responses")
     rng = case.random
     case.reference_frame(0x110000, 6, 1)
     case.stale_frame(0x111000, 6, 1)
@@ -656,6 +667,53 @@ def case_format_error():
                  malformed={2: level_word(5, -5)})
     case.picture(PICTURE_I, STRUCTURE_FRAME, 6, 1, (0x113000, 0x114000, 0x114000), profile,
                  dc_precision=2)
+
+    # ADDRESS WORDS OUT OF ORDER
+    first = len(case.words)
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 1, (0x112000, 0x113000, 0x114000), profile)
+    swap_words(case, first + 1, first + 2)
+
+    # MALFORMED PICTURE HEADERS
+    # The first arrives while input is dropped, the second right after a complete picture.
+    case.word(picture_word(PictureHeader(0, STRUCTURE_FRAME, 0, 0, 6, 1)))
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 1, (0x112000, 0x113000, 0x114000), profile)
+    case.word(picture_word(PictureHeader(PICTURE_P, STRUCTURE_FRAME, 0, 0, 121, 1)))
+
+    # VECTOR WORDS OUT OF ORDER
+    first = len(case.words)
+    case.picture(PICTURE_B, STRUCTURE_FRAME, 6, 1, (0x114000, 0x112000, 0x113000), profile)
+    vector = macroblock_start(first, 2) + 1
+    swap_words(case, vector, vector + 1)
+
+    # MACROBLOCK CUT SHORT
+    # A vector word in place of level word 70 of macroblock 3, whose later levels are taken as zero.
+    first = len(case.words)
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 1, (0x111000, 0x112000, 0x114000), profile)
+    level = macroblock_start(first, 3) + 5 + 70
+    case.words[level] = (case.words[level][0], vector_word(0, 0, Vector(0, 2, 2)))
+
+    # EARLY PICTURE HEADERS
+    # One arrives in place of the header of macroblock 2, one in the level words of macroblock 1.
+    first = len(case.words)
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 1, (0x113000, 0x111000, 0x114000), profile)
+    del case.words[macroblock_start(first, 2):]
+    first = len(case.words)
+    case.picture(PICTURE_I, STRUCTURE_FRAME, 6, 1, (0x112000, 0x114000, 0x114000), profile)
+    del case.words[macroblock_start(first, 1) + 5 + 100:]
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 1, (0x111000, 0x112000, 0x114000), profile)
+
+    # PICTURE WITHOUT MACROBLOCKS
+    # With write responses held back, the third picture's record arrives while the write-back still
+    # owes records of the first.
+    case.reference_frame(0x120000, 10, 2)
+    case.stale_frame(0x122000, 10, 2)
+    case.stale_frame(0x126000, 10, 2)
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 10, 2, (0x122000, 0x120000, 0x128000), Profile())
+    first = len(case.words)
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 1, 1, (0x124000, 0x120000, 0x128000), Profile())
+    del case.words[first + 4:]
+    case.word(level_word(3, -3))
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 10, 2, (0x126000, 0x120000, 0x128000), Profile())
     return case
 
 

@@ -24,6 +24,16 @@ class FormatError(Exception):
     pass
 
 
+class EarlyPictureHeader(FormatError):
+    pass
+
+
+def wrong_word(kind, message):
+    if kind == KIND_PICTURE:
+        return EarlyPictureHeader(message)
+    return FormatError(message)
+
+
 def new_scale_of(in_scale):
     if in_scale == 0:
         return 1
@@ -46,7 +56,7 @@ def check_picture(header):
 
 
 class LinkParser:
-    """Keeps complete pictures and macroblocks, dropping words up to a picture header when told to."""
+    """Keeps pictures and macroblocks, dropping words up to a picture header when told to."""
 
     def __init__(self):
         self.pictures = []
@@ -63,11 +73,19 @@ class LinkParser:
             return
         try:
             self.accept(in_scale, word)
-        except FormatError:
+        except FormatError as error:
             self.format_errors += 1
             self.drop()
 
+            # An early picture header is counted, then taken as the next picture.
+            if isinstance(error, EarlyPictureHeader):
+                self.push(in_scale, word)
+
+    # A macroblock cut short in its level words keeps zero levels for the rest, because its header
+    # and vectors have already gone out.
     def drop(self):
+        if self.macroblock is not None and self.position >= 5:
+            self.picture.macroblocks.append(self.macroblock)
         self.dropping = True
         self.picture = None
         self.macroblock = None
@@ -92,7 +110,7 @@ class LinkParser:
         if len(self.picture.bases) < 3:
             which, base = decode_address(word)
             if kind != KIND_ADDRESS or which != len(self.picture.bases):
-                raise FormatError("address word expected")
+                raise wrong_word(kind, "address word expected")
             self.picture.bases.append(base)
             self.picture.words.append(word)
             if len(self.picture.bases) == 3:
@@ -106,7 +124,7 @@ class LinkParser:
                 self.accept(in_scale, word)
                 return
             if kind != KIND_MACROBLOCK:
-                raise FormatError("macroblock header expected")
+                raise wrong_word(kind, "macroblock header expected")
             header = decode_macroblock(word)
             count = len(self.picture.macroblocks)
             width = self.picture.header.width
@@ -128,7 +146,7 @@ class LinkParser:
         if self.position < 5:
             direction, index, vector = decode_vector(word)
             if kind != KIND_VECTOR or (direction, index) != VECTOR_ORDER[self.position - 1]:
-                raise FormatError("vector word expected")
+                raise wrong_word(kind, "vector word expected")
             self.macroblock.vectors[direction][index] = vector
             self.macroblock.words.append(word)
             self.position += 1
@@ -136,7 +154,7 @@ class LinkParser:
 
         # LEVEL WORDS
         if kind != KIND_LEVEL:
-            raise FormatError("level word expected")
+            raise wrong_word(kind, "level word expected")
         level_index = self.position - 5
         block = level_index // 32
         even, odd = decode_levels(word)

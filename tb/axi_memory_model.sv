@@ -66,6 +66,7 @@ module axi_memory_model (
   bit ready_drops;                  // single and long drops on AR, AW and W
   bit reorder;                      // bursts out of order and interleaved
   int latency;                      // fixed latency when not reordering
+  int write_response_delay;         // cycles added to every write response
   bit trace;                        // print every burst
 
   // READ BURSTS BY ID
@@ -115,6 +116,7 @@ module axi_memory_model (
     ready_drops = 1'b0;
     reorder = 1'b0;
     latency = 20;
+    if (!$value$plusargs("write_response_delay=%d", write_response_delay)) write_response_delay = 0;
     trace = $test$plusargs("axi_trace");
     read_current = -1;
     writes_outstanding = 0;
@@ -514,7 +516,7 @@ module axi_memory_model (
 
           response.id = write_addresses[0].id;
           response.response = write_addresses[0].error ? SLVERR : OKAY;
-          response.due = due_time();
+          response.due = due_time() + longint'(write_response_delay);
           responses.push_back(response);
           void'(write_addresses.pop_front());
         end

@@ -14,6 +14,7 @@ module helvetios_rq_tb;
   localparam longint ERROR_GRACE = 2000;
   localparam int MID_BURST_WAIT = 1500;
   localparam longint REPEAT_START = 400;    // release to the first input word of a repeat
+  localparam int HELD_RESPONSE_CYCLES = 800;
 
   // REGISTER ADDRESSES
   localparam logic [11:0] CONTROL = 12'h000;
@@ -742,6 +743,13 @@ module helvetios_rq_tb;
     else link_monitor.select("high");
 
     reset_both();
+
+    // Write responses are held back in this run, so that the write-back reaches its four outstanding
+    // bursts and the next picture's words queue up at a picture change. +write_response_delay overrides it.
+    if (test == "format_error" && axi_memory.write_response_delay == 0) begin
+      axi_memory.write_response_delay = HELD_RESPONSE_CYCLES;
+    end
+
     check_ring_node();
     writes_done = 0;
     play_ring_writes(1'b0);
