@@ -8,7 +8,7 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 include flow/flow.mk
 
-.PHONY: synth floorplan scan grid global_place scan_chains detail_place place cts global_route detail_route final image ci ci_bench ci_placement clean
+.PHONY: synth floorplan scan grid global_place scan_chains detail_place place cts global_route detail_route final image image_routed ci ci_bench ci_placement clean
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/2_floorplan.odb
@@ -39,6 +39,11 @@ image: $(RUN_DIR)/6_detail_place.odb
 	IMAGE_DB=$< IMAGE_FILE=$(abspath $(RUN_DIR))/placed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RUN_DIR))/xdg \
 	  $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1
 	cp $(RUN_DIR)/placed.png doc/images/placed.png
+
+image_routed: $(RUN_DIR)/final.odb
+	IMAGE_DB=$< IMAGE_FILE=$(abspath $(RUN_DIR))/routed.png IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RUN_DIR))/xdg \
+	  $(OPENROAD) flow/image.tcl > $(LOGS)/image_routed.log 2>&1
+	cp $(RUN_DIR)/routed.png doc/images/routed.png
 
 # FOUR-STATE RESET CHECK
 .PHONY: reset_x

@@ -6,6 +6,11 @@ gui::set_display_controls "Layers/Metal1" visible false
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
+# The routed picture shows the signal and clock wires as well
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
