@@ -8,7 +8,7 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 include flow/flow.mk
 
-.PHONY: synth floorplan scan grid global_place scan_chains detail_place place cts global_route detail_route final image image_routed ci ci_bench ci_placement clean
+.PHONY: synth floorplan scan grid global_place scan_chains detail_place place cts global_route detail_route eco final image image_routed ci ci_bench ci_placement clean
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/2_floorplan.odb
@@ -21,6 +21,7 @@ place: detail_place
 cts: $(RUN_DIR)/7_cts.odb
 global_route: $(RUN_DIR)/8_global_route.odb
 detail_route: $(RUN_DIR)/9_detail_route.odb
+eco: $(RUN_DIR)/9_1_eco.odb
 final: $(RUN_DIR)/final.odb $(RUN_DIR)/final.gds
 
 # CI

@@ -3,9 +3,8 @@ load_corners $run/8_global_route.odb
 read_built_constraints
 
 # ROUTING
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 set route_arguments [list \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
   -output_drc $run/reports/9_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1]

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-load_corners $run/9_detail_route.odb
+load_corners $run/9_1_eco.odb
 read_built_constraints
 
 # FILL

@@ -89,8 +89,15 @@ $(RUN_DIR)/9_detail_route.stamp: $(RUN_DIR)/8_global_route.odb FORCE
 $(RUN_DIR)/9_detail_route.odb: $(RUN_DIR)/9_detail_route.stamp
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/9_detail_route.log 2>&1 || { tail -20 $(LOGS)/9_detail_route.log; exit 1; }
 
+# TIMING ECO
+$(RUN_DIR)/9_1_eco.stamp: $(RUN_DIR)/9_detail_route.odb FORCE
+	$(call stamp,$< $(RUN_DIR)/9_detail_route.spef $(ROUTE_COMMON) flow/eco.tcl,$(THREADS))
+
+$(RUN_DIR)/9_1_eco.odb: $(RUN_DIR)/9_1_eco.stamp
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/9_1_eco.log 2>&1 || { tail -20 $(LOGS)/9_1_eco.log; exit 1; }
+
 # FILL AND FINAL DATABASE
-$(RUN_DIR)/10_final.stamp: $(RUN_DIR)/9_detail_route.odb FORCE
+$(RUN_DIR)/10_final.stamp: $(RUN_DIR)/9_1_eco.odb FORCE
 	$(call stamp,$< $(ROUTE_COMMON) flow/final.tcl,$(THREADS))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/10_final.stamp

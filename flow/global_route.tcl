@@ -46,17 +46,17 @@ detailed_placement
 check_placement -verbose
 
 # LAYERS
-# Metal1 is kept mostly for pin access under the rails, and crowding Metal2 slows detailed routing, so the lower layers lose most of their capacity.
+# Metal1 is kept mostly for pin access under the rails, and crowding Metal2 slows detailed routing, so the lower layers lose most of their capacity. Metal3 keeps 60%, because at 50% the east mouth of the luma band was left with 20 GCells over by one horizontal track, and antenna repair did not finish rerouting around them.
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal1 0.8
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ROUTING
 # Timing-driven routing is left out. It recomputed slack at both corners inside every maze pass and had not finished after 12 minutes.
-# Congestion is allowed, because 27 GCells with an overflow of one track each were left at the east mouth of the luma band, and those are left to the detailed router. The report lists them.
+# Congestion is allowed and left to the detailed router, and the report lists any GCell that is over.
 global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $run/reports/8_congestion.rpt
 
 # REPAIR
@@ -73,14 +73,15 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $run/reports/8_antennas.rpt
 
-# CHECKS
-set cells_legal 1
-source flow/checks.tcl
-
 # TIMING
+# Timed before the checks, because the routes that the estimate needs were gone after them.
 estimate_parasitics -global_routing
 report_corners $run/reports/8_global_route_clock.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/8_global_route_timing.rpt
+
+# CHECKS
+set cells_legal 1
+source flow/checks.tcl
 
 write_db $run/8_global_route.odb

@@ -1,0 +1,105 @@
+Fanout, register names and the first routing
+=============================================
+
+These runs took the frozen RTL from synthesis through the clock tree and global routing with the stages
+of commit c13ca7b and later, at 8 threads with both corners loaded from the clock tree on.
+
+Tie cells, port buffers and scan enable
+---------------------------------------
+
+Synthesis maps every constant to one tie cell of each kind, and every flop without a reset ties its
+reset pin high. The placed netlist of run 6 therefore had two tie nets of 10,440 and 1,104 loads, and
+``scan_en`` reached 17,613 scan enable pins unbuffered, because the functional SDC holds it at 0 and the
+resizer leaves constant nets alone. All three break the kit's fanout limit of 8.
+
+The placement stage now gives each tied pin its own tie cell beside it (``repair_tie_fanout``), buffers
+every switching port, and leaves ``scan_en`` free in the flow with the scan ports' budget, so that the
+resizer builds its tree and hold repair sees the scan data paths that sign-off times in shift mode. The
+functional SDC itself is unchanged. After scan stitching no net but the clock nets had more than 8 loads
+(run 9)::
+
+    [INFO RSZ-0042] Inserted 1104 tie sg13g2_tielo instances.
+    [INFO RSZ-0042] Inserted 10440 tie sg13g2_tiehi instances.
+    nets over 8: 307
+    non-clock nets over 8: 0
+
+The extra cells moved the placed utilization from 52.1% to 54.1% less the keep-out, within the
+floorplan check's 3 points, and detailed placement moved from +0.004 to -0.122 ns with ideal clocks.
+
+Clock nets with escaped names
+-----------------------------
+
+The clock tree stage splits tree nets with more than 8 loads. In run 9 it silently skipped one, because
+it looked the loads up again by a pattern, and instance names with escaped brackets matched nothing::
+
+    CTS splitting clknet_0_error_transform.input_store.queue_slot\[0\].gate.gated_clk, 16 loads
+    [WARNING STA-0363] pin 'clkbuf_4_0__f_error_transform.input_store.queue_slot\\[0\\].gate.gated_clk/A' not found.
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+
+The split now takes STA's own pins of the net and stops the stage if any tree net keeps more than 8
+loads. Run 9 was stopped there, and run 10 rebuilt the tree.
+
+Register names in the RTL comparison
+------------------------------------
+
+The RTL comparison of sign-off, run on an older layout, failed on 314 registers of the transforms and
+found 66 registers on each side without a partner::
+
+    fail registers: 380 of 17816 registers' next states differ from the RTL: drift_transform.coefficient_column[0], ...
+    66 only in the final netlist: error_transform.column_pass.operands[0] ...
+    66 unmatched registers error_transform.column_pass.multiplier[1].unit.once ...
+
+Both sides widen the transforms' register arrays into words, but to different widths. Synthesis read
+the RTL flat and made ``operands[0]`` to ``operands[3]`` of 24 bits. Sign-off reads it with its hierarchy
+and flattens it, which gave ``operands[0]`` and ``operands[1]`` of 48 bits, so bits with equal names
+were different registers. Synthesis now reads and flattens the RTL the same way (commit d2d49bc). The
+netlist has 87,644 logic cells against 87,757, and the comparison of the new netlist with the RTL
+passed, 6 of 6 items in 838 s, as did equivalence with the synthesized netlist, structure and
+crossings on the scan-stitched placement.
+
+The new netlist placed 0.5 ns worse (-0.611 ns with ideal clocks). The worst path ran from the window
+write select through a chain of five ``sg13g2_buf_1`` that fanout repair had built, and setup repair
+after the tree took it to +0.027 ns at the slow corner.
+
+Global routing and antennas
+---------------------------
+
+Run 10 (the netlist before d2d49bc) routed with one GCell over by one track. Antenna repair found 149
+violations, and 60 jumpers and four rounds of diodes (191) cleared them. The stage then stopped where
+it estimated parasitics from the global routes, after its checks::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The cause was not found. Timing is now estimated right after antenna repair, before the checks. Run 11, on the new netlist, left 20 GCells over by one
+horizontal track at the east mouth of the luma band (x 1,540 to 1,627 um, y 1,590 to 1,750 um). Antenna
+repair inserted 61 jumpers and 186 diodes and then did not finish rerouting after 18 minutes on one
+core, where run 10 had taken seconds. It was stopped, and Metal3 keeps 60% of its tracks in place of
+50% for the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Placed WNS (ns)
+     - After the tree, slow setup / fast hold (ns)
+     - Port registers from the mean, slow (ns)
+     - Global route overflow
+   * - 9
+     - 87,757 cells, flat reading
+     - -0.122
+     - stopped in the tree stage
+     - not reached
+     - not reached
+   * - 10
+     - 87,757 cells, flat reading
+     - -0.122
+     - +0.008 / +0.080
+     - -0.104 to +0.207
+     - 1 GCell, one track
+   * - 11
+     - 87,644 cells, hierarchical reading
+     - -0.611
+     - +0.027 / +0.077
+     - -0.158 to +0.139
+     - 20 GCells, one track each
