@@ -182,3 +182,8 @@ reason = "the first record of a picture reaches compensation only when write-bac
 module = "window_fill"
 text = ["if (fetch_skip) begin", "end else if (fetch_skip) begin"]
 reason = "compensation starts a macroblock only after window_ready shows every column up to window_high answered, and the next head's window_low is at most window_high + 1, so the fetch is never behind the window and fetch_skip is never asserted"
+
+# DECKS
+# The main rules only, as a release run takes them at this size; the extra rules would take over an hour on 5.8 mm2.
+[decks]
+extra_rules = false
