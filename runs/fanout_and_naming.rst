@@ -103,3 +103,30 @@ core, where run 10 had taken seconds. It was stopped, and Metal3 keeps 60% of it
      - +0.027 / +0.077
      - -0.158 to +0.139
      - 20 GCells, one track each
+
+Detailed routing
+----------------
+
+Run 11 then took global routing with Metal3 at 60% (no GCell over, antenna repair from 150 violations to
+none with 105 jumpers and 129 diodes in four rounds) into detailed routing at 8 threads. The router
+converged in five iterations and 83 minutes, extraction included::
+
+    Completing 100% with 19406 violations.   (iteration 0)
+    Completing 100% with 6732 violations.    (iteration 1)
+    Completing 100% with 5689 violations.    (iteration 2)
+    Completing 100% with 110 violations.     (iteration 3)
+    Completing 100% with 0 violations.       (iteration 4)
+
+check_antennas then found 22 nets over the ratio. One round of 33 diodes and an incremental route left
+none and no router violation. The wires are 5,878 mm long with 807,155 vias.
+
+Extracted, the routed block missed setup by 3.948 ns at the slow corner (total -1,249 ns) and hold by
+0.624 ns at the fast corner (total -16 ns). The worst path shows why: small gates drive nets of over
+0.4 pF that placement had estimated at a fraction of that, so their slews reached several
+nanoseconds::
+
+    2    0.442    5.946    4.482    8.315 v _234473_/Y (sg13g2_nand3_1)
+    7    0.432    1.125    0.793   11.252 v place29326/X (sg13g2_buf_2)
+
+The global-route estimate had shown the same nets (0.42 pF on a capture register's output) and the
+same latencies, and was right. These are repaired in the timing ECO stage on the extracted database.

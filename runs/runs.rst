@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow from synthesis. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and 250 ps of setup uncertainty, with ideal clocks before the clock tree. Cell area is the placed
-standard-cell area without macros. Overflow and DRC counts come from routing, which no run has reached
-yet. Runs 7 and 8 took the clock tree on from the placements of runs 4 and 6; their timing is
-with propagated clocks at both corners.
+standard-cell area without macros. Overflow and DRC counts come from routing. Runs 7 and 8 took the clock
+tree on from the placements of runs 4 and 6. Timing from the clock tree on is with propagated clocks at
+both corners, and hold is at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +118,39 @@ with propagated clocks at both corners.
      - not reached
      - not reached
      - clock_tree_and_routing
+   * - 9
+     - dda3d3e RTL, stages of c13ca7b
+     - 2,890 x 1,930
+     - clock tree, stopped
+     - 87,757
+     - 1.92
+     - -0.122
+     - -0.194
+     - not reached
+     - not reached
+     - not reached
+     - fanout_and_naming
+   * - 10
+     - dda3d3e RTL, stages of c13ca7b
+     - 2,890 x 1,930
+     - global route, stopped before writing
+     - 87,757
+     - 1.92
+     - +0.008
+     - 0
+     - +0.080
+     - 1 GCell of one track
+     - not reached
+     - fanout_and_naming
+   * - 11
+     - d2d49bc and later
+     - 2,890 x 1,930
+     - detailed routing
+     - 87,644
+     - 1.92
+     - +0.027
+     - 0
+     - +0.077
+     - none
+     - see the record
+     - fanout_and_naming
