@@ -69,10 +69,13 @@ ieee1180_rtl:
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff own_checks latency ieee1180 floorplan_check scan_shift_final
 
+# The project's checks run beside the sign-off, and their log is printed after it.
 signoff: $(RUN_DIR)/final.gds
 	status=0; \
+	$(MAKE) -k own_checks > $(LOGS)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k own_checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(LOGS)/own_checks.log; \
 	exit $$status
 
 own_checks: latency ieee1180 ieee1180_rtl reset_x scan_shift_final floorplan_check
