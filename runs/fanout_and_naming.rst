@@ -130,3 +130,26 @@ nanoseconds::
 
 The global-route estimate had shown the same nets (0.42 pF on a capture register's output) and the
 same latencies, and was right. These are repaired in the timing ECO stage on the extracted database.
+
+Timing ECO on the extracted parasitics
+--------------------------------------
+
+The ECO stage (``flow/eco.tcl`` of commit b7c15da) read the extracted parasitics of both corners and
+repaired inside incremental routing. The resizer had no estimate for the nets that it built::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [WARNING RSZ-0075] makeBufferedNet failed for driver _234473_/Y
+
+It fixed 205 slew and 55 capacitance faults with 63 buffers, resized 226 cells for setup (from -3.948
+to -1.691 ns by its own estimate), and fixed hold at 136 endpoints with 155 buffers. 1,881 nets lost
+their wires and were routed again in five iterations (5,656 violations to none), and three antenna
+faults took one more round. Extracted again, hold met at both corners, but setup was -4.017 ns at the
+slow corner (total -1,085 ns). Buffers that it had sized for wires of no load drive long wires::
+
+    7    0.333    2.090    1.503    4.924 ^ wire53590/X (sg13g2_buf_1)
+    5    0.583    3.672    2.398    8.762 ^ load_slew53573/X (sg13g2_buf_1)
+                   5.218    0.767    9.529 ^ compensation.direction[0].macro[2].window.macro/A_DIN[49]
+
+The 512x64's setup time grows with the input slew, to 4.07 ns at 5.2 ns. The next round repairs on
+global-route parasitics of every net, which predicted the extracted loads, so that new nets are
+estimated the same way.
