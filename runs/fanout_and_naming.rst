@@ -153,3 +153,13 @@ slow corner (total -1,085 ns). Buffers that it had sized for wires of no load dr
 The 512x64's setup time grows with the input slew, to 4.07 ns at 5.2 ns. The next round repairs on
 global-route parasitics of every net, which predicted the extracted loads, so that new nets are
 estimated the same way.
+
+A second round, run in a scratch folder from the routed database of run 11, first routed every net
+globally again to give the resizer global-route parasitics. Global routing on the routed database left
+pins without a route, and the resizer stopped::
+
+    [WARNING EST-0026] Missing route to pin writeback.buffer.read_data\[28\]$_DFFE_PN0P_/SCD in net writeback.buffer.read_data\[24\].
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place28788/X' and net 'net28788' at grid (730800, 507600): found route to 3 pins, expected 4
+
+The repair that the long nets need therefore belongs in the global route stage, before detailed
+routing, where the estimate is whole. That was not run in this session.
