@@ -128,8 +128,11 @@ nanoseconds::
     2    0.442    5.946    4.482    8.315 v _234473_/Y (sg13g2_nand3_1)
     7    0.432    1.125    0.793   11.252 v place29326/X (sg13g2_buf_2)
 
-The global-route estimate had shown the same nets (0.42 pF on a capture register's output) and the
-same latencies, and was right. These are repaired in the timing ECO stage on the extracted database.
+The global-route estimate had shown such nets (0.42 pF on a capture register's output) and a setup
+miss of 1.019 ns, against the placement estimate's +0.027 ns, and extraction found them worse still.
+The global route stage had repaired only hold and electrical faults, on placement parasitics, so none
+of this was repaired before detailed routing. These are repaired in the timing ECO stage on the
+extracted database.
 
 Timing ECO on the extracted parasitics
 --------------------------------------
@@ -151,8 +154,8 @@ slow corner (total -1,085 ns). Buffers that it had sized for wires of no load dr
                    5.218    0.767    9.529 ^ compensation.direction[0].macro[2].window.macro/A_DIN[49]
 
 The 512x64's setup time grows with the input slew, to 4.07 ns at 5.2 ns. The next round repairs on
-global-route parasitics of every net, which predicted the extracted loads, so that new nets are
-estimated the same way.
+global-route parasitics of every net, which showed the long loads, so that new nets are estimated
+the same way.
 
 A second round, run in a scratch folder from the routed database of run 11, first routed every net
 globally again to give the resizer global-route parasitics. Global routing on the routed database left
