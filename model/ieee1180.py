@@ -77,6 +77,10 @@ def run_set(low, high, sign, blocks, inverse):
     # UNDER TEST
     tested = numpy.array([inverse(block.tolist()) for block in coefficients], dtype=numpy.int64)
 
+    return figures(tested, reference)
+
+
+def figures(tested, reference):
     error = tested - reference
     return {
         "peak error": int(numpy.abs(error).max()),

@@ -68,17 +68,6 @@ def reference_samples(coefficients):
     return numpy.clip(ieee1180.round_nearest(samples), -256, 255).astype(numpy.int64)
 
 
-def figures(tested, reference):
-    error = tested - reference
-    return {
-        "peak error": int(numpy.abs(error).max()),
-        "peak mean square error": float((error ** 2).mean(axis=0).max()),
-        "overall mean square error": float((error ** 2).mean()),
-        "peak mean error": float(numpy.abs(error.mean(axis=0)).max()),
-        "overall mean error": float(abs(error.mean())),
-    }
-
-
 def write_blocks(path, blocks):
     with open(path, "w") as file:
         for block in blocks:
@@ -218,7 +207,7 @@ def main():
         clipped = int(numpy.count_nonzero(outside))
         reference = numpy.clip(reference, transform.SAMPLE_MINIMUM, transform.SAMPLE_MAXIMUM)
         print(f"set {name}: {clipped} reference samples clipped to -128 to 127")
-        for figure, value in figures(tested[first:first + arguments.blocks], reference).items():
+        for figure, value in ieee1180.figures(tested[first:first + arguments.blocks], reference).items():
             verdict = "pass" if value <= LIMITS[figure] else "FAIL"
             failures += verdict == "FAIL"
             print(f"set {name} {figure} {value:.5f} limit {LIMITS[figure]} {verdict}")
