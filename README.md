@@ -8,41 +8,69 @@ new levels on. The requantization error goes through an IEEE 1180 inverse DCT an
 motion compensation. It is built flat in IHP SG13G2 as `helvetios_rq` at 117.5 MHz, with eight SRAM
 macros, and is configured over the chip's register ring.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The RTL is frozen (commit 693d55a, see `doc/plan.rst`). The design is placed, scan-stitched, clocked and
-globally routed at full size, and detailed routing is running. It is not signed off: the full
-`signoff run` has not been made on a routed database yet. Figures below name the commit or the run
-that made them.
+The RTL is frozen (commit 693d55a, see `doc/plan.rst`). The design has been taken through the whole flow
+once at full size: synthesis, floorplan, scan, grid, placement, scan stitching, clock tree, global and
+detailed routing, a timing ECO, fill and GDS (run 11 in `runs/`), and `make signoff` ran the full
+`signoff run` and the project's checks on it, from commit 71681c2. It is not signed off. Setup at the
+slow corner misses by 5.3 ns, and slew, capacitance and clock slew limits are broken on the long
+nets that cause it. Those misses stand in `signoff/pending`. The next step is setup repair on
+global-route parasitics before detailed routing, which a trial brought to +0.052 ns at global route
+(see the record in `runs/fanout_and_naming.rst`).
 
 | Closed | Open |
 |---|---|
-| specification, interface and review tables (`doc/`) | detailed routing, ECO, fill and GDS of the frozen netlist |
-| RTL of every unit, frozen at 693d55a, 87,644 logic cells | full `signoff run` in both modes at every corner |
-| bench: 12 runs pass, coverage 100% of lines and branches less 19 written exclusions | hold, IR drop, DRC, LVS and power on the routed layout |
-| no net but the clocks' over the fanout limit of 8 after placement | three mutant survivors that no port sequence tells apart |
-| clock tree with early SRAM taps, setup +0.027 ns slow, hold +0.077 ns fast (run 11) | the late I/O change (ECO) |
-| global routing with no overflow, antennas repaired (run 11) | field pictures beyond 4 field lines, matrices per program |
-| RTL comparison, equivalence, structure, crossings and gate-level runs pass on the globally routed netlist | |
-| read-to-port bound of 14 cycles, IEEE 1180 on the model and on the RTL, reciprocal proof, four-state reset check, scan shift | |
+| specification, interface and review tables (`doc/`) | setup at the slow corner: -5.318 ns, 844 endpoints |
+| RTL of every unit, frozen at 693d55a, 87,644 logic cells | slew (560 pins) and capacitance (114 pins) at the slow corner |
+| bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | clock pin slew on one leaf net (2 pins, 1,433 ps at the typical corner) |
+| coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | three mutant survivors that no port sequence tells apart |
+| hold at every corner and mode after the ECO, worst +0.174 ns at the fast corner | the late I/O change (ECO) |
+| routing clean in the router's check, antennas, placement, grid, macros, power | field pictures beyond 4 field lines, matrices per program |
+| port registers within 0.27 ns of the register mean; SDC, exceptions and constraints checks | |
+| read-to-port bound of 14 cycles, IEEE 1180 on the model and on the RTL, reciprocal proof, four-state reset check, scan shift on the final netlist, floorplan check | |
+
+## Sign-off
+
+`make signoff THREADS=8` at commit 71681c2 rebuilt the stages from the final database on (fill and
+GDS) and ran `signoff run signoff/helvetios_rq.toml` (logs in `build/signoff/helvetios_rq`) and the
+project's checks. Its results by group:
+
+| Group | Check | Result |
+|---|---|---|
+| function | lock, design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24 runs on the synthesized and the final netlist) |
+| logic | size, equiv, structure, crossings | pass |
+| logic | rtl | still running when this table was written; it passed 6 of 6 on the placed netlist of the same RTL and synthesis (run 11, 838 s) |
+| timing | slack | fail: setup func slow -5.318 ns; hold and every other mode and corner pass |
+| timing | electrical | fail: slew and capacitance in both modes at all three corners |
+| timing | clocks | fail: clock pin slew at the typical corner (2 pins); latency and port skew pass |
+| timing | corners, parasitics, sdc, constrained, exceptions | pass |
+| layout | placement, macros, grid, routing, antenna, power | pass |
+| layout | ir | pass: 0.10% static drop on VDD, fed over its 112 TopMetal1 pin shapes |
+| decks | drc (main rules), lvs | still running when this table was written |
+
+The project's own checks all passed in the same run: read-to-port count 14 (limit 14), IEEE 1180 on
+the model and on the RTL, the four-state reset simulation of the synthesized netlist, the scan shift
+through all eight chains of the final netlist, and the floorplan check (54.1% less the keep-out).
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, slow corner | 8.51 ns, setup slack 0 or more | +0.027 ns after the clock tree; routed figure not yet made | run 11, `runs/` |
-| hold, fast corner, 50 ps | 0 or more | +0.077 ns after the clock tree | run 11 |
-| register ring, 25 MHz | 40 ns | met at placement | run 6 |
-| port registers from the register mean | 500 ps | -0.158 to +0.139 ns, slow corner | run 11, clock tree |
-| throughput | 400 cycles a macroblock | 388 (`bench_mb_cycles`) | `signoff`, commit ff2b102 |
-| coefficient-buffer read to output port | 14 cycles | 14 | `make latency`, commit ff2b102 |
-| outline | 3:2 at 52% less the keep-out | core 2,890 x 1,930 um, die 2,930 x 1,970 um, 54.1% at detailed placement | `scripts/check_floorplan.py`, run 11 |
+| core clock, slow corner | 8.51 ns, setup slack 0 or more | -5.318 ns (misses) | `signoff`, 71681c2 |
+| hold, 50 ps uncertainty | 0 or more | +0.174 ns worst, fast corner | `signoff`, 71681c2 |
+| port registers from the register mean | 500 ps | within 0.27 ns | run 11, ECO stage |
+| throughput | 400 cycles a macroblock | 388 (`bench_mb_cycles`) | `signoff`, 71681c2 |
+| coefficient-buffer read to output port | 14 cycles | 14 | `make latency`, 71681c2 |
+| outline | 3:2 at 52% less the keep-out | core 2,890 x 1,930 um, die 2,930 x 1,970 um (5.77 mm2), 54.1% at detailed placement | `scripts/check_floorplan.py`, run 11 |
 | keep-out | 150 x 150 um at the south-east, empty | empty | `scripts/check_floorplan.py`, run 11 |
-| cells | estimate 31,000; locked bar 93,000 | 87,644 logic cells at 4 multipliers | synthesis, commit d2d49bc |
-| scan | full scan, eight chains | 17,162 flops, 7 x ~2,433 and 1 x 129 | `scripts/check_floorplan.py`, run 11 |
+| cells | estimate 31,000; locked bar 93,000 | 87,644 logic cells at 4 multipliers | synthesis, d2d49bc |
+| scan | full scan, eight chains | 17,162 flops, 7 x ~2,433 and 1 x 129; shift passes on the final netlist | `make scan_shift_final`, 71681c2 |
 | IDCT accuracy | IEEE 1180 | model passes (peak MSE 0.0115); RTL equals the model on all 3,840,064 samples | `make ieee1180`, `make ieee1180_rtl` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff`, commit ff2b102 |
-| coverage | 90% of lines and branches | 100% and 100%, with 19 points excluded for a written reason | `signoff`, commit ff2b102 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff`, 71681c2 |
+| coverage | 90% of lines and branches | 100% and 100%, with 19 points excluded for a written reason | `signoff`, 71681c2 |
+| static IR drop | 3% a rail | 0.10% on VDD | `signoff`, 71681c2 |
+| power | | about 120 mW (88 internal, 32 switching), summed from `power/instances.tsv` of the workload run | `signoff`, 71681c2 |
 
 The transform parameter is 4. Three multipliers give 85,912 cells, nearest the estimate, but about 530
 cycles a macroblock, which misses the throughput target. The derivation is in `doc/plan.rst`.
@@ -77,9 +105,9 @@ cycles a macroblock, which misses the throughput target. The derivation is in `d
   the coverage run would show it.
 - The RTL's IEEE 1180 figures in the 256 and 300 sets are taken against a reference clipped to the
   8-bit error range, so full-range accuracy rests on the model's own test and the RTL's exact match.
-- Global routing estimated clock latencies up to 5.2 ns (against 2.9 ns after the tree) and hold down
-  to -1.9 ns for registers near the luma band, where placement parasitics show neither; the routed,
-  extracted figures decide.
+- Placement parasitics miss the long nets around the window macros: a placement at +0.027 ns after the
+  tree extracted at -3.948 ns once routed. The first ECO, which repaired on extracted parasitics, sized
+  its new buffers for wires of no load and left setup at -4.017 ns.
 
 ## Layout of the repository
 
