@@ -26,7 +26,7 @@ final: $(RUN_DIR)/final.odb $(RUN_DIR)/final.gds
 
 # CI
 # The bench, the placement and the IEEE 1180 run on the RTL share two jobs under make -j2.
-ci: ci_bench ci_placement ieee1180_rtl
+ci: ci_placement ci_bench ieee1180_rtl
 
 ci_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
