@@ -40,7 +40,7 @@ project's checks. Its results by group:
 |---|---|---|
 | function | lock, design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24 runs on the synthesized and the final netlist) |
 | logic | size, equiv, structure, crossings | pass |
-| logic | rtl | still running when this table was written; it passed 6 of 6 on the placed netlist of the same RTL and synthesis (run 11, 838 s) |
+| logic | rtl | pass, 6 of 6 (final netlist against the RTL) |
 | timing | slack | fail: setup func slow -5.318 ns; hold and every other mode and corner pass |
 | timing | electrical | fail: slew and capacitance in both modes at all three corners |
 | timing | clocks | fail: clock pin slew at the typical corner (2 pins); latency and port skew pass |
