@@ -47,7 +47,8 @@ project's checks. Its results by group:
 | timing | corners, parasitics, sdc, constrained, exceptions | pass |
 | layout | placement, macros, grid, routing, antenna, power | pass |
 | layout | ir | pass: 0.10% static drop on VDD, fed over its 112 TopMetal1 pin shapes |
-| decks | drc (main rules), lvs | still running when this table was written |
+| decks | lvs | pass, 12 of 12 (Magic extraction of the GDS against the database) |
+| decks | drc (main rules) | still running when this table was written |
 
 The project's own checks all passed in the same run: read-to-port count 14 (limit 14), IEEE 1180 on
 the model and on the RTL, the four-state reset simulation of the synthesized netlist, the scan shift
