@@ -166,3 +166,14 @@ pins without a route, and the resizer stopped::
 
 The repair that the long nets need therefore belongs in the global route stage, before detailed
 routing, where the estimate is whole. That was not run in this session.
+
+A trial of that, run 12 in a scratch folder from the clock tree of run 11, repaired on global-route
+parasitics inside incremental routing before antenna repair. Before the repair the estimate was -1.019
+ns at the slow corner. repair_design added 229 buffers on 186 nets, and setup repair ended at +0.052 ns
+by the resizer's own estimate (109 endpoints to none)::
+
+    0* | ... |   -0.766 | ... |    109 | compensation.lane\[1\].filter.active_second\[46\]$_DFFE_PP_/D
+    final | ... |    0.052 | ... |      0 | requantization.dividend_value\[14\]$_DFF_PN0_/D
+
+The stage's own timing report and detailed routing of that trial were not reached in this session, so
+whether extraction agrees is not known.

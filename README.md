@@ -16,8 +16,8 @@ detailed routing, a timing ECO, fill and GDS (run 11 in `runs/`), and `make sign
 `signoff run` and the project's checks on it, from commit 71681c2. It is not signed off. Setup at the
 slow corner misses by 5.3 ns, and slew, capacitance and clock slew limits are broken on the long
 nets that cause it. Those misses stand in `signoff/pending`. The next step is setup repair on
-global-route parasitics before detailed routing, which a trial brought to +0.052 ns at global route
-(see the record in `runs/fanout_and_naming.rst`).
+global-route parasitics before detailed routing. In a trial the resizer ended that repair at +0.052 ns
+by its own estimate; the trial's stage report was not finished (see `runs/fanout_and_naming.rst`).
 
 | Closed | Open |
 |---|---|
