@@ -69,11 +69,11 @@ ieee1180_rtl:
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff own_checks latency ieee1180 floorplan_check scan_shift_final
 
-# The project's checks run beside the sign-off, and their log is printed after it.
+# The project's checks run beside the sign-off, and their log is printed after it. The sign-off writes its figures to runs/signoff.csv, which is committed.
 signoff: $(RUN_DIR)/final.gds
 	status=0; \
 	$(MAKE) -k own_checks > $(LOGS)/own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	wait $$checks || status=1; \
 	cat $(LOGS)/own_checks.log; \
 	exit $$status

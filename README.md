@@ -25,7 +25,7 @@ by its own estimate; the trial's stage report was not finished (see `runs/fanout
 | RTL of every unit, frozen at 693d55a, 87,644 logic cells | slew (560 pins) and capacitance (114 pins) at the slow corner |
 | bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | clock pin slew on one leaf net (2 pins, 1,433 ps at the typical corner) |
 | coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | three mutant survivors that no port sequence tells apart |
-| hold at every corner and mode after the ECO, worst +0.174 ns at the fast corner | the late I/O change (ECO) |
+| hold at every corner and mode after the ECO, worst +0.023 ns at the fast corner | the late I/O change (ECO) |
 | routing clean in the router's check, antennas, placement, grid, macros, power | field pictures beyond 4 field lines, matrices per program |
 | port registers within 0.27 ns of the register mean; SDC, exceptions and constraints checks | |
 | read-to-port bound of 14 cycles, IEEE 1180 on the model and on the RTL, reciprocal proof, four-state reset check, scan shift on the final netlist, floorplan check | |
@@ -34,21 +34,23 @@ by its own estimate; the trial's stage report was not finished (see `runs/fanout
 
 `make signoff THREADS=8` at commit 71681c2 rebuilt the stages from the final database on (fill and
 GDS) and ran `signoff run signoff/helvetios_rq.toml` (logs in `build/signoff/helvetios_rq`) and the
-project's checks. Its results by group:
+project's checks. It ended SIGNOFF FAIL: 26 checks passed, and slack, electrical, clocks and record
+failed, all four listed in `signoff/pending`. Its results by group:
 
 | Group | Check | Result |
 |---|---|---|
 | function | lock, design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24 runs on the synthesized and the final netlist) |
+| project | goals, record | goals pass (`bench_mb_cycles` 388); record fails, because the run was made without `--record` |
 | logic | size, equiv, structure, crossings | pass |
 | logic | rtl | pass, 6 of 6 (final netlist against the RTL) |
-| timing | slack | fail: setup func slow -5.318 ns; hold and every other mode and corner pass |
+| timing | slack | fail: setup func slow -5.318 ns; hold (worst +0.023 ns) and every other mode and corner pass |
 | timing | electrical | fail: slew and capacitance in both modes at all three corners |
 | timing | clocks | fail: clock pin slew at the typical corner (2 pins); latency and port skew pass |
 | timing | corners, parasitics, sdc, constrained, exceptions | pass |
 | layout | placement, macros, grid, routing, antenna, power | pass |
 | layout | ir | pass: 0.10% static drop on VDD, fed over its 112 TopMetal1 pin shapes |
 | decks | lvs | pass, 12 of 12 (Magic extraction of the GDS against the database) |
-| decks | drc (main rules) | still running when this table was written |
+| decks | drc (main rules) | pass, 3 of 3 |
 
 The project's own checks all passed in the same run: read-to-port count 14 (limit 14), IEEE 1180 on
 the model and on the RTL, the four-state reset simulation of the synthesized netlist, the scan shift
@@ -59,7 +61,7 @@ through all eight chains of the final netlist, and the floorplan check (54.1% le
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core clock, slow corner | 8.51 ns, setup slack 0 or more | -5.318 ns (misses) | `signoff`, 71681c2 |
-| hold, 50 ps uncertainty | 0 or more | +0.174 ns worst, fast corner | `signoff`, 71681c2 |
+| hold, 50 ps uncertainty | 0 or more | +0.023 ns worst, fast corner | `signoff`, 71681c2 |
 | port registers from the register mean | 500 ps | within 0.27 ns | run 11, ECO stage |
 | throughput | 400 cycles a macroblock | 388 (`bench_mb_cycles`) | `signoff`, 71681c2 |
 | coefficient-buffer read to output port | 14 cycles | 14 | `make latency`, 71681c2 |
@@ -71,7 +73,7 @@ through all eight chains of the final netlist, and the floorplan check (54.1% le
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff`, 71681c2 |
 | coverage | 90% of lines and branches | 100% and 100%, with 19 points excluded for a written reason | `signoff`, 71681c2 |
 | static IR drop | 3% a rail | 0.10% on VDD | `signoff`, 71681c2 |
-| power | | about 120 mW (88 internal, 32 switching), summed from `power/instances.tsv` of the workload run | `signoff`, 71681c2 |
+| power | | 120.46 mW (`power_mw`, workload run) | `signoff`, 71681c2 |
 
 The transform parameter is 4. Three multipliers give 85,912 cells, nearest the estimate, but about 530
 cycles a macroblock, which misses the throughput target. The derivation is in `doc/plan.rst`.
