@@ -27,7 +27,7 @@ by its own estimate; the trial's stage report was not finished (see `runs/fanout
 | coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | three mutant survivors that no port sequence tells apart |
 | hold at every corner and mode after the ECO, worst +0.023 ns at the fast corner | the late I/O change (ECO) |
 | DRC (the kit's main rules) and LVS of the final GDS; routing, antennas, placement, grid, macros, power, IR drop 0.10% | field pictures beyond 4 field lines, matrices per program |
-| port registers within 0.27 ns of the register mean; SDC, exceptions and constraints checks | |
+| port registers within 0.27 ns of the register mean; SDC, exceptions and constraints checks | the sign-off record (`runs/signoff.csv`), not yet written |
 | read-to-port bound of 14 cycles, IEEE 1180 on the model and on the RTL, reciprocal proof, four-state reset check, scan shift on the final netlist, floorplan check | |
 
 ## Sign-off
