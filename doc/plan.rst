@@ -336,12 +336,18 @@ The eight macros take 1.074 mm2. The placed cells of the run at commit f8db77a, 
 TopMetal1 stripes, 2,930 x 1,970 um. The plan's first outline of 2,260 x 1,510 um came from an estimate
 of 0.68 mm2 of cells and gave 89.6% utilization (see runs/).
 
-- The six window macros fill the north-west in three rows, two macros a row with 20 um halos and a
-  40 um gap between the columns. The first row sits at the north edge facing south (R0), the second is
-  mirrored (MX) to face it across a 160 um band, which holds the read capture registers, the alignment
-  shifters and the half-sample filters, and the third sits back to back with the second and faces the
-  logic below (R0).
-- The AXI logic takes the north-east, with the AXI pins on the eastern part of the north edge. The
+- The six window macros fill the north in two rows of three, with 20 um halos and a 40 um gap between
+  the columns. The first row sits at the north edge facing south (R0), the second is mirrored (MX) to
+  face it across a 160 um band, which holds the read capture registers, the alignment shifters and the
+  half-sample filters. Each lane's luma macros face each other in an outer column, and the two chroma
+  macros share the middle one. Every window macro has its pins in the band, so neither the write data,
+  which goes to all six, nor the chroma read data has to cross the stack. The stack is 2,433 um wide and
+  543 um tall. Runs 11 to 13 had three rows of two, the third back to back with the second and facing
+  the logic below. Its write and read data went round the east end of the stack through the band's
+  east mouth, at about three times their Steiner length, and that mouth was where global routing
+  overflowed (``runs/window_stack_trials.rst``, run 15).
+- The AXI logic takes the north-east, with the AXI pins on the north edge east of the window stack
+  (2,473 to 2,910 um). The
   level buffer and the write-back buffer sit in the south-west, mirrored to face north, beside the input
   pins on the west edge.
 - The output pins take the southern third of the east edge, above the keep-out. Ring, clock, reset and
@@ -366,9 +372,13 @@ capacitance on the long nets around the window stack, because it leaves out part
   time stays below zero.
 - Setup is repaired against the AXI and level output budgets of the late I/O change (4.6 and 3.8 ns
   in place of 3.8 and 3.0 ns), so that these paths keep the 0.8 ns that the change takes.
+- Register and macro clock pins are held to 160 ps at the slow corner, for sign-off's 150 ps at the
+  typical one, on global-route parasitics and again on the extraction in the timing ECO. A pin over it
+  gets a buffer beside it, on the same tree net, since its slew comes from a leaf wire that routing
+  takes round a macro row. The global route stage fails if any pin stays over.
 - Hold is repaired with 0.08 ns of margin on placement parasitics before that, and again after
   detailed routing in the timing ECO, on the extraction, with 0.05 ns. The ECO also repairs slew,
-  capacitance and setup with 10% and 0.05 ns of margin, and estimates the nets that it builds from
+  capacitance and setup with 10% and 0.1 ns of margin, and estimates the nets that it builds from
   their placement.
 
 Power grid

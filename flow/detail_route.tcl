@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/parasitics.tcl
+source flow/clock_slew.tcl
 load_corners $run/8_global_route.odb
 set_corner_rc
 read_built_constraints
@@ -31,5 +32,6 @@ write_db $run/9_detail_route.odb
 # TIMING
 extract_scaled $run/9_detail_route.spef
 report_corners $run/reports/9_detail_route_clock.rpt
+check_clock_pin_slew $run/reports/9_detail_route_clock_slew.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/9_detail_route_timing.rpt

@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/parasitics.tcl
+source flow/clock_slew.tcl
 load_corners $run/9_detail_route.odb
 set_corner_rc
 read_built_constraints
@@ -31,11 +32,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Repair works on the extracted parasitics of the routed nets, and incremental routing follows every net that it changes. Setup is repaired against the tighter port budgets of the late I/O change, as at global routing; hold keeps a margin, since 0.03 ns had left nothing at sign-off.
+# Clock pins that the routing left over the slew limit get a buffer beside them first (flow/clock_slew.tcl). Repair works on the extracted parasitics of the routed nets, and incremental routing follows every net that it changes. Setup is repaired against the tighter port budgets of the late I/O change, as at global routing, with 0.1 ns of margin, since in run 13 each round's rerouting took 0.10 and 0.08 ns from paths repaired to 0.05 ns; hold keeps a margin, since 0.03 ns had left nothing at sign-off.
 set_revised_port_budgets
 global_route -start_incremental
+repair_clock_pin_slew
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
@@ -125,5 +127,6 @@ foreach {check corner} {max slow min fast} {
 }
 close $report
 report_corners $run/reports/9_1_eco_clock.rpt
+check_clock_pin_slew $run/reports/9_1_eco_clock_slew.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/9_1_eco_timing.rpt

@@ -68,21 +68,21 @@ def place(inst, x, y, orient):
 
 
 # WINDOW MACROS
-# Three rows in the north-west. The first faces south across the band to the mirrored second, and the third sits back to back with the second and faces the logic below.
+# Two rows of three in the north-west. The first faces south across the band to the mirrored second, so every window macro has its pins in the band and no read or write data has to cross the stack. Each lane's luma macros face each other in an outer column, and the two chroma macros share the middle one.
 window = found["forward_luma_even"].getMaster()
 width = window.getWidth()
 height = window.getHeight()
 west = core.xMin()
-east = west + width + 2 * halo
+middle = west + width + 2 * halo
+east = middle + width + 2 * halo
 first = snap(core.yMax() - height, core.yMin(), row_height)
 second = snap(first - band - height, core.yMin(), row_height)
-third = snap(second - halo - height, core.yMin(), row_height)
 place(found["forward_luma_even"], west, first, "R0")
-place(found["backward_luma_even"], east, first, "R0")
 place(found["forward_luma_odd"], west, second, "MX")
+place(found["forward_chroma"], middle, first, "R0")
+place(found["backward_chroma"], middle, second, "MX")
+place(found["backward_luma_even"], east, first, "R0")
 place(found["backward_luma_odd"], east, second, "MX")
-place(found["forward_chroma"], west, third, "R0")
-place(found["backward_chroma"], east, third, "R0")
 
 # BUFFERS
 # Both sit on the south edge with their pins facing north, the level buffer in the corner beside the input link.
@@ -157,8 +157,9 @@ def bit_order(name):
     return (match.group(1), int(match.group(2))) if match else (name, -1)
 
 
-stack_bottom = found["forward_chroma"].getBBox().yMin() - halo
-window_east = found["backward_chroma"].getBBox().xMax() + halo
+window_macros = [found[role] for role in roles if role.startswith(("forward", "backward"))]
+stack_bottom = min(inst.getBBox().yMin() for inst in window_macros) - halo
+window_east = max(inst.getBBox().xMax() for inst in window_macros) + halo
 error_east = found["error_buffer"].getBBox().xMax() + halo
 regions = {
     # levels in, the middle of the west edge below the window macros

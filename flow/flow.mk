@@ -67,7 +67,7 @@ $(RUN_DIR)/6_detail_place.odb: $(RUN_DIR)/6_detail_place.stamp
 	$(OPENROAD) flow/detail_place.tcl > $(LOGS)/6_detail_place.log 2>&1 || { tail -20 $(LOGS)/6_detail_place.log; exit 1; }
 
 # CLOCK TREE
-ROUTE_COMMON = $(COMMON) flow/corners.tcl flow/checks.tcl flow/report_timing.tcl
+ROUTE_COMMON = $(COMMON) flow/corners.tcl flow/checks.tcl flow/report_timing.tcl flow/clock_slew.tcl
 
 $(RUN_DIR)/7_cts.stamp: $(RUN_DIR)/6_detail_place.odb FORCE
 	$(call stamp,$< $(ROUTE_COMMON) flow/cts.tcl,$(MACRO_HALO) $(THREADS))

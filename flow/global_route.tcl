@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/parasitics.tcl
+source flow/clock_slew.tcl
 load_corners $run/7_cts.odb
 set_corner_rc
 read_built_constraints
@@ -50,7 +51,7 @@ detailed_placement
 check_placement -verbose
 
 # LAYERS
-# Metal1 is kept mostly for pin access under the rails, and crowding Metal2 slows detailed routing, so the lower layers lose most of their capacity. Metal3 keeps 60%, because at 50% the east mouth of the luma band was left with 20 GCells over by one horizontal track, and antenna repair did not finish rerouting around them.
+# Metal1 is kept mostly for pin access under the rails, and crowding Metal2 slows detailed routing, so the lower layers lose most of their capacity. Metal3 keeps 60%, because at 50% the east mouth of the luma band of the earlier three-row window stack was left with 20 GCells over by one horizontal track, and antenna repair did not finish rerouting around them.
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal1 0.8
 set_global_routing_layer_adjustment Metal2 0.65
@@ -76,6 +77,16 @@ global_route -end_incremental -critical_nets_percentage 0 -allow_congestion -con
 # Long nets around the macros are estimated here from their global routes, with sign-off's capacitance factor at each corner, and repaired before detailed routing. The margins on slew and capacitance cover the gap between these estimates and extraction, and keep every SRAM input well inside its characterized transition, where its setup time is small. Setup is repaired with margin, and against the tighter port budgets of the late I/O change.
 estimate_parasitics -global_routing
 report_corners $run/reports/8_global_route_before_repair_clock.rpt
+
+# CLOCK PIN SLEW
+# Register and macro clock pins over the limit on their global routes get a buffer beside them (flow/clock_slew.tcl), ahead of the setup repair, so that it sees their new latency.
+check_clock_pin_slew $run/reports/8_global_route_clock_slew_before_repair.rpt
+global_route -start_incremental
+repair_clock_pin_slew
+detailed_placement
+global_route -end_incremental -critical_nets_percentage 0 -allow_congestion -congestion_report_file $run/reports/8_congestion_clock.rpt
+estimate_parasitics -global_routing
+
 set_revised_port_budgets
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -96,6 +107,9 @@ read_built_constraints
 report_corners $run/reports/8_global_route_clock.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/8_global_route_timing.rpt
+if {[check_clock_pin_slew $run/reports/8_global_route_clock_slew.rpt]} {
+  error "clock pins over [expr {$::clock_pin_slew_limit * 1e3}] ps at the slow corner after repair"
+}
 
 # CHECKS
 set cells_legal 1

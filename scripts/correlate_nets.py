@@ -12,6 +12,8 @@ from pathlib import Path
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 VIA = re.compile(r"^(Top)?Via(\d)")
+# The band and its east mouth are those of the three-row window stack of runs 11 to 13, whose nets runs/correlation.rst classes.
+# The two-row stack from run 17 on has its band at x 20 to 2,454 um and y 1,594 to 1,754 um.
 MOUTH = (1540.0, 1590.0, 1627.0, 1750.0)  # east mouth of the luma band, um
 BAND = (20.0, 1594.0, 1628.0, 1754.0)  # luma band between the first two macro rows, um
 COUNT = 30
