@@ -1,7 +1,6 @@
 # CLOCK PIN SLEW
 # Sign-off holds every register and macro clock pin to 150 ps at the typical corner. The flow times slow and fast only, so it holds those pins to 160 ps at the slow corner: a wire's slew there is its typical one times the slow capacitance factor of 1.12, and a cell's grows more. A leaf net that the tree builder drives across a macro row is routed round it and only its route shows the slew, so the pins are judged on global-route or extracted parasitics.
 set ::clock_pin_slew_limit 0.160
-set ::clock_slew_index 0
 
 # Slew at the slow corner of every register and macro clock pin, worst first: {slew pin net}.
 proc clock_pin_slews {} {
@@ -18,6 +17,7 @@ proc clock_pin_slews {} {
   return [lsort -real -decreasing -index 0 $rows]
 }
 
+# insert_buffer stops with signal 8 in dpl::Opendp::pointOffMacro unless a detailed_placement has set up the legalizer in the same session, so one runs first. Buffers made in the database instead leave the estimator inconsistent (EST-0104) at the next repair.
 # The register and macro clock pins over the limit on each net, and those on the same net over four fifths of it, get a buffer of their own beside them. Its input stays on the long wire, and its output drives a short one. Tree buffers on the net stay where they are, so that no subtree gets a level more.
 proc repair_clock_pin_slew {} {
   set rows [clock_pin_slews]
@@ -35,6 +35,9 @@ proc repair_clock_pin_slew {} {
       dict lappend loads $net $pin
     }
   }
+  if {[dict size $loads]} {
+    detailed_placement
+  }
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set buffers 0
   dict for {net pins} $loads {
@@ -47,21 +50,8 @@ proc repair_clock_pin_slew {} {
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $micron}]
     set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $micron}]
-    # The buffer is made in the database, since the resizer's insert_buffer stops on a single load here (a crash in its legalizer), and detailed placement legalizes it afterwards.
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_slew_$::clock_slew_index]
-    set output [odb::dbNet_create $block clknet_slew_$::clock_slew_index]
-    $output setSigType CLOCK
-    incr ::clock_slew_index
-    $buffer setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$block findNet $net]
-    [$buffer findITerm X] connect $output
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $output
-    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $pins \
+      -buffer_name clkbuf_slew -net_name clknet_slew -location [list $x $y]
     puts "CLOCK SLEW $net: [llength $pins] clock pins behind a buffer at ([format %.0f $x], [format %.0f $y]) um"
     incr buffers
   }

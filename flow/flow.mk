@@ -67,7 +67,7 @@ $(RUN_DIR)/6_detail_place.odb: $(RUN_DIR)/6_detail_place.stamp
 	$(OPENROAD) flow/detail_place.tcl > $(LOGS)/6_detail_place.log 2>&1 || { tail -20 $(LOGS)/6_detail_place.log; exit 1; }
 
 # CLOCK TREE
-ROUTE_COMMON = $(COMMON) flow/corners.tcl flow/checks.tcl flow/report_timing.tcl flow/clock_slew.tcl
+ROUTE_COMMON = $(COMMON) flow/corners.tcl flow/checks.tcl flow/report_timing.tcl
 
 $(RUN_DIR)/7_cts.stamp: $(RUN_DIR)/6_detail_place.odb FORCE
 	$(call stamp,$< $(ROUTE_COMMON) flow/cts.tcl,$(MACRO_HALO) $(THREADS))
@@ -77,21 +77,21 @@ $(RUN_DIR)/7_cts.odb: $(RUN_DIR)/7_cts.stamp
 
 # GLOBAL ROUTING
 $(RUN_DIR)/8_global_route.stamp: $(RUN_DIR)/7_cts.odb FORCE
-	$(call stamp,$< $(ROUTE_COMMON) flow/parasitics.tcl flow/global_route.tcl,$(THREADS))
+	$(call stamp,$< $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/global_route.tcl,$(THREADS))
 
 $(RUN_DIR)/8_global_route.odb: $(RUN_DIR)/8_global_route.stamp
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/8_global_route.log 2>&1 || { tail -20 $(LOGS)/8_global_route.log; exit 1; }
 
 # DETAILED ROUTING
 $(RUN_DIR)/9_detail_route.stamp: $(RUN_DIR)/8_global_route.odb FORCE
-	$(call stamp,$< $(ROUTE_COMMON) flow/parasitics.tcl flow/detail_route.tcl,$(THREADS))
+	$(call stamp,$< $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/detail_route.tcl,$(THREADS))
 
 $(RUN_DIR)/9_detail_route.odb: $(RUN_DIR)/9_detail_route.stamp
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/9_detail_route.log 2>&1 || { tail -20 $(LOGS)/9_detail_route.log; exit 1; }
 
 # TIMING ECO
 $(RUN_DIR)/9_1_eco.stamp: $(RUN_DIR)/9_detail_route.odb FORCE
-	$(call stamp,$< $(RUN_DIR)/9_detail_route.spef $(ROUTE_COMMON) flow/parasitics.tcl flow/eco.tcl,$(THREADS))
+	$(call stamp,$< $(RUN_DIR)/9_detail_route.spef $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/eco.tcl,$(THREADS))
 
 $(RUN_DIR)/9_1_eco.odb: $(RUN_DIR)/9_1_eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/9_1_eco.log 2>&1 || { tail -20 $(LOGS)/9_1_eco.log; exit 1; }
@@ -101,7 +101,7 @@ $(RUN_DIR)/9_1_eco.odb: $(RUN_DIR)/9_1_eco.stamp
 ROUND2 = $(RUN_DIR)/eco_round2
 
 $(RUN_DIR)/9_2_eco.stamp: $(RUN_DIR)/9_1_eco.odb FORCE
-	$(call stamp,$< $(RUN_DIR)/9_1_eco.spef $(ROUTE_COMMON) flow/parasitics.tcl flow/eco.tcl,$(THREADS))
+	$(call stamp,$< $(RUN_DIR)/9_1_eco.spef $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/eco.tcl,$(THREADS))
 
 $(RUN_DIR)/9_2_eco.odb: $(RUN_DIR)/9_2_eco.stamp
 	rm -rf $(ROUND2)
@@ -115,7 +115,7 @@ $(RUN_DIR)/9_2_eco.odb: $(RUN_DIR)/9_2_eco.stamp
 
 # FILL AND FINAL DATABASE
 $(RUN_DIR)/10_final.stamp: $(RUN_DIR)/9_2_eco.odb FORCE
-	$(call stamp,$< $(ROUTE_COMMON) flow/parasitics.tcl flow/final.tcl,$(THREADS))
+	$(call stamp,$< $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/final.tcl,$(THREADS))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/10_final.stamp
 	$(OPENROAD) flow/final.tcl > $(LOGS)/10_final.log 2>&1 || { tail -20 $(LOGS)/10_final.log; exit 1; }
