@@ -71,6 +71,13 @@ ci_placement: $(RUN_DIR)/5_1_scan_chains.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 	openroad -python -exit scripts/check_floorplan.py $<
 
+# CHECK FAILURES
+# Each of the project's own checks is run once on a bad input made from the committed files or from copies of the databases in build/helvetios_rq, and must fail on it (runs/check_failures.rst). It takes about 40 minutes and needs a run of make up to the final database, so it is left out of ci.
+.PHONY: check_failures
+
+check_failures:
+	python3 scripts/check_failures.py --build build/check_failures
+
 # LAYOUT PICTURE
 image: $(RUN_DIR)/6_detail_place.odb
 	IMAGE_DB=$< IMAGE_FILE=$(abspath $(RUN_DIR))/placed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RUN_DIR))/xdg \

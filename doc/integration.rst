@@ -152,7 +152,7 @@ AXI pins of the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO moves every ``axi_*`` pin to the northern two thirds of the east edge, on Metal3 in the shape of
-the level output pins, on every second Metal3 track (0.84 um apart) from the top of the core down. The
+the level output pins, on every third Metal3 track (1.26 um apart) from the top of the core down. The
 order is that of the committed pin file ``eco/axi_pins.txt``, from north to south by channel and in name
 and bit order within each channel:
 
@@ -167,7 +167,8 @@ and bit order within each channel:
    ``axi_awsize``, ``axi_awvalid``
 
 With the 394 lines of the pin file this rule puts ``axi_wdata[0]`` at y = 1,946.70 um and
-``axi_awvalid`` at y = 1,616.58 um. The exact rectangles are those of the ECO revision's abstract LEF,
+``axi_awvalid`` at y = 1,451.52 um. Pins two tracks apart would fill all ten derated Metal3 tracks of
+an edge GCell in global routing, where three tracks leave at most seven AXI routes to each (run 13). The exact rectangles are those of the ECO revision's abstract LEF,
 which is to be written from its final database. The north edge then carries no pins.
 
 Outline and placement

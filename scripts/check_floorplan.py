@@ -46,6 +46,38 @@ def overlaps(box, x1, y1, x2, y2):
     return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
 
 
+def wire_segments(wire):
+    """Layer and box of each segment and via of a routed wire, read with the wire decoder."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    previous = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            previous = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+            x, y = point[0], point[1]
+            start = previous or (x, y)
+            yield layer, (min(start[0], x), min(start[1], y), max(start[0], x), max(start[1], y))
+            previous = (x, y)
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            layer = via.getTopLayer()
+            if previous:
+                yield via.getBottomLayer(), previous + previous
+                yield layer, previous + previous
+
+
+def box_overlaps(box, x1, y1, x2, y2):
+    return box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1
+
+
 def settings(path):
     values = {}
     with open(path) as file:
@@ -97,7 +129,7 @@ for net in block.getNets():
             if overlaps(box, *hole):
                 failures.append(f"grid shape of {net.getName()} on {box.getTechLayer().getName()}")
     wire = net.getWire()
-    if wire and overlaps(wire.getBBox(), *hole):
+    if wire and any(box_overlaps(box, *hole) for layer, box in wire_segments(wire)):
         failures.append(f"wire of {net.getName()}")
 blocked = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
            if obstruction.getBBox().xMin() <= hole[0] and obstruction.getBBox().yMax() >= hole[3]}
@@ -221,10 +253,10 @@ for net in block.getNets():
     wire = net.getWire()
     if not wire:
         continue
-    for shape in odb.getWireShapes(wire) if hasattr(odb, "getWireShapes") else []:
-        layer = shape.getTechLayer()
-        if layer is not None and layers.index(layer.getName()) > layers.index(TOP_SIGNAL_LAYER):
-            failures.append(f"{net.getName()} on {layer.getName()}")
+    over = sorted({layer.getName() for layer, box in wire_segments(wire)
+                   if layer is not None and layers.index(layer.getName()) > layers.index(TOP_SIGNAL_LAYER)})
+    for name in over:
+        failures.append(f"{net.getName()} on {name}")
 report("floorplan_layers", failures[:50] if len(failures) > 50 else failures,
        f"signals {match.group(1)}-{match.group(2)}" if match else "signals unknown")
 
