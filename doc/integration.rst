@@ -76,14 +76,14 @@ at that time (see Clocks). The minimum delay is 0 for every port.
      - Ports
      - Edge
      - Layer
-     - Span (um, run 11)
+     - Span (um, run 18)
      - Base budget
      - ECO budget
    * - levels in
      - ``in_valid``, ``in_ready``, ``in_data[31:0]``, ``in_scale[7:0]``
      - west
      - Metal3
-     - y 967.68 to 1,002.12
+     - y 1,142.40 to 1,176.84
      - 3.4 ns
      - 3.4 ns
    * - levels out
@@ -97,7 +97,7 @@ at that time (see Clocks). The minimum delay is 0 for every port.
      - every ``axi_*`` port, 394 pins
      - north
      - Metal2, Metal4
-     - x 1,649.28 to 1,912.32, and ``axi_rid[3]``, ``axi_bid[3:0]`` at x 2,905.92 to 2,909.76
+     - x 2,473.92 to 2,717.76, and ``axi_rid[3]``, ``axi_bid[3:0]`` at x 2,905.92 to 2,909.76
      - 3.8 ns
      -
    * - AXI4 master (ECO)

@@ -108,22 +108,26 @@ hold_unchanged detailed_placement
 check_placement -verbose
 
 # CHANGED NETS
-# Every net whose pins changed, or whose cells were resized or moved, loses its wires, and so does every AXI port net.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
+# Every net whose pins changed, or whose cells were resized or moved, loses its wires, and so does every AXI port net in the first round.
+proc unroute_changed {before port_nets} {
+  set changed 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $port_nets $name] && [dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
   }
-  set name [$net getName]
-  if {![dict exists $port_nets $name] && [dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
+  return $changed
 }
+set changed [unroute_changed $before $port_nets]
 puts "ECO nets rerouted $changed"
 global_route -end_incremental -critical_nets_percentage 0 -allow_congestion
 
@@ -167,7 +171,57 @@ if {[check_antennas]} {
   hold_unchanged {repair_antennas sg13g2_antennanp -ratio_margin 20}
   detailed_route {*}$route_arguments
 }
+
+# SECOND ROUND ON THE EXTRACTION
+# The first round sizes the port nets on their placement estimate. Once routed, a port net that runs along the east edge loads its driver with more wire than that, so the block is extracted and repaired once more, with the new and changed nets again estimated from placement and the rest extracted. The setup margin is the flow's ECO margin.
+# flow/parasitics.tcl's extract_scaled defines the extraction corner each time it runs, and this session extracts twice, so the corner is defined once here.
+proc extract_round {spef} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner 1
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  write_corner_spefs $spef
+  read_corner_spefs $spef
+}
+extract_round $run/eco_round1.spef
+report_port_margin $run/reports/eco_port_margin_round1.rpt
+set round1 {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set round1 [$net getName] [net_pins $net]
+  }
+}
+global_route -start_incremental
+estimate_parasitics -placement
+read_corner_spefs $run/eco_round1.spef
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05
+report_port_margin $run/reports/eco_port_margin_round2_repaired.rpt
+hold_unchanged detailed_placement
+check_placement -verbose
+set changed2 [unroute_changed $round1 {}]
+puts "ECO second round nets rerouted $changed2"
+global_route -end_incremental -critical_nets_percentage 0 -allow_congestion
+if {$changed2} {
+  detailed_route {*}$route_arguments
+}
+
+# Antenna diodes and routing are repeated while the count of nets over falls, as in the flow's final stage.
+set violations [check_antennas]
+for {set round 1} {$round <= 3 && $violations} {incr round} {
+  hold_unchanged {repair_antennas sg13g2_antennanp -ratio_margin 20}
+  detailed_route {*}$route_arguments
+  set previous $violations
+  set violations [check_antennas]
+  if {$violations >= $previous} {
+    break
+  }
+}
 check_antennas -report_file $run/reports/eco_antennas.rpt
+puts "ECO antenna nets over their ratio: $violations"
 
 # CELLS ADDED, RESIZED, MOVED AND REMOVED
 # Fill is left out, since it is taken out and placed again. The share counts each cell once, against the cells of the base.
@@ -199,8 +253,8 @@ dict for {name cell} $cells_before {
 set touched [llength [lsort -unique [concat [lmap cell $resized {lindex $cell 0}] [lmap cell $moved {lindex $cell 0}]]]]
 set share [expr {100.0 * ([llength $added] + $touched) / [dict size $cells_before]}]
 set report [open $run/reports/eco_changes.rpt w]
-puts $report [format "ECO cells added %d, resized %d, moved %d, removed %d, of %d: %.2f%% added, resized or moved; nets rerouted %d" \
-  [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $cells_before] $share $changed]
+puts $report [format "ECO cells added %d, resized %d, moved %d, removed %d, of %d: %.2f%% added, resized or moved; nets rerouted %d and %d" \
+  [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $cells_before] $share $changed $changed2]
 foreach {title cells} [list added $added resized $resized moved $moved removed $removed] {
   puts $report "\n[string toupper $title]"
   puts $report [join $cells "\n"]
@@ -223,7 +277,7 @@ write_def $run/final.def
 write_verilog $run/final.v
 
 # TIMING
-extract_scaled $run/final.spef
+extract_round $run/final.spef
 report_port_margin $run/reports/eco_port_margin.rpt
 report_corners $run/reports/eco_clock.rpt
 source flow/report_timing.tcl

@@ -268,3 +268,18 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - not reached
      - window_stack_trials
+   * - 17
+     - 34394a2, from the global route stage dcdd232
+     - 2,890 x 1,930
+     - detailed routing, cut off in its antenna round
+     - 87,644
+     - not recorded
+     - +0.048 (the tree database of run 15)
+     - 0
+     - +0.052
+     - not reached
+     - not reached
+     - +0.071 (fast, estimate)
+     - none
+     - 0 before the antenna round
+     - run17
