@@ -511,9 +511,17 @@ since run 13's had gone with the machine that held them::
 
 All eleven failed as they should (93 s), ``floorplan_signal_layer`` with ``out_valid on TopMetal1`` and
 ``floorplan_keepout_wire`` with ``wire of out_valid``. The other 54 cases were not run again after the
-fix, and the full table above is still run 13's. The check is still run on placed databases only in
-``make ci`` and ``make signoff``; on a routed database its utilization figure counts the tree and repair
-buffers, which the 52% target does not. Its run on run 18's routed database is in ``runs/run18.rst``.
+fix, and the full table above is still run 13's.
+
+The check was then run on run 18's routed ``final.odb`` (44 s). The keep-out, pin, macro and layer
+rules passed, now reading every routed wire. Two rules of the placed design misjudged the routed one:
+the flop rule took the hold repair's ``sg13g2_dlygate4sd3_1`` delay cells for latches (its pattern
+``sg13g2_dl`` meant ``dlh`` and ``dll``), and the chain trace stopped at the delay cells that hold repair
+puts on shift paths. The pattern now names the latches, and both traces pass through delay cells as
+through buffers. After that only the utilization rule fails on the routed database (95.7%, since it
+counts fill, tree and repair cells against the 52% target of the floorplan), so ``make ci`` and
+``make signoff`` still run the check on placed databases only. ``floorplan_scan_flops`` and
+``floorplan_scan_chains`` failed as they should again after the change (29 s).
 
 Not shown
 ---------

@@ -261,7 +261,7 @@ report("floorplan_layers", failures[:50] if len(failures) > 50 else failures,
        f"signals {match.group(1)}-{match.group(2)}" if match else "signals unknown")
 
 # SCAN FLOPS
-# Every flop is a scan flop whose enable comes from scan_en through buffers only.
+# Every flop is a scan flop whose enable comes from scan_en through buffers (and the delay cells of hold repair) only.
 
 
 def source(net):
@@ -269,7 +269,7 @@ def source(net):
         if any(True for _ in net.getBTerms()):
             return next(iter(net.getBTerms())).getName()
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
+        if len(drivers) != 1 or not re.match(r"sg13g2_(buf|dlygate)", drivers[0].getInst().getMaster().getName()):
             return None
         inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
         net = inputs[0].getNet()
@@ -280,7 +280,7 @@ failures = []
 flops = []
 for inst in cells:
     master = inst.getMaster().getName()
-    if re.match(r"sg13g2_(df|dl|sdf)", master):
+    if re.match(r"sg13g2_(df|dl[hl]|sdf)", master):
         if not master.startswith("sg13g2_sdf"):
             failures.append(f"{inst.getName()} is a plain {master}")
             continue
@@ -290,7 +290,7 @@ for inst in cells:
 report("scan_flops", failures, f"{len(flops)} scan flops")
 
 # SCAN CHAINS
-# Each chain is traced back from scan_out[i] through buffers, Q and SCD to scan_in[i]. Chain 7 holds the ring_clk registers and the others the clk registers, and no chain ends on a synchronizer's first stage.
+# Each chain is traced back from scan_out[i] through buffers, hold delay cells, Q and SCD to scan_in[i]. Chain 7 holds the ring_clk registers and the others the clk registers, and no chain ends on a synchronizer's first stage.
 
 
 def driver(net):
@@ -302,7 +302,7 @@ def driver(net):
         if len(drivers) != 1:
             return None
         inst = drivers[0].getInst()
-        if not inst.getMaster().getName().startswith("sg13g2_buf"):
+        if not re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
             return drivers[0]
         net = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()][0].getNet()
     return None
