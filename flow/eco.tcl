@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/parasitics.tcl
 source flow/clock_slew.tcl
+source flow/sram_slew.tcl
 load_corners $run/9_detail_route.odb
 set_corner_rc
 read_built_constraints
@@ -32,11 +33,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Clock pins that the routing left over the slew limit get a buffer beside them first (flow/clock_slew.tcl). Repair works on the extracted parasitics of the routed nets, and incremental routing follows every net that it changes. Setup is repaired against the tighter port budgets of the late I/O change, as at global routing, with 0.1 ns of margin, since in run 13 each round's rerouting took 0.10 and 0.08 ns from paths repaired to 0.05 ns; hold keeps a margin, since 0.03 ns had left nothing at sign-off.
+# Clock pins that the routing left over the slew limit get a buffer beside them first (flow/clock_slew.tcl), and SRAM inputs near their slew limit after the electrical repair get one too (flow/sram_slew.tcl). Repair works on the extracted parasitics of the routed nets, and incremental routing follows every net that it changes. Setup is repaired against the tighter port budgets of the late I/O change, as at global routing, with 0.1 ns of margin, since in run 13 each round's rerouting took 0.10 and 0.08 ns from paths repaired to 0.05 ns; hold keeps a margin, since 0.03 ns had left nothing at sign-off.
 set_revised_port_budgets
 global_route -start_incremental
 repair_clock_pin_slew
 repair_design -slew_margin 10 -cap_margin 10
+repair_sram_input_slew
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -108,17 +110,7 @@ read_built_constraints
 
 # SRAM INPUTS
 # The macros' clock taps come early, so hold at their inputs is reported at the fast corner beside setup at the slow one.
-set sram_inputs {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "A_CLK"} {
-      lappend sram_inputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-}
+set sram_inputs [sram_input_pins]
 set report [open $run/reports/9_1_eco_sram_inputs.rpt w]
 puts $report "SRAM input pins [llength $sram_inputs]"
 foreach {check corner} {max slow min fast} {
@@ -126,6 +118,7 @@ foreach {check corner} {max slow min fast} {
   puts $report [format "%-5s %-5s worst slack %8.3f ns at %s" $check $corner [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 close $report
+report_sram_input_slew $run/reports/9_1_eco_sram_slew.rpt
 report_corners $run/reports/9_1_eco_clock.rpt
 check_clock_pin_slew $run/reports/9_1_eco_clock_slew.rpt
 source flow/report_timing.tcl

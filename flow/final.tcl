@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/parasitics.tcl
 source flow/clock_slew.tcl
+source flow/sram_slew.tcl
 load_corners $run/9_2_eco.odb
 set_corner_rc
 read_built_constraints
@@ -40,5 +41,6 @@ write_verilog $run/final.v
 extract_scaled $run/final.spef
 report_corners $run/reports/10_final_clock.rpt
 check_clock_pin_slew $run/reports/10_final_clock_slew.rpt
+report_sram_input_slew $run/reports/10_final_sram_slew.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/10_final_timing.rpt
