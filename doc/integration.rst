@@ -9,8 +9,10 @@ The ECO revision (``helvetios_rq_eco``) moves them to the east edge and tightens
 output budgets. The chip takes one revision for all four copies, depending on the memory fabric's
 floorplan.
 
-Ports, formats and registers are in the interface note. Figures name the run that made them. Run 11 (commit 71681c2) is the routed database that sign-off
-has judged so far, and it is not signed off.
+Ports, formats and registers are in the interface note. Figures name the run that made them. Run 19
+(commit a7e5373) is the signed-off base: its sign-off ended SIGNOFF PASS. It took the routed database
+of run 18 (commit dcdd232, a clean ``make signoff`` that missed only the slew limit of 11 SRAM inputs)
+through the ECO stage again with SRAM input buffers. Pins, tree and grid are the same in both.
 
 Hand-off views
 --------------
@@ -194,7 +196,7 @@ Keep-out for the process monitor
 The south-east corner of the core, 150 x 150 um, is left for the chip's process monitor, whose ring
 oscillators belong among core logic. The hole runs from the core corner out to the die edge, so in die
 coordinates it is x 2,759.76 to 2,930 um and y 0 to 172.68 um. It holds no cells, rows, wires or grid
-(floorplan check, run 11), and the block's own routing blockages there cover Metal1 to TopMetal1.
+(floorplan check, runs 18 and 19, which now also reads routed wires), and the block's own routing blockages there cover Metal1 to TopMetal1.
 
 The abstract leaves this corner out of every obstruction, so the chip can place the monitor in it and
 wire it out across the south or east edge of the block. A placer that takes the block's outline as
@@ -226,8 +228,8 @@ straps run east to west and join the stripes with TopVia2 where they cross them 
 grid over each copy with only ``add_pdn_connect``). Every stripe of both nets should be crossed by a
 strap of its net, because the rails are fed only through the TopMetal1 stripes.
 
-Sign-off's static IR drop on run 11 was 0.10% (1.2 mV) on each rail, with ideal supplies on every
-TopMetal1 pin shape. That holds only where the chip's straps are dense enough to act as such a supply.
+Sign-off's static IR drop on run 19 was 0.095% (1.14 mV) on ``VSS`` and 0.062% (0.75 mV) on ``VDD``,
+with ideal supplies on every TopMetal1 pin shape. That holds only where the chip's straps are dense enough to act as such a supply.
 The drop with the chip's real strap pitch and pads has not been analysed.
 
 Clocks
@@ -239,21 +241,21 @@ Clocks
    * - Clock
      - Functional mode
      - Shift mode
-     - Insertion delay to the register mean, slow / typical / fast (run 11)
+     - Insertion delay to the register mean, slow / typical / fast (run 19)
    * - ``clk``
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 2.688 / 1.665 / 1.094 ns
+     - 2.503 / 1.551 / 1.017 ns
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - 40 ns
-     - 0.494 / 0.307 / 0.202 ns
+     - 0.506 / 0.314 / 0.206 ns
 
 ``clk`` and ``ring_clk`` are asynchronous, and every crossing inside the block goes through its own
 synchronizers. The SDCs give 0.25 ns of setup and 0.05 ns of hold uncertainty. The budgets of the pin
 table count from the mean arrival above, so the chip's tree must clock the registers at the block's
-ports at that arrival, within the 0.275 ns by which the block's own port registers stray from it in
-run 11. The timing models give the clock tree delay at each corner (``min_clock_tree_path`` and
+ports at that arrival, within the 0.264 ns by which the block's own port registers stray from it in
+run 19 (slow corner). The timing models give the clock tree delay at each corner (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on the clock pins) for the chip's tree builder.
 
 Resets
@@ -294,13 +296,13 @@ on ``ring_clk``, so no chain crosses a domain. Sign-off times two modes:
 In functional use the chip holds ``scan_mode``, ``scan_en`` and every ``scan_in`` low. ``scan_mode``
 bypasses the reset synchronizers, so both resets must be held inactive while the chains shift.
 ``scan_en`` is also the test enable of every clock gate. The scan shift was simulated through all eight
-chains of run 11's final netlist. Capture with ``scan_mode`` high and ``scan_en`` low is not a timed
+chains of run 19's final netlist. Capture with ``scan_mode`` high and ``scan_en`` low is not a timed
 mode, and no test patterns have been made.
 
 Power
 -----
 
-Sign-off's power figure on run 11 (commit 71681c2) is 120.46 mW for one copy, at the typical corner
+Sign-off's power figure on run 19 (commit a7e5373) is 120.13 mW for one copy, at the typical corner
 (1.20 V, 25 C) over the bench's workload run (246 us, ``clk`` at 8.51 ns). Of that, 38.27 mW is in the
 clock network, 5.43 mW in the SRAM macros and 0.03 mW is leakage. The activity comes from a simulation
 without cell delays, so glitch power is left out. Four copies draw about 480 mW, about 400 mA at 1.20 V.
@@ -308,7 +310,7 @@ without cell delays, so glitch power is left out. Four copies draw about 480 mW,
 Timing
 ------
 
-Worst slack in ns from sign-off's run on run 11 (commit 71681c2), which times each mode at each corner
+Worst slack in ns from sign-off's run on run 19 (commit a7e5373), which times each mode at each corner
 in a session of its own on its own extraction. This table is replaced by the figures of the release run.
 
 .. list-table::
@@ -320,26 +322,32 @@ in a session of its own on its own extraction. This table is replaced by the fig
      - Hold
    * - ``func``
      - slow
-     - -5.318
-     - +0.106
+     - +0.191
+     - +0.229
+   * - ``func``
+     - typical
+     - +2.508
+     - +0.127
    * - ``func``
      - fast
-     - +2.864
-     - +0.023
+     - +3.213
+     - +0.038
    * - ``shift``
      - slow
-     - +18.726
-     - +0.106
+     - +18.694
+     - +0.229
+   * - ``shift``
+     - typical
+     - +19.905
+     - +0.127
    * - ``shift``
      - fast
-     - +20.611
-     - +0.023
+     - +20.608
+     - +0.038
 
-Setup at the slow corner misses in the functional mode on 844 endpoints inside the block, the worst into
-the data input of a window macro. Slew and capacitance limits are broken on the same long nets, and
-clock pin slew on one leaf net at the typical corner. The timing models hold only the paths through the
-ports, so these internal misses do not show at the chip. The ECO revision has not been through sign-off
-yet.
+Through the ports, the worst output setup in the functional mode is +2.611 ns at slow (``axi_bready``).
+Every check of sign-off passed, electrical limits included (SRAM inputs worst 0.469 ns against 0.595 ns
+at slow). The ECO revision has not been through sign-off yet.
 
 Estimates and what was not run
 ------------------------------
@@ -355,5 +363,6 @@ Estimates and what was not run
 - IR drop is static, with ideal supplies at the block's pins. No dynamic drop was analysed.
 - No flat timing of a chip with the block's netlist and SPEF has been run, nor a chip timed with the
   models, so the models have not been compared with flat timing.
-- The views of run 11 come from a trial of ``make handoff`` on that run's database. The views of the
-  release and of the ECO revision are to be made from their own final databases.
+- The base's views were built from run 19's database and checked by the target (same pins in the LEF
+  and in the four Liberty models). The views of the ECO revision are to be made from its own final
+  database, and those of the release from the release run's.

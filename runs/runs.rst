@@ -273,7 +273,7 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - 2,890 x 1,930
      - detailed routing, cut off in its antenna round
      - 87,644
-     - not recorded
+     - 1.93
      - +0.048 (the tree database of run 15)
      - 0
      - +0.052
@@ -283,3 +283,33 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0 before the antenna round
      - run17
+   * - 18
+     - dcdd232, from an empty build folder
+     - 2,890 x 1,930
+     - sign-off
+     - 87,644
+     - 1.93
+     - +0.048
+     - 0
+     - +0.052
+     - -0.007 routed, +0.298 after one ECO round, +0.267 after two
+     - +0.267
+     - +0.038 (fast)
+     - none
+     - 0
+     - run18
+   * - 19
+     - a7e5373, from run 18's routed database
+     - 2,890 x 1,930
+     - sign-off, SIGNOFF PASS
+     - 87,644
+     - 1.93
+     - +0.048
+     - 0
+     - +0.052
+     - +0.108 after one ECO round, +0.191 after two
+     - +0.191
+     - +0.038 (fast)
+     - none
+     - 0
+     - run19

@@ -1,16 +1,16 @@
 name,figure,value
 helvetios_rq,bench_cycles,28948
 helvetios_rq,bench_mb_cycles,388
-helvetios_rq,cell_area_um2,2.06117e+06
+helvetios_rq,cell_area_um2,2.05651e+06
 helvetios_rq,core_area_um2,5.55965e+06
 helvetios_rq,die_area_um2,5.7721e+06
-helvetios_rq,excepted_endpoints,15116
+helvetios_rq,excepted_endpoints,15096
 helvetios_rq,exceptions,16
-helvetios_rq,hold_slack_ns,-0.206162
+helvetios_rq,hold_slack_ns,0.037601
 helvetios_rq,max_delays_ns,48.51
 helvetios_rq,period_ns,8.51
-helvetios_rq,power_mw,120.477
-helvetios_rq,setup_slack_ns,-0.045837
+helvetios_rq,power_mw,120.133
+helvetios_rq,setup_slack_ns,0.190904
 helvetios_rq,synth_cells,184730
-helvetios_rq,timed_endpoints,85678
-helvetios_rq,wire_length_um,5.8796e+06
+helvetios_rq,timed_endpoints,85668
+helvetios_rq,wire_length_um,5.64193e+06

@@ -8,82 +8,89 @@ new levels on. The requantization error goes through an IEEE 1180 inverse DCT an
 motion compensation. It is built flat in IHP SG13G2 as `helvetios_rq` at 117.5 MHz, with eight SRAM
 macros, and is configured over the chip's register ring.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout of run 19](doc/images/routed.png)
 
-The RTL is frozen (commit 693d55a, see `doc/plan.rst`). Run 13 took the design through global routing
-with setup, slew and capacitance repair on parasitics that now match sign-off's extraction, detailed
-routing, a timing ECO, fill and GDS, and `make signoff` ran the full sign-off and the project's checks
-on it. It is not signed off. Its sign-off (`make signoff THREADS=8`, started at commit 56122c6, with the
-stages up to and including the clock tree taken from run 11, whose scripts are the same) ended SIGNOFF
-FAIL with 25 checks passed and small misses left: setup -0.046 ns on one endpoint, hold -0.206 ns on 20
-endpoints at the fast corner, one slew and one capacitance pin, one antenna net, and the clock pin slew
-that run 11 had. Run 11 had missed setup by 5.3 ns. A second ECO round and antenna rounds before fill
-(commit 491b6fd) then met hold, and a sign-off run of slack, electrical and antenna alone on that
-database left setup at -0.030 ns on three endpoints, one slew pin, one capacitance pin and one antenna
-net at a ratio of 209 against 200, all listed in `signoff/pending`. The full sign-off of that database
-was not run. The records are `runs/closure.rst` and `runs/runs.rst`.
+The picture is run 19's final database (`make image_routed`); `doc/images/placed.png` is run 18's
+detailed placement, which run 19 shares.
+
+The RTL is frozen (commit 693d55a, see `doc/plan.rst`). **Run 19 is signed off: `make signoff
+THREADS=12` at commit a7e5373 ended SIGNOFF PASS** (28 checks passed, the rest not applicable), and every
+project check passed beside it. Run 19 took run 18's routed database: run 18, a clean `make signoff` at
+commit dcdd232 from an empty build folder, went from synthesis through placement, the clock tree, global
+routing with repair on sign-off-matched parasitics, detailed routing, two timing ECO rounds, fill and
+GDS to sign-off in 3 hours, and failed only the electrical check, on 11 SRAM address and write enable
+pins over their slew limit (worst 0.852 ns against 0.595 ns at the slow corner). Commit a7e5373 makes
+the ECO stage buffer every SRAM input near its limit beside the pin. Run 19 reran the ECO rounds, fill,
+GDS and the whole sign-off in a fresh clone whose build folder was a copy of run 18's; the stages up to
+detailed routing kept their stamps (same inputs and thread count) and were not run again. A clean run
+from an empty build folder at a7e5373 has not yet been made. Figures below are run 19's unless named.
+The records are `runs/run18.rst`, `runs/run19.rst` and `runs/runs.rst`.
 
 | Closed | Open |
 |---|---|
-| specification, interface and review tables (`doc/`) | setup -0.030 ns on 3 endpoints after two ECO rounds; one slew pin (0.603 ns at an SRAM address against 0.595), one capacitance pin (380 fF against 300) and one antenna net (ratio 209 against 200); the full sign-off of that database |
-| RTL of every unit, frozen at 693d55a, 87,644 logic cells | clock pin slew (3 pins, worst 1,360 ps at the typical corner): the tree that run 13 reused from run 11 drives one leaf net from under the window stack |
-| bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | the window stack in two rows of three (runs 15 and 16), judged only at global routing |
-| coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | three mutant survivors that no port sequence tells apart |
-| correlation of the flow's parasitics with sign-off's (`runs/correlation.rst`, `runs/closure.rst`) | the late I/O change: the ECO scripts exist, but no ECO database has been routed clean or signed off |
-| DRC (the kit's main rules) and LVS of the final GDS; routing, placement, grid, macros, power, IR drop | field pictures beyond 4 field lines, matrices per program |
-| port registers within 0.28 ns of the register mean; SDC, exceptions and constraints checks | release 1.0 (`--release` on both revisions) |
-| read-to-port bound of 14 cycles, IEEE 1180 on the model and on the RTL, reciprocal proof, four-state reset check, scan shift on the final netlist, floorplan check | |
-| the sign-off record `runs/signoff.csv`, written by `signoff run --record` | |
-| hand-off view targets (`make handoff`) and chip integration notes (`doc/integration.rst`) | |
-| hold at every mode and corner after the second ECO round (worst +0.038 ns, fast corner) | |
+| SIGNOFF PASS of run 19 (a7e5373), with the project's checks | a clean `make signoff` from an empty build folder at a7e5373 or later (run 19 reused run 18's stages up to detailed routing) |
+| specification, interface and review tables (`doc/`) | |
+| RTL of every unit, frozen at 693d55a, 87,644 logic cells | |
+| bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | three mutant survivors that no port sequence tells apart |
+| coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | the late I/O change: tried on run 18's database, not finished or signed off (see Late I/O change) |
+| setup +0.191 ns and hold +0.038 ns at sign-off, both modes and all three corners (run 19) | hand-off views of the ECO revision |
+| clock pin slew (89.5 ps at typical, limit 150) with the window stack in two rows of three and a clock pin slew step at global routing; SRAM input slew (worst 0.469 ns at slow, limit 0.595) with the ECO stage's SRAM input buffers | field pictures beyond 4 field lines, matrices per program |
+| correlation of the flow's parasitics with sign-off's (`runs/correlation.rst`, `runs/closure.rst`) | release 1.0 (`--release` on both revisions) |
+| DRC (the kit's main rules), LVS, antenna, routing, placement, grid, macros, power, IR drop, electrical (run 19) | |
+| port registers within 0.264 ns of the register mean; SDC, exceptions and constraints checks | |
+| read-to-port bound of 14 cycles, IEEE 1180 on the model and on the RTL, reciprocal proof, four-state reset check, scan shift on the final netlist, floorplan check (runs 18 and 19) | |
+| the sign-off record `runs/signoff.csv`, written by `signoff run --record` (run 19) | |
+| each project check seen to fail on a bad input (`make check_failures`, `runs/check_failures.rst`) | |
+| hand-off views of the base built from run 19 (`make handoff`, all twelve, checked) and chip integration notes (`doc/integration.rst`) | |
 
 ## Sign-off
 
-`make signoff THREADS=8` ran `signoff run signoff/helvetios_rq.toml --record` on run 13 after one ECO round (logs in `build/signoff/helvetios_rq`) and the project's checks beside it. It ended SIGNOFF FAIL: 25 checks passed, antenna and electrical failed, and slack and clocks are open with rows in `signoff/pending`. Its figures are in `runs/signoff.csv`.
+`make signoff THREADS=12` ran `signoff run signoff/helvetios_rq.toml -j 8 --record` (logs in
+`build/signoff/helvetios_rq`) and the project's checks beside it, in run 18 at dcdd232 and in run 19 at
+a7e5373:
 
-| Group | Check | Result |
-|---|---|---|
-| function | lock, design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24) |
-| project | goals | pass (`bench_mb_cycles` 388, die area 5,772,100 um2) |
-| logic | size, equiv, rtl, structure, crossings | pass (rtl 6 of 6) |
-| timing | slack | open: setup -0.046 ns at the slow corner (1 of 35,350 endpoints); hold -0.206 ns at fast (20), -0.161 ns at typical (7), -0.048 ns at slow (1), all in the lane 0 filter |
-| timing | electrical | fail: one SRAM address pin at 0.603 ns (limit 0.595), one ECO buffer at 353 fF (limit 300) |
-| timing | clocks | open: 3 clock pins over 150 ps at the typical corner, worst 1,360 ps; latency and port skew pass (0.28 ns) |
-| timing | corners, parasitics, sdc, constrained, exceptions | pass |
-| layout | placement, macros, grid, routing, power, ir | pass |
-| layout | antenna | fail: one net at a ratio of 419 (limit 200) |
-| decks | lvs | pass, 12 of 12 |
-| decks | drc (main rules) | pass, 3 of 3 |
+| Group | Check | Run 19 (a7e5373): SIGNOFF PASS | Run 18 (dcdd232): SIGNOFF FAIL |
+|---|---|---|---|
+| function | design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24) | pass |
+| project | goals | pass (`bench_mb_cycles` 388, die area 5,772,100 um2) | pass |
+| project | lock | not applicable in the build's clone, which has no locked limits beside it; `signoff run --only lock` in the working tree passes | same |
+| logic | size, equiv, rtl, structure, crossings | pass (rtl 6 of 6) | pass |
+| timing | slack | pass, 39 of 39: setup +0.191 ns slow, +2.508 typical, +3.213 fast; hold +0.229 slow, +0.127 typical, +0.038 fast | pass: setup +0.267 ns, hold +0.038 ns |
+| timing | electrical | pass, 19 of 19: SRAM inputs worst 0.469 ns at slow (limit 0.5952) | fail: 11 SRAM inputs over 0.5952 ns at slow (worst 0.852 ns), one over 0.476 ns at typical |
+| timing | clocks | pass: clock pin slew 89.5 ps at typical; port registers within 0.264 ns of the mean; skew 0.512 ns | pass |
+| timing | corners, parasitics, sdc, constrained, exceptions | pass | pass |
+| layout | placement, macros, grid, routing, power, ir, antenna | pass (0 router violations, 0 antenna nets) | pass |
+| decks | lvs | pass, 12 of 12 | pass |
+| decks | drc (main rules) | pass, 3 of 3, no marker | pass |
 
-The project's own checks all passed in the same run: read-to-port count 14, IEEE 1180 on the model and on the RTL, the four-state reset simulation, the scan shift through all eight chains of the final netlist, and the floorplan check.
-
-After the second ECO round, `signoff run signoff/helvetios_rq.toml --only slack,electrical,antenna`
-on the new final database (commit ace74c3's configuration) ended SIGNOFF PARTIAL with all three open:
-
-| Check | Result after the second ECO round |
-|---|---|
-| slack | 38 of 39 items pass; setup -0.030 ns at the slow corner on 3 of 35,350 endpoints (the lane filters' select tree); hold passes everywhere, worst +0.038 ns |
-| electrical | one SRAM address pin at 0.6025 ns (limit 0.5952) at slow; one second-round buffer at 380 fF (limit 300) |
-| antenna | one window read data net at a ratio of 209 (limit 200), down from 419 |
+The project's own checks all passed in both runs: read-to-port count 14, IEEE 1180 on the model and on
+the RTL, the four-state reset simulation, the scan shift through all eight chains of the final netlist,
+and the floorplan check. `signoff/pending` is empty.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, slow corner | 8.51 ns, setup slack 0 or more | -0.030 ns (3 endpoints miss) after two ECO rounds; -0.046 ns after one | `signoff --only slack`, run 13, ace74c3; `signoff`, run 13, 56122c6 |
-| hold, 50 ps uncertainty | 0 or more | +0.038 ns after two ECO rounds; -0.206 ns after one | `signoff --only slack`, run 13, ace74c3; `signoff`, run 13, 56122c6 |
-| port registers from the register mean | 500 ps | within 0.28 ns | `signoff`, run 13 |
-| throughput | 400 cycles a macroblock | 388 (`bench_mb_cycles`) | `signoff`, run 13 |
-| coefficient-buffer read to output port | 14 cycles | 14 | `make latency`, run 13's sign-off |
-| outline | 3:2 at 52% less the keep-out; die area at most 5,772,100 um2 | core 2,890 x 1,930 um, die 2,930 x 1,970 um (5,772,100 um2), 54.1% at detailed placement | `scripts/check_floorplan.py` and `signoff` goals, run 13 |
-| keep-out | 150 x 150 um at the south-east, empty | empty | `scripts/check_floorplan.py`, run 13 |
-| cells | estimate 31,000; locked bar 93,000 | 87,644 logic cells at 4 multipliers | synthesis, d2d49bc |
-| scan | full scan, eight chains | 17,162 flops, 7 x ~2,433 and 1 x 129; shift passes on the final netlist | `make scan_shift_final`, run 13 |
-| IDCT accuracy | IEEE 1180 | model passes (peak MSE 0.0115); RTL equals the model on all 3,840,064 samples | `make ieee1180`, `make ieee1180_rtl` |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff`, run 13 |
-| coverage | 90% of lines and branches | 100% and 100%, with 19 points excluded for a written reason | `signoff`, run 13 |
-| static IR drop | 3% a rail | pass (`ir`) | `signoff`, run 13 |
-| power | | 120.48 mW (`power_mw`, workload run) | `signoff`, run 13 |
+| core clock, slow corner | 8.51 ns, setup slack 0 or more | +0.191 ns | `signoff`, run 19, a7e5373 |
+| hold, 50 ps uncertainty | 0 or more | +0.038 ns (fast corner) | `signoff`, run 19, a7e5373 |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | `signoff`, run 19, a7e5373 |
+| SRAM input slew, slow corner | 0.5952 ns (the macros' Liberty) | 0.469 ns (run 18: 0.852 ns, 11 pins over) | `signoff`, run 19, a7e5373 |
+| port registers from the register mean | 500 ps | within 0.264 ns | `signoff`, run 19 |
+| AXI and level port paths against the late I/O budgets | keep the 0.8 ns that the change takes | AXI inputs +0.506 ns, AXI outputs +1.811 ns, out_ready +1.609 ns, level outputs +3.382 ns beyond it (slow) | flow's extraction after the second ECO round, run 19 |
+| throughput | 400 cycles a macroblock | 388 (`bench_mb_cycles`) | `signoff`, run 19 |
+| coefficient-buffer read to output port | 14 cycles | 14 | `make latency`, run 19's sign-off |
+| outline | 3:2 at 52% less the keep-out; die area at most 5,772,100 um2 | core 2,890 x 1,930 um, die 2,930 x 1,970 um (5,772,100 um2), 54.2% at detailed placement | `scripts/check_floorplan.py` and `signoff` goals, run 18 |
+| keep-out | 150 x 150 um at the south-east, empty | empty | `scripts/check_floorplan.py`, run 18 |
+| cells | estimate 31,000; locked bar 93,000 | 87,644 logic cells at 4 multipliers | synthesis, run 18 |
+| scan | full scan, eight chains | 17,162 flops, 7 x ~2,433 and 1 x 129; shift passes on the final netlist | `make scan_shift_final`, run 19 |
+| IDCT accuracy | IEEE 1180 | model passes (peak MSE 0.0115); RTL equals the model on all 3,840,064 samples | `make ieee1180`, `make ieee1180_rtl`, run 18 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff`, run 19 |
+| coverage | 90% of lines and branches | 100% and 100%, with 19 points excluded for a written reason | `signoff`, run 19 |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | `signoff`, run 19 |
+| power | | 120.13 mW (`power_mw`, workload run; clock 38.27 mW) | `signoff`, run 19 |
+
+The ECO revision (`helvetios_rq_eco`) has no signed-off figures yet: its trial on run 18's database was
+not finished (see Late I/O change).
 
 The transform parameter is 4. Three multipliers give 85,912 cells, nearest the estimate, but about 530
 cycles a macroblock, which misses the throughput target. The derivation is in `doc/plan.rst`.
@@ -93,13 +100,14 @@ cycles a macroblock, which misses the throughput target. The derivation is in `d
 `make handoff THREADS=2` writes what chip integration takes into `build/helvetios_rq/handoff/`, from the
 final database, GDS and SPEF as they stand: the GDS, an abstract LEF whose obstructions leave the process
 monitor's keep-out open, Liberty timing models of the `func` and `shift` modes at the slow and fast
-corners (each written in a session of its own corner), the netlist with and without supply connections,
-SPEF at both corners and the SDC of each mode as read on the final database. `REVISION=helvetios_rq_eco`
-takes the ECO revision from `build/helvetios_rq_eco/` with its own SDCs. The target fails if a view is
-missing or empty, or if the LEF and the Liberty files do not read back with the same pins. The views are
-not committed. `doc/integration.rst` gives the pins, supply, keep-out, clocks, resets, test, power and
-timing that the chip needs. A trial on run 11's database wrote all twelve views in about 17 minutes on
-two threads; the views of run 13 and of the ECO revision have not been built.
+corners (each written in a session of its own corner, from the mode's SDC without its
+`set_driving_cell`), the netlist with and without supply connections, SPEF at both corners and the SDC
+of each mode as read on the final database. `REVISION=helvetios_rq_eco` takes the ECO revision from
+`build/helvetios_rq_eco/` with its own SDCs. The target fails if a view is missing or empty, or if the
+LEF and the Liberty files do not read back with the same pins. The views are not committed.
+`doc/integration.rst` gives the pins, supply, keep-out, clocks, resets, test, power and timing that the
+chip needs. All twelve views of the base were built from run 19's database in about 20 minutes on two
+threads and passed the target's check (`runs/run19.rst`); those of the ECO revision have not been built.
 
 ## Late I/O change
 
@@ -108,8 +116,20 @@ order of `eco/axi_pins.txt`, with AXI budgets of 4.6 ns and level output budgets
 (`constraints/func_eco.sdc`, `constraints/shift_eco.sdc`). `make eco_io` runs it on a copy of the base's
 final database (`eco/move_pins.py`, then `eco/eco.tcl` for repair and routing) into
 `build/helvetios_rq_eco/`, and `signoff/helvetios_rq_eco.toml` freezes the logic, the clock tree, the
-outline and the other pins against the base. The base was closed against the revised budgets, so its
-AXI and level paths keep the 0.8 ns that the change takes (after run 13's ECO, against the revised budgets: AXI inputs +0.165 ns and AXI outputs +1.265 ns at the slow corner, out_ready +1.245 ns). A trial on run 11's database did not route with the pins 0.84 um apart (46,236 violations after the first pass) and was stopped. The cause was stale global-route guides: the router kept the AXI nets' old routes to the north edge, and `eco/eco.tcl` now forces those nets to be routed again and stops if a moved port's net has no guide over its new pin. With three tracks between pins (1.26 um, from 1,947 down to 1,452 um), a trial on run 13's final database after one ECO round routed to no violation. Its extraction misses setup on two AXI outputs at the slow corner (`axi_awaddr[27]` -0.623 ns, `axi_awaddr[8]` -0.298 ns, where a base 1x buffer now drives about 0.45 pF). AXI inputs keep +0.092 ns, hold is met (+0.049 ns fast), and five nets break the antenna rule. `signoff run signoff/helvetios_rq_eco.toml --only frozen,sdc,constrained,exceptions` passed all four checks (frozen 7 of 7: 98 cells added, 2 resized, 1 moved, about 0.08% of the instances; the 150 antenna diodes are not counted as added). The share goal was not evaluated, because its placed-cell count comes from a check that run left out. The full sign-off of the ECO revision was not run, so the ECO revision is not signed off.
+outline and the other pins against the base. The pins stand three Metal3 tracks apart (1.26 um, from
+1,946.70 down to 1,451.52 um); two tracks filled every derated Metal3 track of the edge's GCells, and
+the ECO stops if a moved port's net has no global-route guide over its new pin. The base is closed
+against the revised budgets, so its AXI and level paths keep the 0.8 ns that the change takes (run 18
+above). A trial on run 13's database routed clean but missed setup on two AXI outputs, whose 1x buffers
+had been sized for the north edge; `eco/eco.tcl` now extracts the routed result and repairs a second
+time before it routes again. A trial on run 18's final database (the same logic, tree and
+placement as run 19's base, without its SRAM input buffers) moved the 394 pins, rerouted 394 nets with
+guides over every moved pin that a net reads, and routed to no violation. Its first-round extraction
+then missed setup at AXI outputs by 0.803 ns (`axi_awaddr[11]`), as on run 13, and the second round's
+repair on that extraction brought its estimate to +0.978 ns; AXI inputs kept +0.430 ns. The trial was
+stopped in its antenna rounds (121 nets after the first routing, 7 after the second round), so it has
+no final extraction, no frozen-check figures and no sign-off. The ECO revision
+is not signed off, and its run on run 19's base is still to be made (`runs/run19.rst`).
 
 ## Limits of the function
 
@@ -145,14 +165,20 @@ AXI and level paths keep the 0.8 ns that the change takes (after run 13's ECO, a
   window stack, because it leaves out part of the coupling. The 20% electrical margin at global routing
   covers it, but the ECO stage is still left a few slew, capacitance and hold repairs, and each of its
   rounds reroutes nets whose new extraction can miss again.
-- The nets that serve the window macros run up to 4 mm, round the east end of the stack, because the
-  third macro row faces away from the band. The two-row stack that removes them has only been judged at
-  global routing.
+- The window write address and enables fan out from one set of registers to all six window macros.
+  With the two-row stack (runs 17 to 19) those nets no longer detour round the stack, but they still
+  carry up to 0.26 pF with slews of 1.2 to 1.5 ns at the slow corner, which the cells allow (2.5 ns)
+  and the SRAM inputs do not (0.595 ns). Run 18 missed on 11 such pins; the ECO stage now buffers every
+  SRAM input over four fifths of its limit beside the pin, which handles the symptom at the pin and
+  leaves the long nets as they are. The global route stage does not do this, so the fix rests on the
+  ECO stage.
 - The ECO stage estimates the nets that it builds from their placement, which gives a third of the
   extracted capacitance on nets that detour round the macros.
-- The clock tree stage checks nothing on clock pin slew. A check on placement parasitics (commit
-  6e634aa) would not have seen the routed detour that broke the limit, and was taken back with its
-  tree.
+- Clock pin slew is checked and repaired at global routing, against 160 ps at the slow corner, which
+  bounds the 150 ps of sign-off's typical corner only through the ratio of the two corners; the clock
+  tree stage itself checks nothing, since it sees only placement parasitics.
+- The floorplan check's utilization rule judges a placed database; on a routed one it counts fill,
+  tree and repair cells, so `make signoff` runs the check on the detailed placement.
 
 ## Layout of the repository
 
@@ -177,7 +203,7 @@ KLayout's Python module, GNU make and the IHP SG13G2 kit in `$PDK_ROOT`. Sign-of
 `signoff` command, which the project needs and does not contain. Only its SIGNOFF PASS counts as signed
 off.
 
-`make signoff THREADS=8` rebuilds every stage whose inputs changed, up to `final.gds`, runs
+`make signoff THREADS=12` rebuilds every stage whose inputs changed, up to `final.gds`, runs
 `signoff run signoff/helvetios_rq.toml` and then the project's own checks (`make own_checks`), and fails
 at the end if any of them failed. Stages are redone when the content of their inputs changes, and the
 thread count is one of those inputs from the clock tree on.
