@@ -94,6 +94,8 @@ Not checked
 
 - The trial was not routed. Run 17's global route stage, with the same floorplan, tree and step, buffered
   the same three pins (same lines in its log) and measures no pin over 150 ps at typical on its
-  global-route estimate. Its extraction is in ``runs/run17.rst``.
-- The check of the stage was seen to report the three pins of run 15 before repair. The stage's error
-  path itself has not yet been run on a database that stays over the limit.
+  global-route estimate (``runs/run17.rst``). Run 18, the same again to sign-off, measured 134.1 ps at
+  slow on its extraction and 89.5 ps at typical in sign-off (``runs/run18.rst``).
+- The check of the stage was seen to report the three pins of run 15 before repair, and to fail on a
+  database with one register moved 1 mm from its leaf buffer (case ``clock_pin_slew`` of
+  ``runs/check_failures.rst``).
