@@ -117,5 +117,38 @@ nets that the logic reads) and routed to no violation; 121 nets then broke the a
 round of diodes and routing brought them down. The extraction of that routing missed at
 ``axi_awaddr[11]`` by 0.803 ns, as run 13's trial had missed on two AXI outputs: the first repair sizes
 the port nets on their placement estimate. The second round (52 slew and 2 capacitance violations
-found, 37 cells resized) rerouted 74 nets to no violation; 7 antenna nets were left for its antenna
-rounds, in which the trial was stopped unfinished. There is therefore no final extraction of the ECO revision, no count of cells changed, no GDS and no sign-off.
+found, 37 cells resized) rerouted 74 nets to no violation, and its antenna rounds left 0 nets over.
+
+=================================================  =================================================
+ECO revision, final extraction                     Figure
+=================================================  =================================================
+Cells added, resized, moved, removed               156, 37, 29, 0 of 119,009: 0.16%
+Nets rerouted                                      394 in the first round, 74 in the second
+Setup / hold, flow's extraction                    +0.267 ns slow / +0.038 ns fast
+AXI inputs, AXI outputs (revised budgets, slow)    +0.445 ns (``axi_wdata[6]``), +0.520 ns
+                                                   (``axi_araddr[23]``)
+Level output ready, level outputs (slow)           +1.710 ns, +3.281 ns
+Same groups at fast                                +2.386, +2.505, +3.418, +4.049 ns
+Antenna nets, router violations                    0, 0
+=================================================  =================================================
+
+The trial took 3 hours 20 minutes at 4 threads beside the two base runs, GDS included.
+
+``signoff run signoff/helvetios_rq_eco.toml --only frozen,slack,electrical,clocks,antenna,goals -j 6``
+on it ended SIGNOFF FAIL:
+
+- frozen passed, 7 of 7: no change to ports, logic, clock tree, outline, or the pins and pin order
+  other than the 394 listed AXI pins. Its figures: 0 cells added, 37 resized, 29 moved, 1,219 nets
+  rerouted. It counts no added cell where the ECO's own report counts 156; that difference was not
+  looked into.
+- slack passed, 39 of 39, with the revised budgets: setup +0.267 ns, hold +0.038 ns, AXI output setup
+  +0.625 ns (``axi_araddr[23]``).
+- clocks and antenna passed.
+- electrical failed: the 12 SRAM input slews of run 18's base (worst 0.852 ns), which the base of run 19
+  no longer has, and one capacitance miss that the ECO made, ``output40324/X`` at 634 fF against 600 fF
+  at slow, an output buffer on a moved AXI port net.
+- goals could not be judged in a run that left out the checks that measure their figures (bench and
+  placement), which the tool reports as an error and not as a pass.
+
+The ECO revision is therefore not signed off. Its next run takes run 19's base, and the capacitance
+miss of the port buffer needs the second round's repair to see it.

@@ -32,7 +32,7 @@ The records are `runs/run18.rst`, `runs/run19.rst` and `runs/runs.rst`.
 | specification, interface and review tables (`doc/`) | |
 | RTL of every unit, frozen at 693d55a, 87,644 logic cells | |
 | bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | three mutant survivors that no port sequence tells apart |
-| coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | the late I/O change: tried on run 18's database, not finished or signed off (see Late I/O change) |
+| coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | the late I/O change: routed and timed on run 18's database, not yet run on run 19's or signed off (see Late I/O change) |
 | setup +0.191 ns and hold +0.038 ns at sign-off, both modes and all three corners (run 19) | hand-off views of the ECO revision |
 | clock pin slew (89.5 ps at typical, limit 150) with the window stack in two rows of three and a clock pin slew step at global routing; SRAM input slew (worst 0.469 ns at slow, limit 0.595) with the ECO stage's SRAM input buffers | field pictures beyond 4 field lines, matrices per program |
 | correlation of the flow's parasitics with sign-off's (`runs/correlation.rst`, `runs/closure.rst`) | release 1.0 (`--release` on both revisions) |
@@ -89,8 +89,8 @@ and the floorplan check. `signoff/pending` is empty.
 | static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | `signoff`, run 19 |
 | power | | 120.13 mW (`power_mw`, workload run; clock 38.27 mW) | `signoff`, run 19 |
 
-The ECO revision (`helvetios_rq_eco`) has no signed-off figures yet: its trial on run 18's database was
-not finished (see Late I/O change).
+The ECO revision (`helvetios_rq_eco`) has no signed-off figures yet; its trial on run 18's database is
+under Late I/O change.
 
 The transform parameter is 4. Three multipliers give 85,912 cells, nearest the estimate, but about 530
 cycles a macroblock, which misses the throughput target. The derivation is in `doc/plan.rst`.
@@ -125,11 +125,16 @@ had been sized for the north edge; `eco/eco.tcl` now extracts the routed result 
 time before it routes again. A trial on run 18's final database (the same logic, tree and
 placement as run 19's base, without its SRAM input buffers) moved the 394 pins, rerouted 394 nets with
 guides over every moved pin that a net reads, and routed to no violation. Its first-round extraction
-then missed setup at AXI outputs by 0.803 ns (`axi_awaddr[11]`), as on run 13, and the second round's
-repair on that extraction brought its estimate to +0.978 ns; AXI inputs kept +0.430 ns. The trial was
-stopped in its antenna rounds (121 nets after the first routing, 7 after the second round), so it has
-no final extraction, no frozen-check figures and no sign-off. The ECO revision
-is not signed off, and its run on run 19's base is still to be made (`runs/run19.rst`).
+missed setup at AXI outputs by 0.803 ns (`axi_awaddr[11]`), as on run 13; the second round repaired on
+that extraction, rerouted 74 nets, and the final extraction met every port group against the revised
+budgets (AXI inputs +0.445 ns, AXI outputs +0.520 ns, out_ready +1.710 ns at slow; setup +0.267 ns,
+hold +0.038 ns), with 0 antenna nets and 156 cells added, 37 resized and 29 moved (0.16% of 119,009).
+A sign-off of frozen, slack, electrical, clocks, antenna and goals on it passed frozen (7 of 7), slack
+(39 of 39, AXI output setup +0.625 ns), clocks and antenna, and failed electrical: run 18's 12 SRAM input
+slews and one AXI output buffer at 634 fF against 600 fF; the goals could not be judged in a run that
+left out their checks. The ECO revision is not signed off: its base is run 18, whose SRAM input slews fail, and
+its run on run 19's base, its full sign-off and its hand-off views are still to be made
+(`runs/run19.rst`).
 
 ## Limits of the function
 
