@@ -30,6 +30,24 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Cells that the repair left as they were are locked, so that only new and resized cells, and the cells named in free, move; each is set back to its own status afterwards.
+proc hold_unchanged {script {free {}}} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name]
+        && [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]
+        && ![dict exists $free $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  uplevel #0 $script
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # MOVED PORTS
 # The same layer adjustments as at global routing. The router follows only nets whose pins were connected or disconnected in this session, and of those it reroutes only the ones whose pins moved since it read the design. The AXI pins were moved in the pin step, so each one is shifted 50 um west while the router reads the design, then set back, taken off its net and put back. Without the shift the AXI nets kept their guides to the north edge. This comes before any parasitics are estimated, because the resizer stops on nets changed behind its back (EST-0104).
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
@@ -69,6 +87,72 @@ dict for {bterm pin} $ports {
   dict set port_nets [$net getName] 1
 }
 
+# PORT CELLS
+# The base placed each port's buffer, hold delay cells and tie cell beside its pin on the north edge, and in the trial on run 18's base they stayed there: every AXI port net then ran from the north edge to the east edge through the corner between the window macros and the east edge, which all 394 of them crowd, and global routing took them round the macros instead, at twice their half-perimeter (axi_araddr[23] routed 2,566 um for 782, and its driver saw 634 fF at sign-off against 600). So each port's chain of such cells, from the pin up to the first cell or net with more than one load, moves beside its new pin, and is legalized with every other cell held; the longer wire is then the chain's inner net, which the repair below buffers. In global routing on the trial's pin database, this took the AXI nets from 430 mm of guides to 34 mm, their inner nets to 215 mm, with no congestion left.
+proc port_chain {bterm} {
+  set chain {}
+  set net [$bterm getNet]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set previous "NULL"
+  while {1} {
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {$previous eq "NULL" || [$iterm getInst] ne $previous} {
+        lappend iterms $iterm
+      }
+    }
+    if {[llength $iterms] != 1} {
+      break
+    }
+    set iterm [lindex $iterms 0]
+    if {($output && [$iterm getIoType] ne "OUTPUT") || (!$output && [$iterm getIoType] eq "OUTPUT")} {
+      break
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|dlygate|tiehi|tielo)} $master]} {
+      break
+    }
+    lappend chain $inst
+    set next "NULL"
+    foreach other [$inst getITerms] {
+      if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+        set next [$other getNet]
+      }
+    }
+    if {$next eq "NULL" || [string match sg13g2_tie* $master]} {
+      break
+    }
+    set previous $inst
+    set net $next
+  }
+  return $chain
+}
+set core [$block getCoreArea]
+set port_cells {}
+set chain_lengths {}
+dict for {bterm pin} $ports {
+  set chain [port_chain $bterm]
+  dict incr chain_lengths [llength $chain]
+  lassign $pin - - y1 - y2
+  set x [expr {[$core xMax] - 2 * [$block getDbUnitsPerMicron]}]
+  foreach inst $chain {
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setLocation $x [expr {($y1 + $y2) / 2}]
+    dict set port_cells [$inst getName] 1
+  }
+}
+hold_unchanged detailed_placement $port_cells
+check_placement -verbose
+set farthest 0
+foreach name [dict keys $port_cells] {
+  set inst [$block findInst $name]
+  set farthest [expr {max($farthest, [$core xMax] - [lindex [$inst getLocation] 0])}]
+}
+puts [format "ECO port cells moved %d, chains of length %s, farthest %.1f um from the east core edge" \
+  [dict size $port_cells] [join [lmap {length count} [lsort -stride 2 -integer -index 0 $chain_lengths] {format "%d: %d" $length $count}] ", "] \
+  [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
+
 # PARASITICS
 # Nets that the repair builds or changes are estimated from their placement, and every other net keeps the base's extraction with sign-off's factor at each corner. The port paths are timed first on the base's own extraction, and then with the AXI port nets estimated, since their extraction runs to the north edge.
 estimate_parasitics -placement
@@ -88,22 +172,6 @@ repair_timing -hold -hold_margin 0.05
 report_port_margin $run/reports/eco_port_margin_repaired.rpt
 
 # PLACEMENT
-# Cells that the repair left as they were are locked, so that only new and resized cells move, and are set back to their own status afterwards.
-proc hold_unchanged {script} {
-  set held {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name]
-        && [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  uplevel #0 $script
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
 hold_unchanged detailed_placement
 check_placement -verbose
 
@@ -282,3 +350,5 @@ report_port_margin $run/reports/eco_port_margin.rpt
 report_corners $run/reports/eco_clock.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/eco_timing.rpt
+# Slew, capacitance and fanout against the libraries' limits on the final extraction, for the record of the run.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $run/reports/eco_electrical.rpt
