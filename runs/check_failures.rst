@@ -443,13 +443,13 @@ and with the scratch folder left out of paths.
    * - ``ci_count_fail``
      - ``.ci/run``
      - one check prints FAIL and make stops
-     - ``ci: 1 passed, 1 failed``
+     - ``ci: 1 passed, 1 failed`` (``1 passed, 1 failed`` since the change below)
      - failed as it should
      - 0
    * - ``ci_count_crash``
      - ``.ci/run``
      - make stops with no FAIL line
-     - ``ci: 1 passed, 1 failed``
+     - ``ci: 1 passed, 1 failed`` (``1 passed, 1 failed`` since the change below)
      - failed as it should
      - 0
    * - ``ci_tools``
@@ -522,6 +522,21 @@ through buffers. After that only the utilization rule fails on the routed databa
 counts fill, tree and repair cells against the 52% target of the floorplan), so ``make ci`` and
 ``make signoff`` still run the check on placed databases only. ``floorplan_scan_flops`` and
 ``floorplan_scan_chains`` failed as they should again after the change (29 s).
+
+The closing count of CI
+-----------------------
+
+The landings before this change were read as running no test, although their CI runs closed on
+``ci: 16 passed, 0 failed`` and ``ci: 18 passed, 0 failed``. Which line of the output was taken for a test
+runner's closing line is not known here: the output also held the sign-off tool's own summaries (``SIGNOFF
+PARTIAL ...: 4 passed; not applicable: ...``). ``.ci/run`` now writes the whole output of ``make ci`` to
+``build/ci.log``, prints one line a check (``check bench: PASS``) and closes on the plain count
+``N passed, N failed``; the log is printed whole only when make fails, and a run whose make prints no check
+line fails. The three CI cases were given the new closing line, and a fourth, ``ci_count_none`` (make ends
+well but prints no check line, and the run must close on ``0 passed, 1 failed``), was added. The four CI
+cases were run again with ``--only ci_count_fail,ci_count_crash,ci_count_none,ci_tools``, and all four
+failed as they should (0 s). The case list now holds 67 cases; the other 63 were not run again for this
+change.
 
 Not shown
 ---------

@@ -1212,13 +1212,19 @@ def ci_count_fail(work, folder):
     code, text = ci_run(work, folder, ["PASS  floorplan_pins           514 ports",
                                        "FAIL  floorplan_keepout        150 x 150 um at the south-east corner",
                                        "make: *** [Makefile:71: ci_placement] Error 1"], 2)
-    return Outcome(code, text, "one check prints FAIL and make stops", r"^ci: 1 passed, 1 failed$")
+    return Outcome(code, text, "one check prints FAIL and make stops", r"^1 passed, 1 failed$")
 
 
 @case("ci_count_crash", ".ci/run", "PASS and FAIL count")
 def ci_count_crash(work, folder):
     code, text = ci_run(work, folder, ["PASS  floorplan_pins           514 ports", "make: *** [Makefile:67: ci_bench] Error 2"], 2)
-    return Outcome(code, text, "make stops with no FAIL line", r"^ci: 1 passed, 1 failed$")
+    return Outcome(code, text, "make stops with no FAIL line", r"^1 passed, 1 failed$")
+
+
+@case("ci_count_none", ".ci/run", "PASS and FAIL count")
+def ci_count_none(work, folder):
+    code, text = ci_run(work, folder, ["make: Nothing to be done for 'ci'."], 0)
+    return Outcome(code, text, "make ends well but prints no check line", r"^0 passed, 1 failed$")
 
 
 @case("ci_tools", ".ci/run", "tools installed")
