@@ -222,4 +222,5 @@ bash .ci/run
 This runs `make ci`: the bench, coverage and the mutant check through `signoff`, the IEEE 1180 test of
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained
 endpoint, an unmatched constraint, an illegal macro, an unconnected supply or a tie cell over its
-fanout), `signoff run --early` on the placed database, and the floorplan check.
+fanout), `signoff run --early` on the placed database, and the floorplan check. Its whole output goes
+to `build/ci.log`; the run prints one line a check and closes on the count, `N passed, N failed`.
