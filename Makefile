@@ -89,6 +89,14 @@ image_routed: $(RUN_DIR)/final.odb
 	  $(OPENROAD) flow/image.tcl > $(LOGS)/image_routed.log 2>&1
 	cp $(RUN_DIR)/routed.png doc/images/routed.png
 
+# The ECO revision's routed picture, from the final database that make eco_io leaves.
+.PHONY: image_eco
+image_eco: $(ECO_DIR)/final.odb
+	mkdir -p $(ECO_LOGS)
+	IMAGE_DB=$< IMAGE_FILE=$(abspath $(ECO_DIR))/routed.png IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(ECO_DIR))/xdg \
+	  $(OPENROAD) flow/image.tcl > $(ECO_LOGS)/image_routed.log 2>&1
+	cp $(ECO_DIR)/routed.png doc/images/routed_eco.png
+
 # FOUR-STATE RESET CHECK
 .PHONY: reset_x
 
