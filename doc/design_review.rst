@@ -22,7 +22,9 @@ First review
      - The four ready inputs drive the hold enables of their channel's port registers through one mux
        level. Budget 4.46 ns on AXI (3.66 ns after the late change) and 5.26 ns on ``out_ready``.
      - bench run ``ready_drops`` (random single and long drops mid-burst on AR, AW, W and the output);
-       placed timing of the ready paths
+       placed timing of the ready paths; sign-off of both revisions: the base's ready paths are not its
+       worst (setup +0.191 ns, run 20), and in the ECO revision ``axi_wready`` to the hold enable of
+       ``axi_wdata[6]`` is the worst path of the block at +0.080 ns at slow (run 21)
    * - A field picture may use either reference field, and one field of the window needs 7,680 bytes
        against 4,096 in one macro.
      - high

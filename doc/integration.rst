@@ -9,10 +9,11 @@ The ECO revision (``helvetios_rq_eco``) moves them to the east edge and tightens
 output budgets. The chip takes one revision for all four copies, depending on the memory fabric's
 floorplan.
 
-Ports, formats and registers are in the interface note. Figures name the run that made them. Run 19
-(commit a7e5373) is the signed-off base: its sign-off ended SIGNOFF PASS. It took the routed database
-of run 18 (commit dcdd232, a clean ``make signoff`` that missed only the slew limit of 11 SRAM inputs)
-through the ECO stage again with SRAM input buffers. Pins, tree and grid are the same in both.
+Ports, formats and registers are in the interface note. Figures name the run that made them. Run 20
+(commit e827e8b) is the signed-off base: a ``make signoff`` from an empty build folder that ended
+SIGNOFF PASS, with every database equal byte for byte to those of runs 18 and 19 (``runs/run20.rst``).
+Run 21 (commit 8b45d74) is the ECO revision, made from run 20's final database (``runs/run21.rst``).
+Pins other than ``axi_*``, tree and grid are the same in both.
 
 Hand-off views
 --------------
@@ -170,8 +171,11 @@ and bit order within each channel:
 
 With the 394 lines of the pin file this rule puts ``axi_wdata[0]`` at y = 1,946.70 um and
 ``axi_awvalid`` at y = 1,451.52 um. Pins two tracks apart would fill all ten derated Metal3 tracks of
-an edge GCell in global routing, where three tracks leave at most seven AXI routes to each (run 13). The exact rectangles are those of the ECO revision's abstract LEF,
-which is to be written from its final database. The north edge then carries no pins.
+an edge GCell in global routing, where three tracks leave at most seven AXI routes to each (run 13). The
+exact rectangles are those of the ECO revision's abstract LEF, written from run 21's final database by
+``make handoff REVISION=helvetios_rq_eco``. The north edge then carries no pins. Each AXI port's buffer
+(and, on 138 inputs, its hold delay cell) sits within 64 um of its pin, so the chip sees the same port
+loads as in the base.
 
 Outline and placement
 ---------------------
@@ -228,7 +232,7 @@ straps run east to west and join the stripes with TopVia2 where they cross them 
 grid over each copy with only ``add_pdn_connect``). Every stripe of both nets should be crossed by a
 strap of its net, because the rails are fed only through the TopMetal1 stripes.
 
-Sign-off's static IR drop on run 19 was 0.095% (1.14 mV) on ``VSS`` and 0.062% (0.75 mV) on ``VDD``,
+Sign-off's static IR drop on run 20 was 0.095% (1.14 mV) on ``VSS`` and 0.062% (0.75 mV) on ``VDD``,
 with ideal supplies on every TopMetal1 pin shape. That holds only where the chip's straps are dense enough to act as such a supply.
 The drop with the chip's real strap pitch and pads has not been analysed.
 
@@ -241,7 +245,7 @@ Clocks
    * - Clock
      - Functional mode
      - Shift mode
-     - Insertion delay to the register mean, slow / typical / fast (run 19)
+     - Insertion delay to the register mean, slow / typical / fast (run 20)
    * - ``clk``
      - 8.51 ns (117.5 MHz)
      - 40 ns
@@ -255,7 +259,7 @@ Clocks
 synchronizers. The SDCs give 0.25 ns of setup and 0.05 ns of hold uncertainty. The budgets of the pin
 table count from the mean arrival above, so the chip's tree must clock the registers at the block's
 ports at that arrival, within the 0.264 ns by which the block's own port registers stray from it in
-run 19 (slow corner). The timing models give the clock tree delay at each corner (``min_clock_tree_path`` and
+run 20 (slow corner). The timing models give the clock tree delay at each corner (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on the clock pins) for the chip's tree builder.
 
 Resets
@@ -296,13 +300,13 @@ on ``ring_clk``, so no chain crosses a domain. Sign-off times two modes:
 In functional use the chip holds ``scan_mode``, ``scan_en`` and every ``scan_in`` low. ``scan_mode``
 bypasses the reset synchronizers, so both resets must be held inactive while the chains shift.
 ``scan_en`` is also the test enable of every clock gate. The scan shift was simulated through all eight
-chains of run 19's final netlist. Capture with ``scan_mode`` high and ``scan_en`` low is not a timed
+chains of run 20's final netlist. Capture with ``scan_mode`` high and ``scan_en`` low is not a timed
 mode, and no test patterns have been made.
 
 Power
 -----
 
-Sign-off's power figure on run 19 (commit a7e5373) is 120.13 mW for one copy, at the typical corner
+Sign-off's power figure on run 20 (commit e827e8b) is 120.13 mW for one copy, at the typical corner
 (1.20 V, 25 C) over the bench's workload run (246 us, ``clk`` at 8.51 ns). Of that, 38.27 mW is in the
 clock network, 5.43 mW in the SRAM macros and 0.03 mW is leakage. The activity comes from a simulation
 without cell delays, so glitch power is left out. Four copies draw about 480 mW, about 400 mA at 1.20 V.
@@ -310,44 +314,62 @@ without cell delays, so glitch power is left out. Four copies draw about 480 mW,
 Timing
 ------
 
-Worst slack in ns from sign-off's run on run 19 (commit a7e5373), which times each mode at each corner
-in a session of its own on its own extraction. This table is replaced by the figures of the release run.
+Worst slack in ns from sign-off's runs on run 20 (base, commit e827e8b) and run 21 (ECO revision, its
+sign-off in the working tree at commit 29c3be1), which time each mode at each corner in a session of their own on their own
+extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup
-     - Hold
+     - Base setup
+     - Base hold
+     - ECO setup
+     - ECO hold
    * - ``func``
      - slow
      - +0.191
+     - +0.229
+     - +0.080
      - +0.229
    * - ``func``
      - typical
      - +2.508
      - +0.127
+     - +1.463
+     - +0.127
    * - ``func``
      - fast
      - +3.213
      - +0.038
+     - +2.273
+     - +0.038
    * - ``shift``
      - slow
+     - +18.694
+     - +0.229
      - +18.694
      - +0.229
    * - ``shift``
      - typical
      - +19.905
      - +0.127
+     - +19.905
+     - +0.127
    * - ``shift``
      - fast
      - +20.608
      - +0.038
+     - +20.608
+     - +0.038
 
-Through the ports, the worst output setup in the functional mode is +2.611 ns at slow (``axi_bready``).
-Every check of sign-off passed, electrical limits included (SRAM inputs worst 0.469 ns against 0.595 ns
-at slow). The ECO revision has not been through sign-off yet.
+Through the ports, the worst output setup in the functional mode is +2.611 ns at slow in the base
+(``axi_bready``) and +1.807 ns (``axi_bready``) in the ECO revision, against its tighter budgets. The
+ECO revision's worst path is the ready input ``axi_wready`` to the hold enable of ``axi_wdata[6]``, at
++0.080 ns at slow. Every check of
+sign-off passed on the base, electrical limits included (SRAM inputs worst 0.469 ns against 0.595 ns at
+slow), and so did every check on the ECO revision (SIGNOFF PASS, run 21).
 
 Estimates and what was not run
 ------------------------------
@@ -363,6 +385,6 @@ Estimates and what was not run
 - IR drop is static, with ideal supplies at the block's pins. No dynamic drop was analysed.
 - No flat timing of a chip with the block's netlist and SPEF has been run, nor a chip timed with the
   models, so the models have not been compared with flat timing.
-- The base's views were built from run 19's database and checked by the target (same pins in the LEF
-  and in the four Liberty models). The views of the ECO revision are to be made from its own final
-  database, and those of the release from the release run's.
+- The views of both revisions were built from runs 20 and 21 and checked by the target (same pins in
+  the LEF and in the four Liberty models). The release runs judged the same databases
+  (``runs/release.rst``).

@@ -313,3 +313,33 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run19
+   * - 20
+     - e827e8b, from an empty build folder
+     - 2,890 x 1,930
+     - sign-off, SIGNOFF PASS
+     - 87,644
+     - 1.93
+     - +0.048
+     - 0
+     - +0.052
+     - -0.007 routed, +0.108 after one ECO round, +0.191 after two
+     - +0.191
+     - +0.038 (fast)
+     - none
+     - 0
+     - run20
+   * - 21
+     - 8b45d74, late I/O change on run 20's final database (run 19's, byte for byte)
+     - 2,890 x 1,930
+     - sign-off of ``helvetios_rq_eco``, SIGNOFF PASS
+     - 87,644
+     - 1.93
+     - not run (ECO)
+     - not run (ECO)
+     - not run (ECO)
+     - +0.183 after the first round and the second
+     - +0.080
+     - +0.038 (fast)
+     - none reported
+     - 0
+     - run21

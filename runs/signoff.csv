@@ -14,3 +14,19 @@ helvetios_rq,setup_slack_ns,0.190904
 helvetios_rq,synth_cells,184730
 helvetios_rq,timed_endpoints,85668
 helvetios_rq,wire_length_um,5.64193e+06
+helvetios_rq_eco,bench_cycles,28948
+helvetios_rq_eco,bench_mb_cycles,388
+helvetios_rq_eco,cell_area_um2,2.05688e+06
+helvetios_rq_eco,core_area_um2,5.55965e+06
+helvetios_rq_eco,die_area_um2,5.7721e+06
+helvetios_rq_eco,eco_changed_cells_pct,0.4425
+helvetios_rq_eco,excepted_endpoints,15096
+helvetios_rq_eco,exceptions,16
+helvetios_rq_eco,hold_slack_ns,0.037601
+helvetios_rq_eco,max_delays_ns,48.51
+helvetios_rq_eco,period_ns,8.51
+helvetios_rq_eco,power_mw,120.212
+helvetios_rq_eco,setup_slack_ns,0.079617
+helvetios_rq_eco,synth_cells,184730
+helvetios_rq_eco,timed_endpoints,85668
+helvetios_rq_eco,wire_length_um,5.71829e+06

@@ -8,89 +8,90 @@ new levels on. The requantization error goes through an IEEE 1180 inverse DCT an
 motion compensation. It is built flat in IHP SG13G2 as `helvetios_rq` at 117.5 MHz, with eight SRAM
 macros, and is configured over the chip's register ring.
 
-![Routed layout of run 19](doc/images/routed.png)
+![Routed layout of run 20](doc/images/routed.png)
 
-The picture is run 19's final database (`make image_routed`); `doc/images/placed.png` is run 18's
-detailed placement, which run 19 shares.
+The picture is the final database of run 19 (`make image_routed`), which run 20 rebuilt byte for byte
+from an empty build folder; `doc/images/placed.png` is the detailed placement that runs 18 to 20 share.
+`doc/images/routed_eco.png` is the ECO revision of run 21, with the AXI pins on the east edge.
 
-The RTL is frozen (commit 693d55a, see `doc/plan.rst`). **Run 19 is signed off: `make signoff
-THREADS=12` at commit a7e5373 ended SIGNOFF PASS** (28 checks passed, the rest not applicable), and every
-project check passed beside it. Run 19 took run 18's routed database: run 18, a clean `make signoff` at
-commit dcdd232 from an empty build folder, went from synthesis through placement, the clock tree, global
-routing with repair on sign-off-matched parasitics, detailed routing, two timing ECO rounds, fill and
-GDS to sign-off in 3 hours, and failed only the electrical check, on 11 SRAM address and write enable
-pins over their slew limit (worst 0.852 ns against 0.595 ns at the slow corner). Commit a7e5373 makes
-the ECO stage buffer every SRAM input near its limit beside the pin. Run 19 reran the ECO rounds, fill,
-GDS and the whole sign-off in a fresh clone whose build folder was a copy of run 18's; the stages up to
-detailed routing kept their stamps (same inputs and thread count) and were not run again. A clean run
-from an empty build folder at a7e5373 has not yet been made. Figures below are run 19's unless named.
-The records are `runs/run18.rst`, `runs/run19.rst` and `runs/runs.rst`.
+The RTL is frozen (commit 693d55a, see `doc/plan.rst`). **The base, `helvetios_rq`, is signed off: run
+20, a clean `make signoff THREADS=12` at commit e827e8b from an empty build folder, ended SIGNOFF PASS**
+(28 checks passed, the rest not applicable) with every project check passing beside it. Its databases
+equal those of runs 18 and 19 byte for byte at every stage, so the figures below are run 20's and run
+19's alike. **The ECO revision, `helvetios_rq_eco`**, is run 21, the late I/O change on that database at
+commit 8b45d74: `signoff run signoff/helvetios_rq_eco.toml --record` on it, in the working tree at 29c3be1, ended **SIGNOFF PASS** (30 checks passed, the rest not applicable), with run 20 as the frozen start and 0.44% of the instances changed. Release 1.0 is not yet marked: the base's release run passed (`signoff run --release`, SIGNOFF PASS with lock and record, at d9a8f52), and the ECO revision's release run has not been made. The records are `runs/run20.rst`,
+`runs/run21.rst`, `runs/release.rst` and the table `runs/runs.rst`.
 
 | Closed | Open |
 |---|---|
-| SIGNOFF PASS of run 19 (a7e5373), with the project's checks | a clean `make signoff` from an empty build folder at a7e5373 or later (run 19 reused run 18's stages up to detailed routing) |
-| specification, interface and review tables (`doc/`) | |
-| RTL of every unit, frozen at 693d55a, 87,644 logic cells | |
-| bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | three mutant survivors that no port sequence tells apart |
-| coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | the late I/O change: routed and timed on run 18's database, not yet run on run 19's or signed off (see Late I/O change) |
-| setup +0.191 ns and hold +0.038 ns at sign-off, both modes and all three corners (run 19) | hand-off views of the ECO revision |
-| clock pin slew (89.5 ps at typical, limit 150) with the window stack in two rows of three and a clock pin slew step at global routing; SRAM input slew (worst 0.469 ns at slow, limit 0.595) with the ECO stage's SRAM input buffers | field pictures beyond 4 field lines, matrices per program |
-| correlation of the flow's parasitics with sign-off's (`runs/correlation.rst`, `runs/closure.rst`) | release 1.0 (`--release` on both revisions) |
-| DRC (the kit's main rules), LVS, antenna, routing, placement, grid, macros, power, IR drop, electrical (run 19) | |
+| SIGNOFF PASS of the base from an empty build folder (run 20, e827e8b), with the project's checks | the release run of the ECO revision (`signoff run signoff/helvetios_rq_eco.toml --release`), and with it release 1.0 |
+| specification, interface and review tables (`doc/`) | three mutant survivors that no port sequence tells apart |
+| RTL of every unit, frozen at 693d55a, 87,644 logic cells | field pictures beyond 4 field lines, matrices per program |
+| bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | the ECO revision's ready path: +0.080 ns at sign-off, 0.103 ns below the flow's own figure (Known weaknesses) |
+| coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | |
+| setup +0.191 ns and hold +0.038 ns at sign-off, both modes and all three corners (run 20) | |
+| clock pin slew (89.5 ps at typical, limit 150); SRAM input slew (worst 0.469 ns at slow, limit 0.595) with the ECO stage's SRAM input buffers | |
+| correlation of the flow's parasitics with sign-off's (`runs/correlation.rst`, `runs/closure.rst`) | |
+| DRC (the kit's main rules), LVS, antenna, routing, placement, grid, macros, power, IR drop, electrical (run 20) | |
 | port registers within 0.264 ns of the register mean; SDC, exceptions and constraints checks | |
-| read-to-port bound of 14 cycles, IEEE 1180 on the model and on the RTL, reciprocal proof, four-state reset check, scan shift on the final netlist, floorplan check (runs 18 and 19) | |
-| the sign-off record `runs/signoff.csv`, written by `signoff run --record` (run 19) | |
+| read-to-port bound of 14 cycles, IEEE 1180 on the model and on the RTL, reciprocal proof, four-state reset check, scan shift on the final netlist, floorplan check (run 20) | |
+| the sign-off record `runs/signoff.csv`, written by `signoff run --record` (run 20 for the base, run 21 for the ECO revision) | |
 | each project check seen to fail on a bad input (`make check_failures`, `runs/check_failures.rst`) | |
-| hand-off views of the base built from run 19 (`make handoff`, all twelve, checked) and chip integration notes (`doc/integration.rst`) | |
+| the late I/O change: SIGNOFF PASS of `helvetios_rq_eco` (run 21), frozen against run 20, 0 added, 0 resized and 527 moved in sign-off's count (0.44%); release run of the base, SIGNOFF PASS (`runs/release.rst`) | |
+| hand-off views of both revisions (`make handoff`, all twelve each, checked) and chip integration notes (`doc/integration.rst`) | |
 
 ## Sign-off
 
 `make signoff THREADS=12` ran `signoff run signoff/helvetios_rq.toml -j 8 --record` (logs in
-`build/signoff/helvetios_rq`) and the project's checks beside it, in run 18 at dcdd232 and in run 19 at
-a7e5373:
+`build/signoff/helvetios_rq`) and the project's checks beside it in run 20. The ECO revision was judged
+by `signoff run signoff/helvetios_rq_eco.toml --record` on run 21's database, with run 20's as the
+frozen start.
 
-| Group | Check | Run 19 (a7e5373): SIGNOFF PASS | Run 18 (dcdd232): SIGNOFF FAIL |
+| Group | Check | Base, run 20 (e827e8b): SIGNOFF PASS | ECO revision, run 21: SIGNOFF PASS |
 |---|---|---|---|
-| function | design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24) | pass |
-| project | goals | pass (`bench_mb_cycles` 388, die area 5,772,100 um2) | pass |
-| project | lock | not applicable in the build's clone, which has no locked limits beside it; `signoff run --only lock` in the working tree passes | same |
-| logic | size, equiv, rtl, structure, crossings | pass (rtl 6 of 6) | pass |
-| timing | slack | pass, 39 of 39: setup +0.191 ns slow, +2.508 typical, +3.213 fast; hold +0.229 slow, +0.127 typical, +0.038 fast | pass: setup +0.267 ns, hold +0.038 ns |
-| timing | electrical | pass, 19 of 19: SRAM inputs worst 0.469 ns at slow (limit 0.5952) | fail: 11 SRAM inputs over 0.5952 ns at slow (worst 0.852 ns), one over 0.476 ns at typical |
-| timing | clocks | pass: clock pin slew 89.5 ps at typical; port registers within 0.264 ns of the mean; skew 0.512 ns | pass |
+| function | design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24) | pass (gatesim 24 of 24 on run 21's netlist) |
+| project | goals | pass (`bench_mb_cycles` 388, die area 5,772,100 um2) | pass, and `eco_changed_cells_pct` 0.44 (at most 6) |
+| project | lock | not applicable in the build's clone; the release run in the working tree passes it | pass |
+| logic | size, equiv, rtl, structure, crossings | pass (rtl 6 of 6) | pass (rtl and equiv against the frozen RTL) |
+| logic | frozen | not applicable | pass, 7 of 7: 0 added, 0 resized, 527 moved, 1,099 nets rerouted |
+| timing | slack | pass, 39 of 39: setup +0.191 ns slow, +2.508 typical, +3.213 fast; hold +0.229 slow, +0.127 typical, +0.038 fast | pass, 39 of 39: setup +0.080 ns slow, +1.463 typical, +2.273 fast; hold +0.229, +0.127, +0.038 |
+| timing | electrical | pass, 19 of 19: SRAM inputs worst 0.469 ns at slow (limit 0.5952) | pass, 19 of 19: same |
+| timing | clocks | pass: clock pin slew 89.5 ps at typical; port registers within 0.264 ns of the mean | pass: 89.5 ps; within 0.265 ns |
 | timing | corners, parasitics, sdc, constrained, exceptions | pass | pass |
 | layout | placement, macros, grid, routing, power, ir, antenna | pass (0 router violations, 0 antenna nets) | pass |
 | decks | lvs | pass, 12 of 12 | pass |
 | decks | drc (main rules) | pass, 3 of 3, no marker | pass |
 
-The project's own checks all passed in both runs: read-to-port count 14, IEEE 1180 on the model and on
-the RTL, the four-state reset simulation, the scan shift through all eight chains of the final netlist,
-and the floorplan check. `signoff/pending` is empty.
+The project's own checks all passed in run 20: read-to-port count 14, IEEE 1180 on the model and on the
+RTL, the four-state reset simulation, the scan shift through all eight chains of the final netlist, and
+the floorplan check. `signoff/pending` is empty.
 
 ## Targets and results
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core clock, slow corner | 8.51 ns, setup slack 0 or more | +0.191 ns | `signoff`, run 19, a7e5373 |
-| hold, 50 ps uncertainty | 0 or more | +0.038 ns (fast corner) | `signoff`, run 19, a7e5373 |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | `signoff`, run 19, a7e5373 |
-| SRAM input slew, slow corner | 0.5952 ns (the macros' Liberty) | 0.469 ns (run 18: 0.852 ns, 11 pins over) | `signoff`, run 19, a7e5373 |
-| port registers from the register mean | 500 ps | within 0.264 ns | `signoff`, run 19 |
-| AXI and level port paths against the late I/O budgets | keep the 0.8 ns that the change takes | AXI inputs +0.506 ns, AXI outputs +1.811 ns, out_ready +1.609 ns, level outputs +3.382 ns beyond it (slow) | flow's extraction after the second ECO round, run 19 |
-| throughput | 400 cycles a macroblock | 388 (`bench_mb_cycles`) | `signoff`, run 19 |
-| coefficient-buffer read to output port | 14 cycles | 14 | `make latency`, run 19's sign-off |
-| outline | 3:2 at 52% less the keep-out; die area at most 5,772,100 um2 | core 2,890 x 1,930 um, die 2,930 x 1,970 um (5,772,100 um2), 54.2% at detailed placement | `scripts/check_floorplan.py` and `signoff` goals, run 18 |
-| keep-out | 150 x 150 um at the south-east, empty | empty | `scripts/check_floorplan.py`, run 18 |
-| cells | estimate 31,000; locked bar 93,000 | 87,644 logic cells at 4 multipliers | synthesis, run 18 |
-| scan | full scan, eight chains | 17,162 flops, 7 x ~2,433 and 1 x 129; shift passes on the final netlist | `make scan_shift_final`, run 19 |
-| IDCT accuracy | IEEE 1180 | model passes (peak MSE 0.0115); RTL equals the model on all 3,840,064 samples | `make ieee1180`, `make ieee1180_rtl`, run 18 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff`, run 19 |
-| coverage | 90% of lines and branches | 100% and 100%, with 19 points excluded for a written reason | `signoff`, run 19 |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | `signoff`, run 19 |
-| power | | 120.13 mW (`power_mw`, workload run; clock 38.27 mW) | `signoff`, run 19 |
+Base figures are run 20's (commit e827e8b), ECO figures run 21's (commit 8b45d74 for the ECO, its
+sign-off at 29c3be1); each comes from `signoff` unless the source says otherwise.
 
-The ECO revision (`helvetios_rq_eco`) has no signed-off figures yet; its trial on run 18's database is
-under Late I/O change.
+| Target | Limit | Base, run 20 | ECO revision, run 21 | Source |
+|---|---|---|---|---|
+| core clock, slow corner | 8.51 ns, setup slack 0 or more | +0.191 ns | +0.080 ns (`axi_wready` to the hold enable of `axi_wdata[6]`) | `signoff` slack |
+| hold, 50 ps uncertainty | 0 or more | +0.038 ns (fast corner) | +0.038 ns (fast corner) | `signoff` slack |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns (the macros' Liberty) | 0.469 ns | 0.469 ns | `signoff` electrical |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | `signoff` clocks |
+| AXI port budgets | base 3.8 ns, ECO 4.6 ns in and out | AXI output setup +2.611 ns (`axi_bready`); against the ECO budgets the base keeps AXI inputs +0.506, AXI outputs +1.811 beyond the 0.8 ns (flow's extraction, run 19's ECO stage) | AXI inputs +0.080 ns (the ready path), AXI output setup +1.807 ns (`axi_bready`); flow's final extraction: AXI inputs +0.183, AXI outputs +1.704 | `signoff` slack; ECO: also `eco_port_margin.rpt` |
+| level output budgets | base 3.0 ns, ECO 3.8 ns | level outputs +3.382 ns, out_ready +1.609 ns beyond the 0.8 ns (flow's extraction) | level outputs +3.281 ns, out_ready +1.710 ns at slow (flow's final extraction) | `eco_port_margin.rpt` |
+| instances added, resized or moved by the ECO | 6% | | 0.44% (`eco_changed_cells_pct`: 0 added, 0 resized, 527 moved, 1,099 nets rerouted); the ECO's own count 0.50% with its 68 antenna diodes | `signoff` frozen; `eco_changes.rpt` |
+| throughput | 400 cycles a macroblock | 388 (`bench_mb_cycles`) | same RTL | `signoff` goals |
+| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | `make latency` |
+| outline | 3:2 at 52% less the keep-out; die area at most 5,772,100 um2 | core 2,890 x 1,930 um, die 2,930 x 1,970 um (5,772,100 um2), 54.2% at detailed placement | frozen | `scripts/check_floorplan.py` and `signoff` goals |
+| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | `scripts/check_floorplan.py` |
+| cells | estimate 31,000; locked bar 93,000 | 87,644 logic cells at 4 multipliers | same netlist | synthesis |
+| scan | full scan, eight chains | 17,162 flops, 7 x ~2,433 and 1 x 129; shift passes on the final netlist | shift passes on run 21's netlist (8 chains, run 20's chain report) | `make scan_shift_final` |
+| IDCT accuracy | IEEE 1180 | model passes (peak MSE 0.0115); RTL equals the model on all 3,840,064 samples | same RTL | `make ieee1180`, `make ieee1180_rtl` |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | `signoff` mutants |
+| coverage | 90% of lines and branches | 100% and 100%, with 19 points excluded for a written reason | same RTL | `signoff` coverage |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | `signoff` ir |
+| power | | 120.13 mW (`power_mw`, workload run; clock 38.27 mW) | 120.21 mW (clock 38.30 mW) | `signoff` power |
 
 The transform parameter is 4. Three multipliers give 85,912 cells, nearest the estimate, but about 530
 cycles a macroblock, which misses the throughput target. The derivation is in `doc/plan.rst`.
@@ -102,12 +103,13 @@ final database, GDS and SPEF as they stand: the GDS, an abstract LEF whose obstr
 monitor's keep-out open, Liberty timing models of the `func` and `shift` modes at the slow and fast
 corners (each written in a session of its own corner, from the mode's SDC without its
 `set_driving_cell`), the netlist with and without supply connections, SPEF at both corners and the SDC
-of each mode as read on the final database. `REVISION=helvetios_rq_eco` takes the ECO revision from
-`build/helvetios_rq_eco/` with its own SDCs. The target fails if a view is missing or empty, or if the
-LEF and the Liberty files do not read back with the same pins. The views are not committed.
-`doc/integration.rst` gives the pins, supply, keep-out, clocks, resets, test, power and timing that the
-chip needs. All twelve views of the base were built from run 19's database in about 20 minutes on two
-threads and passed the target's check (`runs/run19.rst`); those of the ECO revision have not been built.
+of each mode as read on the final database. `make handoff REVISION=helvetios_rq_eco THREADS=2` takes the
+ECO revision from `build/helvetios_rq_eco/` with its own SDCs. The target fails if a view is missing or
+empty, or if the LEF and the Liberty files do not read back with the same pins. The views are not
+committed. `doc/integration.rst` gives the pins, supply, keep-out, clocks, resets, test, power and timing
+that the chip needs. All twelve views of each revision were built from runs 20 and 21 in about 20
+minutes each on two threads and passed the target's check (512 signal pins in the abstract, the same 514
+pins in each of the four models).
 
 ## Late I/O change
 
@@ -117,24 +119,24 @@ order of `eco/axi_pins.txt`, with AXI budgets of 4.6 ns and level output budgets
 final database (`eco/move_pins.py`, then `eco/eco.tcl` for repair and routing) into
 `build/helvetios_rq_eco/`, and `signoff/helvetios_rq_eco.toml` freezes the logic, the clock tree, the
 outline and the other pins against the base. The pins stand three Metal3 tracks apart (1.26 um, from
-1,946.70 down to 1,451.52 um); two tracks filled every derated Metal3 track of the edge's GCells, and
-the ECO stops if a moved port's net has no global-route guide over its new pin. The base is closed
-against the revised budgets, so its AXI and level paths keep the 0.8 ns that the change takes (run 18
-above). A trial on run 13's database routed clean but missed setup on two AXI outputs, whose 1x buffers
-had been sized for the north edge; `eco/eco.tcl` now extracts the routed result and repairs a second
-time before it routes again. A trial on run 18's final database (the same logic, tree and
-placement as run 19's base, without its SRAM input buffers) moved the 394 pins, rerouted 394 nets with
-guides over every moved pin that a net reads, and routed to no violation. Its first-round extraction
-missed setup at AXI outputs by 0.803 ns (`axi_awaddr[11]`), as on run 13; the second round repaired on
-that extraction, rerouted 74 nets, and the final extraction met every port group against the revised
-budgets (AXI inputs +0.445 ns, AXI outputs +0.520 ns, out_ready +1.710 ns at slow; setup +0.267 ns,
-hold +0.038 ns), with 0 antenna nets and 156 cells added, 37 resized and 29 moved (0.16% of 119,009).
-A sign-off of frozen, slack, electrical, clocks, antenna and goals on it passed frozen (7 of 7), slack
-(39 of 39, AXI output setup +0.625 ns), clocks and antenna, and failed electrical: run 18's 12 SRAM input
-slews and one AXI output buffer at 634 fF against 600 fF; the goals could not be judged in a run that
-left out their checks. The ECO revision is not signed off: its base is run 18, whose SRAM input slews fail, and
-its run on run 19's base, its full sign-off and its hand-off views are still to be made
-(`runs/run19.rst`).
+1,946.70 down to 1,451.52 um), and the ECO stops if a moved port's net has no global-route guide over
+its new pin.
+
+`eco/eco.tcl` moves each AXI port's chain of port buffer, hold delay and tie cells beside its new pin
+and legalizes it with every other cell held, then repairs on the placement estimate, routes, extracts,
+repairs again on the extraction and routes what changed. The trial on run 18's database had left those
+cells at the old pins on the north edge: every AXI port net then crossed the crowded corner between the
+window macros and the east edge, global routing took them round the macros at twice their
+half-perimeter (263 mm of wire on the 389 AXI port nets), and one output buffer saw 634 fF against
+600 fF at sign-off (`runs/run19.rst`, `runs/run21.rst`).
+
+Run 21 (`make eco_io`, 4 threads, 2 hours 51 minutes) moved 527 port cells, rerouted 874 nets in the
+first round and none in the second, added 68 antenna diodes and resized nothing: 0.50% of 119,036 cells
+added, resized or moved. The AXI port nets now carry 18 mm of wire. At the flow's final extraction, at
+slow, the AXI inputs keep +0.183 ns (the ready path `axi_wready` to the hold enable of `axi_wdata[6]`),
+the AXI outputs +1.704 ns, level output ready +1.710 ns and the level outputs +3.281 ns against the
+revised budgets; setup +0.183 ns, hold +0.038 ns at fast, 0 antenna nets, no slew, capacitance or fanout
+violator. `signoff run signoff/helvetios_rq_eco.toml --record` on run 21, with run 20's final database as the frozen start, ended SIGNOFF PASS: 30 checks passed, among them frozen (7 of 7: ports, logic, clock tree, outline and the other pins unchanged), rtl and equiv against the frozen RTL, slack (setup +0.080 ns at slow on the ready path, AXI output setup +1.807 ns, hold +0.038 ns at fast), electrical, clocks, DRC, LVS and antenna, and the goal of at most 6% of instances changed (0.44%). The ECO revision is signed off; its release run is still to be made (`runs/run21.rst`, `runs/release.rst`).
 
 ## Limits of the function
 
@@ -184,6 +186,19 @@ its run on run 19's base, its full sign-off and its hand-off views are still to 
   tree stage itself checks nothing, since it sees only placement parasitics.
 - The floorplan check's utilization rule judges a placed database; on a routed one it counts fill,
   tree and repair cells, so `make signoff` runs the check on the detailed placement.
+- In the ECO revision the AXI ready path (`axi_wready` to the hold enable of `axi_wdata[6]`) keeps
+  +0.183 ns at slow on the flow's extraction, down from +0.619 ns on the placement estimate of the first
+  repair: the moved 1x input buffer of `axi_wready` drives 85 fF to the enable logic (0.475 ns at slow),
+  and the second round repairs only what is under its 0.1 ns margin. Sign-off measures +0.080 ns on that path, 0.103 ns less than the
+  flow's extraction, and the hand-off's timing of the written SDC agrees with sign-off. Sign-off takes
+  the port budgets from a different register nearest the mean clock arrival at each corner; whether
+  the flow's session, which holds both corners, picks another one was not looked into. The base's worst
+  path is internal, and there the flow and sign-off agree (+0.191 ns).
+- The ECO's `eco_electrical.rpt` is empty when there is no violator, since `report_check_types
+  -violators` prints nothing then; the record of run 21 reads it that way, and sign-off's electrical
+  check is what judges it.
+- The ECO's scan shift check reads the base's chain report, since the ECO changes no chain; it passed
+  on run 21's netlist with run 20's report.
 
 ## Layout of the repository
 
