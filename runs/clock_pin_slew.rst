@@ -80,7 +80,7 @@ Run 15 global route, slow corner unless named      Before          After
 Clock pins over 160 ps                             3               0
 Worst clock pin slew (ps)                          238.8           154.5
 Setup WNS (ns)                                     +0.052          +0.222
-Hold WNS, slow / fast (ns)                         +0.224 / +0.071 +0.198 / +0.060
+Hold WNS, slow / fast (ns)                         +0.224/+0.071   +0.198/+0.060
 Register latency spread, slow (ns)                 0.436           0.436
 ================================================  ==============  ==============
 

@@ -1,5 +1,5 @@
 Run 21: the late I/O change on the signed-off base, with the port cells moved
-============================================================================
+=============================================================================
 
 Run 21 is ``make eco_io ECO_BASE=<run 19's final.odb> THREADS=4`` at commit 8b45d74, in the working
 tree, from 20:45 to 23:36 beside run 20 (``runs/run20.rst``). Run 19's ``final.odb`` is byte for byte
@@ -118,10 +118,42 @@ everything else        pass (lock, design, bench, coverage, mutants, gatesim, si
 =====================  ============================================================================
 
 Sign-off's setup at slow, +0.080 ns, is 0.103 ns below the flow's final figure on the same path
-(+0.183 ns); the hand-off's own timing of the written SDC on the final SPEF gives +0.080 ns too. The
-flow's ECO session and sign-off take the input budget from a register nearest the mean clock arrival
-(sign-off names a different one at each corner); why the two differ by 0.103 ns on this path was not
-looked into. The base shows no such gap on its worst path, which is internal.
+(+0.183 ns); the hand-off's own timing of the written SDC on the final SPEF gives +0.080 ns too. Both
+take the input budget from the register nearest the mean clock arrival at the moment the SDC is read
+(``at_mean_arrival``). The ECO session reads the SDC before any parasitics, and sign-off after its
+extraction, so they choose different registers. ``scripts/port_reference.tcl`` on run 21's
+``final.odb`` and ``final.spef`` (2 threads each, after run 21) showed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corners loaded
+     - read first
+     - reference register
+     - its arrival at slow, against the register mean
+     - ready path at slow
+   * - slow and fast
+     - SDC (as the flow)
+     - ``divisor.non_intra_matrix[24]``
+     - -0.0980 ns
+     - +0.1825 ns
+   * - slow and fast
+     - extraction
+     - ``drift_transform.result.entry[47]``
+     - +0.0001 ns
+     - +0.0795 ns
+   * - slow
+     - extraction (as sign-off)
+     - ``drift_transform.row_pass.lane_product[9]``, sign-off's choice
+     - +0.0000 ns
+     - +0.0796 ns
+
+The data path is the same in all three to 0.1 ps; the gap is the reference's 0.098 ns, late-derated by
+1.05. The flow's port-path figures are therefore about 0.1 ns optimistic on inputs and pessimistic on
+outputs at slow (+1.704 ns against sign-off's +1.807 ns on the AXI outputs), in the base's stages as in
+the ECO. Reading the base's extraction ahead of the SDC in ``eco/eco.tcl`` would remove the gap; it was
+not done, because it would rebuild and change the signed-off revision. The base shows no gap on its
+worst path, which is internal.
 
 The scan shift check (``scripts/check_scan_shift.py``) passed on run 21's final netlist with run 20's
 chain report, 0 of 256 bits wrong on each of the eight chains. ``make handoff REVISION=helvetios_rq_eco

@@ -27,7 +27,7 @@ commit 8b45d74: `signoff run signoff/helvetios_rq_eco.toml --record` on it, in t
 | SIGNOFF PASS of the base from an empty build folder (run 20, e827e8b), with the project's checks | the release run of the ECO revision (`signoff run signoff/helvetios_rq_eco.toml --release`), and with it release 1.0 |
 | specification, interface and review tables (`doc/`) | three mutant survivors that no port sequence tells apart |
 | RTL of every unit, frozen at 693d55a, 87,644 logic cells | field pictures beyond 4 field lines, matrices per program |
-| bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | the ECO revision's ready path: +0.080 ns at sign-off, 0.103 ns below the flow's own figure (Known weaknesses) |
+| bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | the flow's port-path figures: +0.080 ns at sign-off on the ECO ready path, 0.103 ns below the flow's, since the flow chooses the budgets' reference register before it reads parasitics (Known weaknesses) |
 | coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | |
 | setup +0.191 ns and hold +0.038 ns at sign-off, both modes and all three corners (run 20) | |
 | clock pin slew (89.5 ps at typical, limit 150); SRAM input slew (worst 0.469 ns at slow, limit 0.595) with the ECO stage's SRAM input buffers | |
@@ -190,10 +190,18 @@ violator. `signoff run signoff/helvetios_rq_eco.toml --record` on run 21, with r
   +0.183 ns at slow on the flow's extraction, down from +0.619 ns on the placement estimate of the first
   repair: the moved 1x input buffer of `axi_wready` drives 85 fF to the enable logic (0.475 ns at slow),
   and the second round repairs only what is under its 0.1 ns margin. Sign-off measures +0.080 ns on that path, 0.103 ns less than the
-  flow's extraction, and the hand-off's timing of the written SDC agrees with sign-off. Sign-off takes
-  the port budgets from a different register nearest the mean clock arrival at each corner; whether
-  the flow's session, which holds both corners, picks another one was not looked into. The base's worst
-  path is internal, and there the flow and sign-off agree (+0.191 ns).
+  flow's extraction, and the hand-off's timing of the written SDC agrees with sign-off. The cause is the
+  register that the SDC's port budgets take as reference (`at_mean_arrival`, the register nearest the
+  mean clock arrival when the SDC is read): the flow's sessions read the SDC before any parasitics, so
+  the ECO chose `divisor.non_intra_matrix[24]`, whose clock on the final extraction arrives 0.098 ns
+  before the register mean at slow; sign-off reads the extraction first and chooses a register on the
+  mean. `scripts/port_reference.tcl` on run 21's final database and extraction gives +0.1825 ns with the
+  SDC read first and +0.0795 ns with the extraction read first (both corners loaded), and +0.0796 ns
+  with the slow corner alone. The data path is the same to 0.1 ps. The flow's figures on port paths
+  are therefore about 0.1 ns optimistic on inputs and pessimistic on outputs at slow, in the base's
+  stages as in the ECO; reading the base's extraction before the SDC in `eco/eco.tcl` would remove the
+  gap, and was not done, because it would change the signed-off revision. The base's worst path is
+  internal, and there the flow and sign-off agree (+0.191 ns).
 - The ECO's `eco_electrical.rpt` is empty when there is no violator, since `report_check_types
   -violators` prints nothing then; the record of run 21 reads it that way, and sign-off's electrical
   check is what judges it.
