@@ -15,15 +15,7 @@ if {$corners eq "slow fast"} {
   load_corners $::env(ODB)
 } elseif {$corners eq "slow"} {
   define_corners slow
-  read_lef $::tech_lef
-  read_lef $::cell_lef
-  foreach lef $::macro_lefs {
-    read_lef $lef
-  }
-  read_liberty $::slow_cell_lib
-  foreach lib $::slow_macro_libs {
-    read_liberty $lib
-  }
+  read_views
   read_db $::env(ODB)
 } else {
   error "port_reference: CORNERS is '$corners', not 'slow fast' or 'slow'"
