@@ -25,11 +25,28 @@ base rows they leave as they are.
 ECO revision, ``helvetios_rq_eco``
 ----------------------------------
 
-Not run. The revision's full sign-off with ``--record`` (``runs/run21.rst``) ended SIGNOFF PASS and wrote
-its 16 figures to ``runs/signoff.csv`` at 01:55; a release run compares with that record and so can only
-follow it, and there was no time left for it in this working session. An earlier attempt at the full
-sign-off, started beside the base's release run, run 20's sign-off and the hand-off views, was killed by
-the kernel for want of memory (12 GB in the sign-off process, exit status 137) and left no report.
+``signoff run signoff/helvetios_rq_eco.toml --release -j 6 --out build/signoff/release_helvetios_rq_eco``
+ran in a fresh clone of commit 20e7653 beside the working tree, with no uncommitted change, on the
+build folders of runs 20 and 21 (``runs/run21.rst``), from 02:24 to 03:20 (56 minutes, alone on the
+machine but for short reading sessions of two threads). It ended::
+
+    SIGNOFF PASS helvetios_rq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` passed (the locked file unchanged and included) and ``record`` passed, 18 of 18, with every
+one of the revision's 16 recorded figures within its bound (the figures equal run 21's full sign-off:
+setup +0.0796 ns at slow, hold +0.0376 ns at fast, power 120.21 mW, ``eco_changed_cells_pct``
+0.4425). ``frozen`` passed 7 of 7 against run 20's final database, ``rtl`` and ``equiv`` against the
+frozen RTL, and the goal of at most 6% of instances changed. The tool's own notes, given here as it
+printed them: the kit's extra DRC rules were not run, since the release is over 10,000 cells, DRC
+density was not checked, the three SRAM macros are black boxes to DRC and LVS, equivalence and the
+RTL comparison hold ``scan_en`` at 0 and leave the scan outputs out, power takes its activity from a
+run without cell delays (glitch power left out), and three mutants survive (22, 98 and 100, listed in
+the README).
+
+An earlier start in a clone outside the project's parent folder found no locked limits beside it
+(``lock`` not applicable) and was stopped after its first checks; the run above replaced it. An
+attempt at 23:41 the evening before ended at once with ``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``, since the revision had no record then.
 
 Every project check seen to fail
 --------------------------------

@@ -163,4 +163,6 @@ in each of the four models; worst slack in its own timing, func slow: setup +0.0
 What stays open
 ---------------
 
-The revision's release run (``--release``), which compares with the record written here.
+Nothing for the revision itself. Its release run (``--release`` in a clean clone of 20e7653) ended
+SIGNOFF PASS with lock and record (``runs/release.rst``). The flow's own port-path figures stay 0.1 ns
+off sign-off's, for the reason given above.
