@@ -48,6 +48,29 @@ An earlier start in a clone outside the project's parent folder found no locked 
 attempt at 23:41 the evening before ended at once with ``SIGNOFF ERROR: CI and releases compare
 figures with the record; write it in a run of your own``, since the revision had no record then.
 
+Release 1.0: both revisions at 4d26d37
+--------------------------------------
+
+Release 1.0 is commit 4d26d37. Both release runs were made again on that one commit, each in a fresh
+clone of it beside the working tree with no uncommitted change, on the build folders of runs 20 and 21:
+
+- ``signoff run signoff/helvetios_rq_eco.toml --release -j 6 --out build/signoff/release10_helvetios_rq_eco``,
+  03:20 to 04:20, ended ``SIGNOFF PASS helvetios_rq_eco: 31 passed; not applicable: rebuilt, levels,
+  faults``, with ``lock`` 1 of 1 and ``record`` 18 of 18 (setup +0.0796 ns, hold +0.0376 ns, power
+  120.21 mW, ``eco_changed_cells_pct`` 0.4425, as above).
+- ``signoff run signoff/helvetios_rq.toml --release -j 8 --out build/signoff/release10_helvetios_rq``,
+  04:20 to 05:01, ended ``SIGNOFF PASS helvetios_rq: 30 passed; not applicable: frozen, rebuilt, levels,
+  faults``, with ``lock`` 2 of 2 and ``record`` 17 of 17 (setup +0.1909 ns, hold +0.0376 ns, power
+  120.13 mW).
+
+The base's run was first started beside the ECO revision's at 03:20. At 04:01 the two runs' DRC and
+LVS processes held 41 of the machine's 47 GB, so the base's run was stopped (exit status 143, every
+check up to ``macros`` passed by then) and started again once the ECO revision's had ended; the run
+above is that second one.
+
+The commits after 4d26d37 change only the README and the notes in ``runs/``; no file that a stage,
+``make`` or ``signoff`` reads.
+
 Every project check seen to fail
 --------------------------------
 

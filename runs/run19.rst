@@ -95,7 +95,8 @@ What stays open
 
 The database of run 19 is signed off. It was not built from an empty build folder: its stages up to
 detailed routing are run 18's, which ran from one at the same scripts and thread count. A clean
-``make signoff`` at a7e5373 or later is still to be run.
+``make signoff`` at a7e5373 or later was still to be run when this note was written; run 20 is that run
+(``runs/run20.rst``).
 
 Late I/O change, tried on run 18's base
 ---------------------------------------

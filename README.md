@@ -19,15 +19,16 @@ The RTL is frozen (commit 693d55a, see `doc/plan.rst`). **The base, `helvetios_r
 (28 checks passed, the rest not applicable) with every project check passing beside it. Its databases
 equal those of runs 18 and 19 byte for byte at every stage, so the figures below are run 20's and run
 19's alike. **The ECO revision, `helvetios_rq_eco`**, is run 21, the late I/O change on that database at
-commit 8b45d74: `signoff run signoff/helvetios_rq_eco.toml --record` on it, in the working tree at 29c3be1, ended **SIGNOFF PASS** (30 checks passed, the rest not applicable), with run 20 as the frozen start and 0.44% of the instances changed. Both release runs (`signoff run --release`, nothing left open, figures compared with the record) ended SIGNOFF PASS with lock and record: the base's at d9a8f52, the ECO revision's in a clean clone of 20e7653. Release 1.0 is marked once both pass on one commit (`runs/release.rst`). The records are `runs/run20.rst`,
+commit 8b45d74: `signoff run signoff/helvetios_rq_eco.toml --record` on it, in the working tree at 29c3be1, ended **SIGNOFF PASS** (30 checks passed, the rest not applicable), with run 20 as the frozen start and 0.44% of the instances changed. **Release 1.0 is commit 4d26d37**: on a clean clone of it, `signoff run --release` (nothing left open, figures compared with the record) ended SIGNOFF PASS with lock and record for both revisions, the base with 30 checks passed and the ECO revision with 31. Both revisions are released as signed off. The commits after 4d26d37 change only this README and the notes in `runs/`. The records are `runs/run20.rst`,
 `runs/run21.rst`, `runs/release.rst` and the table `runs/runs.rst`.
 
 | Closed | Open |
 |---|---|
-| SIGNOFF PASS of the base from an empty build folder (run 20, e827e8b), with the project's checks | release 1.0: both release runs on one commit |
-| specification, interface and review tables (`doc/`) | three mutant survivors that no port sequence tells apart |
-| RTL of every unit, frozen at 693d55a, 87,644 logic cells | field pictures beyond 4 field lines, matrices per program |
-| bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | the flow's port-path figures: +0.080 ns at sign-off on the ECO ready path, 0.103 ns below the flow's, since the flow chooses the budgets' reference register before it reads parasitics (Known weaknesses) |
+| release 1.0 at 4d26d37: `signoff run --release` of both revisions on a clean clone, SIGNOFF PASS with lock and record (`runs/release.rst`) | three mutant survivors that no port sequence tells apart |
+| SIGNOFF PASS of the base from an empty build folder (run 20, e827e8b), with the project's checks | field pictures beyond 4 field lines, matrices per program |
+| specification, interface and review tables (`doc/`) | the flow's port-path figures: +0.080 ns at sign-off on the ECO ready path, 0.103 ns below the flow's, since the flow chooses the budgets' reference register before it reads parasitics (Known weaknesses) |
+| RTL of every unit, frozen at 693d55a, 87,644 logic cells | CI takes about 26 minutes, above the 20 aimed at |
+| bench, gate-level runs on both netlists, RTL comparison, equivalence, structure, crossings | |
 | coverage 100% of lines and branches less 19 written exclusions; mutants 29 of 30 and 18 of 20 | |
 | setup +0.191 ns and hold +0.038 ns at sign-off, both modes and all three corners (run 20) | |
 | clock pin slew (89.5 ps at typical, limit 150); SRAM input slew (worst 0.469 ns at slow, limit 0.595) with the ECO stage's SRAM input buffers | |
@@ -37,7 +38,7 @@ commit 8b45d74: `signoff run signoff/helvetios_rq_eco.toml --record` on it, in t
 | read-to-port bound of 14 cycles, IEEE 1180 on the model and on the RTL, reciprocal proof, four-state reset check, scan shift on the final netlist, floorplan check (run 20) | |
 | the sign-off record `runs/signoff.csv`, written by `signoff run --record` (run 20 for the base, run 21 for the ECO revision) | |
 | each project check seen to fail on a bad input (`make check_failures`, `runs/check_failures.rst`) | |
-| the late I/O change: SIGNOFF PASS of `helvetios_rq_eco` (run 21), frozen against run 20, 0 added, 0 resized and 527 moved in sign-off's count (0.44%); release runs of both revisions, SIGNOFF PASS with lock and record (base at d9a8f52, ECO at 20e7653; `runs/release.rst`) | |
+| the late I/O change: SIGNOFF PASS of `helvetios_rq_eco` (run 21), frozen against run 20, 0 added, 0 resized and 527 moved in sign-off's count (0.44%); release runs of both revisions (`runs/release.rst`) | |
 | hand-off views of both revisions (`make handoff`, all twelve each, checked) and chip integration notes (`doc/integration.rst`) | |
 
 ## Sign-off
@@ -51,7 +52,7 @@ frozen start.
 |---|---|---|---|
 | function | design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24) | pass (gatesim 24 of 24 on run 21's netlist) |
 | project | goals | pass (`bench_mb_cycles` 388, die area 5,772,100 um2) | pass, and `eco_changed_cells_pct` 0.44 (at most 6) |
-| project | lock | not applicable in the build's clone; the release run in the working tree passes it | pass |
+| project | lock | not applicable in the build's clone, which has no locked limits beside it; pass, 2 of 2, in the release runs | pass, and in the release runs |
 | logic | size, equiv, rtl, structure, crossings | pass (rtl 6 of 6) | pass (rtl and equiv against the frozen RTL) |
 | logic | frozen | not applicable | pass, 7 of 7: 0 added, 0 resized, 527 moved, 1,099 nets rerouted |
 | timing | slack | pass, 39 of 39: setup +0.191 ns slow, +2.508 typical, +3.213 fast; hold +0.229 slow, +0.127 typical, +0.038 fast | pass, 39 of 39: setup +0.080 ns slow, +1.463 typical, +2.273 fast; hold +0.229, +0.127, +0.038 |
@@ -136,7 +137,7 @@ added, resized or moved. The AXI port nets now carry 18 mm of wire. At the flow'
 slow, the AXI inputs keep +0.183 ns (the ready path `axi_wready` to the hold enable of `axi_wdata[6]`),
 the AXI outputs +1.704 ns, level output ready +1.710 ns and the level outputs +3.281 ns against the
 revised budgets; setup +0.183 ns, hold +0.038 ns at fast, 0 antenna nets, no slew, capacitance or fanout
-violator. `signoff run signoff/helvetios_rq_eco.toml --record` on run 21, with run 20's final database as the frozen start, ended SIGNOFF PASS: 30 checks passed, among them frozen (7 of 7: ports, logic, clock tree, outline and the other pins unchanged), rtl and equiv against the frozen RTL, slack (setup +0.080 ns at slow on the ready path, AXI output setup +1.807 ns, hold +0.038 ns at fast), electrical, clocks, DRC, LVS and antenna, and the goal of at most 6% of instances changed (0.44%). The ECO revision is signed off, and its release run in a clean clone of 20e7653 ended SIGNOFF PASS, 31 checks with lock and record (`runs/run21.rst`, `runs/release.rst`).
+violator. `signoff run signoff/helvetios_rq_eco.toml --record` on run 21, with run 20's final database as the frozen start, ended SIGNOFF PASS: 30 checks passed, among them frozen (7 of 7: ports, logic, clock tree, outline and the other pins unchanged), rtl and equiv against the frozen RTL, slack (setup +0.080 ns at slow on the ready path, AXI output setup +1.807 ns, hold +0.038 ns at fast), electrical, clocks, DRC, LVS and antenna, and the goal of at most 6% of instances changed (0.44%). The ECO revision is signed off, and its release runs in clean clones of 20e7653 and of 4d26d37 (release 1.0) ended SIGNOFF PASS, 31 checks with lock and record (`runs/run21.rst`, `runs/release.rst`).
 
 ## Limits of the function
 
@@ -246,4 +247,6 @@ This runs `make ci`: the bench, coverage and the mutant check through `signoff`,
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained
 endpoint, an unmatched constraint, an illegal macro, an unconnected supply or a tie cell over its
 fanout), `signoff run --early` on the placed database, and the floorplan check. Its whole output goes
-to `build/ci.log`; the run prints one line a check and closes on the count, `N passed, N failed`.
+to `build/ci.log`; the run prints one line a check and closes on the count, `N passed, N failed`. The
+landing before release 1.0 took 1,534 s in CI, above the 20 minutes aimed at: synthesis and placement
+of 87,644 cells up to the scan-stitched database take most of it.
