@@ -187,9 +187,13 @@ order, skipped macroblocks included. Bits 31 to 29 of a word give its kind.
      - picture address
      - [28:27] which frame (0 error frame written, 1 forward reference, 2 backward reference),
        [23:0] bits 31 to 8 of its base address
+   * - ``011``
+     - matrix
+     - [28] matrix (0 intra, 1 non-intra), [20:16] pair ``p`` (0 to 31), [15:8] weight of natural position
+       ``2p + 1``, [7:0] weight of natural position ``2p``, a weight of 0 taken as 1
 
-Unlisted kinds and bits are reserved and sent as zero. A picture is one picture header, then three
-address words in the order 0, 1, 2, then its macroblocks. A frame picture has width times height
+Unlisted kinds and bits are reserved and sent as zero. A picture is one picture header, then
+optionally one matrix set, then three address words in the order 0, 1, 2, then its macroblocks. A frame picture has width times height
 macroblocks. A field picture has width times height / 2, and its height must be even. A macroblock is
 exactly 197 words: its header, four vector words in the order forward 0, forward 1, backward 0,
 backward 1, and 192 level words. The level words hold blocks 0 to 5 (four luma blocks in raster order,
@@ -197,12 +201,39 @@ then Cb and Cr), 32 words a block, with scan positions 2i and 2i+1 in word i. Ev
 used or not. ``in_scale`` gives the new quantiser scale (1 to 112, where 0 is taken as 1 and values above 112 as
 112), sampled with the macroblock header word.
 
+Weight matrices
+~~~~~~~~~~~~~~~
+
+A program's matrices travel in the stream with the pictures that use them. A matrix set is exactly 64
+matrix words, the intra matrix in pairs 0 to 31 and then the non-intra matrix in pairs 0 to 31, with
+weights in natural order (row times 8 plus column). The parser sends a set after the picture header of
+every picture whose matrices differ from those of the picture before it on the channel, for example at
+each change of program, and may send one with any picture. A set is taken when its last word is
+accepted. From then on its picture and every later picture are requantized with it, until the next
+set is taken. A picture without a set uses the last set taken. After a core reset both matrices are the
+defaults of ISO/IEC 13818-2, 6.3.11 (the default intra matrix, and 16 at every non-intra position).
+Matrix words are consumed by the block and do not appear on the output.
+
+The block keeps two sets, one for the pictures still being requantized and one that a new set is
+written into. Macroblocks carry the set that their picture was given, so a picture in the pipeline keeps
+its own matrices whatever arrives behind it. A new set is written into the set that the pictures before
+the current one used, so its words wait at the input until the last macroblock of those pictures has
+been weighted. This holds up the input only after a picture of a few macroblocks.
+
+We chose words on the input link over ring writes into a pending set. The parser decodes the sequence
+header and quant matrix extension of each program and knows at which picture a program's matrices
+apply, so in-band words put every set exactly at its picture, without a status that the ring
+controller must poll, and they take 64 link cycles, where 128 ring writes of at least 10 ``ring_clk`` cycles each
+would take 51 us or more. The matrix registers of release 1.0 on the ring are removed.
+
 A word that breaks this format is counted in ``FORMAT_ERRORS``, and the input is then dropped up to the
 next picture header. These break it: a kind that its position does not allow, address words or vectors
 out of order, a picture header field out of range (type, structure, width 1 to 120, height 1 to 68, even
-height in a field picture), ``mb_x`` and ``mb_y`` out of raster order, and an old scale of 0 or above 112.
+height in a field picture), ``mb_x`` and ``mb_y`` out of raster order, an old scale of 0 or above 112, a matrix word anywhere but
+in a set after the picture header, a matrix word out of order, and a set cut short by an address word.
 Reserved bits are ignored. A picture header that arrives early is counted once and starts the new
-picture. While input is dropped, only a malformed picture header is counted. A macroblock cut short by
+picture. A set cut short by an error or by an early picture header is discarded, and the matrices stay
+as they were before it. While input is dropped, only a malformed picture header is counted. A macroblock cut short by
 an error is completed with zero input levels, so it is requantized with its drift and written back as
 any other macroblock, and a header group cut short is not sent. The block also drops input while ``CONTROL.enable`` is 0 and after a core reset,
 each time up to the next picture header. Dropped words are accepted and discarded.
@@ -403,21 +434,10 @@ Registers are 16 bits wide. Writes reach the core within 12 ``ring_clk`` cycles 
      - read, write clears
      - 0
      - input words that broke the format, saturating
-   * - ``0x040`` to ``0x07F``
-     - ``INTRA_MATRIX``
-     - write
-     - MPEG-2 default
-     - weight of natural position ``address - 0x040`` (row times 8 plus column), 8 bits, 0 taken as 1
-   * - ``0x080`` to ``0x0BF``
-     - ``NON_INTRA_MATRIX``
-     - write
-     - 16
-     - as above
 
-Reads of the counts give a copy that follows the core within 12 ``ring_clk`` cycles. Reads of the
-matrices and of unlisted addresses return 0. A matrix write while a picture is being processed takes
-effect at an undefined macroblock, so the matrices are changed only while ``CONTROL.enable`` is 0 and
-the block is idle, or between programs that use the same matrices.
+Reads of the counts give a copy that follows the core within 12 ``ring_clk`` cycles. Reads of unlisted
+addresses return 0, and writes to them are acknowledged and change nothing. Addresses ``0x040`` to
+``0x0BF`` held the matrices in release 1.0 and are now unlisted.
 
 Where requests meet
 -------------------
@@ -428,8 +448,28 @@ Where requests meet
    * - Requests
      - Outcome
    * - a ring write and the core's use of the same register
-     - ``CONTROL.enable`` takes effect at the next picture header. A matrix write takes effect at a
-       macroblock that is not defined, so the order is free only while the block is idle.
+     - ``CONTROL.enable`` takes effect at the next picture header
+   * - a matrix set while macroblocks of the picture before are still in the pipeline
+     - those macroblocks finish with their own set. The new set goes into the other set, and its words
+       wait at the input while that set is still read for a macroblock of an earlier picture.
+   * - two matrix sets after one picture header
+     - the first is taken when complete. The first word of the second is a format error, so the picture
+       is dropped, and the first set stays in effect for the pictures that follow.
+   * - a matrix set with no macroblock after it (an early picture header after the set)
+     - the set was taken with its last word, the header is counted once, and the next picture uses the
+       set unless a set of its own follows it
+   * - a format error inside a matrix set (a word out of order, another kind, an early picture header)
+     - the set is discarded and the matrices stay as before it. The error is counted once and the input
+       is dropped up to the next picture header.
+   * - ``CONTROL.enable`` cleared during a matrix set
+     - the set is discarded with the rest of the input up to the next picture header after ``enable``
+       is set again
+   * - a core reset during a matrix set or while a picture with a new set is in the pipeline
+     - both sets return to the defaults. Input is dropped up to the next picture header, so the rest of
+       the set is dropped too, and the first picture after the reset uses the defaults unless a set
+       follows its header.
+   * - a ring reset during a matrix set
+     - the matrices are in the core, so the set is taken as usual and the pictures after it use it
    * - a ring write while the node still passes the previous one to the core
      - the frame passes unanswered and the controller sends it again
    * - a count event and a clearing write in the same cycle
@@ -456,7 +496,8 @@ Resets
    * - Event
      - Effect
    * - ``rst_n`` low
-     - Clears the datapath, the registers, the counts and both ends of each crossing. ``in_ready``,
+     - Clears the datapath, the registers, the counts and both ends of each crossing, and returns both
+       matrix sets to the defaults. ``in_ready``,
        ``out_valid``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and ``axi_bready``
        are low. The ring node keeps forwarding frames but answers none for this node. The AXI
        interconnect's port must be reset with it.

@@ -28,6 +28,8 @@ Units
      - window reads, alignment, half-sample interpolation, averaging, out-of-window detection
    * - ``forward_dct``
      - 8x8 DCT of the drift, two-bank result store read by natural position
+   * - ``matrix_store``
+     - two sets of intra and non-intra weights, written by matrix words, read by ``reciprocal``
    * - ``reciprocal``
      - factor, divisor and ``floor(2^17 / D)`` for each coefficient, ahead of the read
    * - ``requantizer``
@@ -88,8 +90,19 @@ Every stream below is valid/ready unless it says otherwise. Types are in ``helve
      - ``residual_valid``, ``residual_ready``, ``residual_sample[7:0]``
      - 384 samples a macroblock in block and raster order, saturated to -128 to 127
    * - ``register_ring`` to core units
-     - ``enable``, ``intra_matrix[511:0]``, ``non_intra_matrix[511:0]``
-     - matrices by natural position, entry ``i`` in bits ``8 i + 7`` to ``8 i``
+     - ``enable``
+     - level, in ``clk``
+   * - ``level_input`` to ``matrix_store``
+     - ``matrix_write``, ``matrix_write_set``, ``matrix_write_non_intra``, ``matrix_write_pair[4:0]``,
+       ``matrix_write_weights[15:0]``; ``macroblock_issued``, ``macroblock_issued_set``;
+       ``matrix_set_busy[1:0]``
+     - a matrix word is written only while the set that it goes into is not busy. A set is busy from
+       the record of a macroblock that uses it until ``reciprocal`` has read that macroblock's last weight.
+   * - ``reciprocal`` to ``matrix_store``
+     - ``weight_set``, ``weight_intra``, ``weight_position[5:0]``, ``weight[7:0]``;
+       ``macroblock_weighted``, ``macroblock_weighted_set``
+     - the weight of a natural position in the same cycle; ``macroblock_weighted`` after the last weight
+       of a macroblock is taken
    * - core units to ``register_ring``
      - ``count_out_of_window``, ``count_read_error``, ``count_write_error``, ``count_format_error``
      - one-cycle pulses in ``clk``
@@ -279,6 +292,41 @@ Ports are driven by ``sg13g2_buf_4`` and loaded with 10 fF, the assumed neighbou
 The block is one flat level, so flat timing across a hierarchy does not apply. Sign-off times the whole
 layout at once.
 
+Weight matrices
+---------------
+
+The matrices arrive on the input link as a set of 64 matrix words after a picture header, and each
+picture record carries the set its picture uses (``picture_t.matrix_set``). ``matrix_store`` holds two
+sets, 2,048 flops behind 128 clock gates of one weight pair each, and both reset to the MPEG-2
+defaults. A complete set flips the current set, so the macroblocks already in the pipeline keep the
+other one. Because records pass the reciprocal in order, a set is free again once the reciprocal has
+weighted the last macroblock issued with it, which ``matrix_store`` tracks with one count of
+macroblocks in flight for each set. A matrix word waits at the input while its set is busy. The count
+needs 3 bits, since at most the input record, the two halves of the coefficient buffer and the
+reciprocal's macroblock can be in flight; a testbench assertion fails on an overflow. Release 1.0 kept
+one set of 1,024 flops in ``register_ring``, so the second set adds about 1,024 flops, 64 clock gates
+and a second 64-to-1 read multiplexer, about 2,500 cells.
+
+Throughput on B pictures
+------------------------
+
+A B picture fills two windows, 144 read beats a macroblock against 72 for a P picture, and computes
+two predictions. The ``workload`` run is a sequence of an I, a P and a B frame picture, 22 macroblocks
+wide, with frame and field motion, bidirectional macroblocks and vectors spread over the window, and it
+prints the cycles a macroblock of each picture type. ``FIGURE mb_cycles`` is the largest of the three.
+
+Spare cells
+-----------
+
+Spare cells let a later metal-only change fix a logic fault without new placement. A stage after the
+scan chains and before the clock tree places groups of spare cells on an even grid over the rows, found
+by query, each group a 2-input NAND, a 2-input NOR, an inverter, a 2-to-1 multiplexer and a flop with
+reset, with every input, the flop's clock and reset included, tied to a tie cell of the group. At 196
+groups on a 14 x 14 grid (about 200 um apart) any cell of the core has a group within about 150 um, and
+the 980 cells add about 0.5% to the placed area. Spare flops are not scan flops and are left out of the
+chains, and with their clock tied they add no load to the clock tree. A change that uses one connects
+its clock to a nearby leaf net of the tree.
+
 Size and the transform parameter
 --------------------------------
 
@@ -336,6 +384,9 @@ The eight macros take 1.074 mm2. The placed cells of the run at commit f8db77a, 
 TopMetal1 stripes, 2,930 x 1,970 um. The plan's first outline of 2,260 x 1,510 um came from an estimate
 of 0.68 mm2 of cells and gave 89.6% utilization (see runs/).
 
+- The window write address and enables come from one register copy for each macro row, placed in the
+  band beside that row's three macros and kept apart through synthesis. One copy for all six had
+  0.26 pF and 1.2 to 1.5 ns slews at slow, and run 18 missed sign-off's slew limit on 11 SRAM inputs.
 - The six window macros fill the north in two rows of three, with 20 um halos and a 40 um gap between
   the columns. The first row sits at the north edge facing south (R0), the second is mirrored (MX) to
   face it across a 160 um band, which holds the read capture registers, the alignment shifters and the
@@ -360,7 +411,9 @@ Timing closure
 --------------
 
 Sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the fast corner by
-0.88. The flow uses the same factors in its estimates and reads its own extraction back with them.
+0.88. Every stage that times ports reads its parasitics before the SDC, so that the port budgets'
+reference register (``at_mean_arrival``) is chosen with the same clock arrivals as sign-off's. Release
+1.0 read the SDC first, and its port paths were about 0.1 ns off sign-off's. The flow uses the same factors in its estimates and reads its own extraction back with them.
 Its wire figures are fitted to the kit's extraction of a routed run rather than taken from the
 platform, which had half the capacitance on Metal5 and three to six times the resistance on the signal
 layers (``runs/closure.rst``). Even so, the global-route estimate gives about 0.9 times sign-off's
@@ -482,8 +535,12 @@ runs are:
    * - Run
      - Covers
    * - ``workload``
-     - P picture of 22 x 3 macroblocks at full rate, frame and field motion, field DCT; prints
+     - I, P and B frame pictures 22 macroblocks wide at full rate, frame and field motion, field DCT,
+       bidirectional macroblocks; prints the cycles a macroblock of each picture type and
        ``FIGURE mb_cycles``
+   * - ``matrix_programs``
+     - pictures of programs with different matrices interleaved, sets arriving while the previous
+       picture is still in the requantizer, pictures of one macroblock behind output stalls
    * - ``alternate_scan``
      - B picture with both directions and alternate scan, at 400 cycles a macroblock or less
    * - ``ready_drops``
