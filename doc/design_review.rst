@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice by reading the requirements and the plan and working failing cases through
-them. Each row gives the case, its severity, what was changed, and the bench run or flow step that covers
-it. The coverage column names the run. Its result is in the README's results table and in runs/.
+The plan was reviewed three times by reading the requirements and the plan and working failing cases
+through them, the third time for the matrix change of release 1.1. Each row gives the case, its
+severity, what was changed, and the bench run or flow step that covers it. The coverage column names
+the run. Its result is in the README's results table and in runs/.
 
 First review
 ------------
@@ -129,3 +130,119 @@ Second review
      - medium
      - Not built. Field pictures keep the reach of 4 field lines.
      - open, listed in the README
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The second matrix set is 1,024 scan flops of 63.5 um2 (``sg13g2_sdfrbpq_1``), about 65,000 um2,
+       and the 196 spare groups take about 19,200 um2. On run 18's placement (54.2%, 1,925,545 um2 of
+       cells and 1,073,515 um2 of macros) that gives 55.7% before the wider read multiplexer and its
+       buffers are counted, over the 55% that the floorplan check allows (52 plus 3). The plan's own 2,500
+       cells at release 1.0's mean of 19.9 um2 a cell give 55.4% with the spare cells. The outline cannot
+       grow, because the locked goal holds the die to 5,772,100 um2.
+     - high
+     - Keep one set of 1,024 flops in ``matrix_store`` and hold a matrix word until every macroblock
+       issued before it has been weighted, with one busy count. The hold should cost no measured
+       throughput, because the new picture's first compensation already waits for the previous picture's
+       write responses, which come after its last weight, and ``mb_cycles`` is counted from the first
+       macroblock of a picture. If two sets are kept, the outline, its die-area goal and the utilization
+       target must be derived again at the new RTL freeze.
+     - the CI floorplan check (``floorplan_utilization``) on the first placement of release 1.1; bench
+       runs ``matrix_programs`` and ``workload`` for the cost of the hold
+   * - Picture P1 uses set A. P2 brings a set into B, and its first macroblock header and two vector
+       words are followed by an early picture header P3 with a set into A. The header group is not sent,
+       so no record reaches the reciprocal. If ``macroblock_issued`` is raised with the header word, B
+       stays busy for good and the set of P4 into B waits at the input until a core reset. Clearing
+       ``CONTROL.enable`` drops the waiting word but leaves the count, and a few such cuts wrap the 3-bit
+       count, after which a set is rewritten under a live macroblock.
+     - medium
+     - Raise ``macroblock_issued`` when ``level_input`` raises ``macroblock_valid`` after the fourth vector
+       word, with the set of the picture being parsed, and carry the set in the record. A macroblock cut
+       short in its level words already has its record and is padded, so it is weighted and counted down.
+     - bench run ``format_error`` (a macroblock cut short in its vector words by an early header with a
+       set, then a set into the other set, which must be taken); the testbench's overflow assertion
+   * - The reciprocal reads a weight into its weight register one stage behind the position register, and
+       the pipeline stops while the requantizer takes nothing. If ``macroblock_weighted`` is raised when
+       the last position of block 5 enters the position register, an output stall of 40 cycles at that
+       point lets a waiting set write its first 32 words, pair 31 of the intra matrix among them, before
+       natural position 63 is read. The last coefficient of that intra block is then divided by the new
+       weight. In the same way, a ``weight_set`` taken from the record that the reciprocal has just
+       started weights the previous picture's last position from the next picture's set.
+     - medium
+     - Carry the set and a last-position flag through the position stage beside ``position_intra``,
+       select the weight with that set, and raise ``macroblock_weighted`` when the weight register loads
+       the flagged position.
+     - bench run ``matrix_programs`` (an intra macroblock last in a picture of set A, a one-macroblock
+       picture, then a set into A, with ``out_ready`` low for 40 to 100 cycles as the last positions enter
+       the reciprocal); a testbench assertion that no weight is read from a set whose count is 0
+   * - ``window_fill`` splits every 128-bit read beat into two 64-bit writes on one window write stream,
+       and a write waits while compensation reads its macro. A B macroblock therefore needs 288 window
+       writes in its 400 cycles (144 in a P picture), which the budget table leaves out. The README notes
+       that B pictures hold 400 cycles only at 85 to 90% write acceptance, measured on a unit bench and
+       never at the top level. ``FIGURE mb_cycles`` is now the largest of I, P and B, so a B figure over
+       400 fails the locked goal ``bench_mb_cycles``. The run's height is no longer given (release 1.0
+       used 3 rows), and a picture of one row measures no row start.
+     - medium
+     - Add the window write stream to the budget table (144 and 288 of 400). Run the new B picture on the
+       release 1.0 RTL before the change, print the write acceptance of each picture type, and give the
+       pictures 3 rows. If B misses, split the write stream by direction.
+     - bench runs ``workload`` (cycles a B macroblock at 400 or less, write acceptance printed) and
+       ``alternate_scan``
+   * - No run sends a set cut short by an early picture header, a level word or an address word, two sets
+       after one header, a set word out of order, ``CONTROL.enable`` cleared inside a set, or a reset
+       during a set, although the requirements ask for each reset alone in mid-traffic and an access in
+       the first cycle after it. The cases ``matrices``, ``saturation`` and ``core_reset`` (128 matrix
+       writes each) and ``ring_reset`` (5) load weights over the ring at ``0x040`` to ``0x0BF``, which
+       release 1.1 acknowledges and ignores, so they would run on the defaults. The plan still counts
+       twelve runs where it lists thirteen.
+     - medium
+     - Add a run ``matrix_resets``: a core reset alone at set words 1, 33 and 64 and between the set's last
+       word and the third address word, while the picture before, on the other set, is in the
+       requantizer, then ``CONTROL`` written and a picture header in the first cycle after, once with a
+       set and once without (defaults expected), and a ring reset alone at set word 33 with the set taken.
+       Add the set cases above to ``format_error``, checking that the cut picture's header is not sent.
+       Move the four cases to sets, with weights 0, 1 and 255 in ``saturation``, and correct the count.
+     - bench runs ``matrix_resets`` and ``format_error`` (cases above); ``matrices``, ``saturation``,
+       ``core_reset`` and ``ring_reset`` regenerated with sets
+   * - ``CONTROL.enable`` is cleared at set word 40. The first row of the interface note's table of
+       meeting requests says ``enable`` takes effect at the next picture header, so the set would be
+       completed and taken. The new row says the set is discarded, and release 1.0's ``level_input`` drops
+       input from the cycle ``enable`` falls. A testbench written from the note can expect either.
+     - low
+     - State that clearing ``enable`` takes effect at once, from the word at the head of the input, and
+       that setting it takes effect at the next picture header.
+     - bench run ``format_error`` (``enable`` cleared at set word 40, the next picture without a set using
+       the matrices from before the set)
+   * - The window write address and enables reach a gate at each macro's address pins, which sit at the
+       middle of the pin edge (``A_ADDR`` at 388 to 407 um of 784.48 um). A macro row holds three macros
+       across the stack, so one row's pins are 824 and 1,649 um apart, and a register in the band beside
+       the row still drives about 1,650 um of wire. The single copy of release 1.0 drove about 2,130 um
+       (the same span and three crossings of the band), so a copy per row removes only about a fifth of
+       the 0.26 pF.
+     - low
+     - Keep one copy per column instead, in the band between the column's two facing macros, whose pins
+       are 160 um apart, three copies kept apart through synthesis. Run 19's buffer beside each SRAM input
+       over four fifths of its limit stays.
+     - the flow's SRAM input slew report after global routing; the sign-off electrical check (SRAM input
+       slew at slow)
+   * - A 14 x 14 grid over the 2,890 x 1,930 um core has a pitch of 206 x 138 um. Taken at the cell
+       centres, the grid rows at y = 1,448, 1,585, 1,723 and 1,861 um fall on the window macros or their
+       halos in 12 columns, and none falls on the band's rows (1,595 to 1,715 um). Eight more points fall
+       on the level and write-back buffers or their halos and one (2,787, 69) in the keep-out, 57 of 196 in
+       all. Dropped, they leave the band's read logic 300 to 400 um from a group, against the stated
+       150 um. Moved to the nearest row, 36 of them crowd into the band. A group is about 98 um2 with its
+       tie cell, so the groups add 1.0% to the placed cells, not 0.5%.
+     - low
+     - Place groups only on row sites clear of halos and the keep-out, with one line of groups along the
+       middle of the band, and have the stage report the group count, their area and the largest distance
+       from a row site to a group.
+     - the spare-cell stage's report; the CI floorplan check (keep-out and utilization); sign-off
+       ``equiv`` and ``structure`` on the first netlist with the groups, which exist only after synthesis

@@ -448,7 +448,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - a ring write and the core's use of the same register
-     - ``CONTROL.enable`` takes effect at the next picture header
+     - clearing ``CONTROL.enable`` takes effect at once, from the word at the head of the input, and
+       setting it takes effect at the next picture header
    * - a matrix set while macroblocks of the picture before are still in the pipeline
      - those macroblocks finish with their own set. The new set goes into the other set, and its words
        wait at the input while that set is still read for a macroblock of an earlier picture.
