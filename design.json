@@ -17,6 +17,7 @@
   "rtl/level_input.sv",
   "rtl/level_output.sv",
   "rtl/macroblock_sequencer.sv",
+  "rtl/matrix_store.sv",
   "rtl/motion_compensation.sv",
   "rtl/prediction_lane.sv",
   "rtl/reciprocal.sv",
@@ -77,6 +78,7 @@
   "seconds": 10,
   "plusargs": [
    "+test=workload",
+   "+test=matrix_programs +seed=8",
    "+test=alternate_scan",
    "+test=ready_drops +seed=1",
    "+test=field_picture +seed=2",
@@ -85,7 +87,6 @@
    "+test=matrices +seed=5",
    "+test=edges +seed=6",
    "+test=slverr +seed=7",
-   "+test=saturation +seed=8",
    "+test=backpressure +seed=9",
    "+test=format_error +seed=10"
   ]

@@ -28,6 +28,10 @@ yosys setattr -mod -unset keep_hierarchy
 yosys setattr -unset keep_hierarchy
 yosys flatten -noscopeinfo
 
+# KEPT REGISTERS
+# A keep on a register's wire does not stop opt_merge from folding equal copies into one flop, so the flops that drive kept wires get the attribute themselves.
+yosys setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
+
 # COARSE SYNTHESIS
 synth -flatten -top $top -run :fine
 # Adders are mapped in the fine step, so the parallel-prefix map goes with it.

@@ -82,8 +82,6 @@ module helvetios_rq
 
   // CONFIGURATION AND COUNTS
   logic enable;
-  logic [511:0] intra_matrix;
-  logic [511:0] non_intra_matrix;
   logic count_out_of_window;
   logic count_read_error;
   logic count_write_error;
@@ -128,6 +126,22 @@ module helvetios_rq
   logic [31:0] buffer_read_data;
   logic buffer_block_written;
 
+  // MATRIX SETS
+  logic matrix_write;
+  logic matrix_write_set;
+  logic matrix_write_non_intra;
+  logic [4:0] matrix_write_pair;
+  logic [15:0] matrix_write_weights;
+  logic [1:0] matrix_set_busy;
+  logic macroblock_issued;
+  logic macroblock_issued_set;
+  logic macroblock_weighted;
+  logic macroblock_weighted_set;
+  logic weight_set;
+  logic weight_intra;
+  logic [5:0] weight_position;
+  logic [7:0] weight;
+
   // WINDOW
   logic window_ready;
   logic window_release;
@@ -136,8 +150,11 @@ module helvetios_rq
   logic window_write_ready;
   logic window_write_direction;
   logic [1:0] window_write_macro;
-  logic [8:0] window_write_address;
   logic [63:0] window_write_data;
+  logic [2:0] window_column_valid;
+  logic [2:0] window_column_direction;
+  logic [2:0][1:0] window_column_macro;
+  logic [2:0][8:0] window_column_address;
 
   // DRIFT
   logic drift_valid;
@@ -152,6 +169,7 @@ module helvetios_rq
   logic start_valid;
   logic start_ready;
   logic start_intra;
+  logic start_matrix_set;
   logic start_alternate_scan;
   logic [1:0] start_dc_precision;
   logic [6:0] start_old_scale;
@@ -239,8 +257,6 @@ module helvetios_rq
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .enable(enable),
-    .intra_matrix(intra_matrix),
-    .non_intra_matrix(non_intra_matrix),
     .count_out_of_window(count_out_of_window),
     .count_read_error(count_read_error),
     .count_write_error(count_write_error),
@@ -272,7 +288,36 @@ module helvetios_rq
     .buffer_read_address(buffer_read_address),
     .buffer_read_data(buffer_read_data),
     .buffer_block_written(buffer_block_written),
+    .matrix_write(matrix_write),
+    .matrix_write_set(matrix_write_set),
+    .matrix_write_non_intra(matrix_write_non_intra),
+    .matrix_write_pair(matrix_write_pair),
+    .matrix_write_weights(matrix_write_weights),
+    .matrix_set_busy(matrix_set_busy),
+    .macroblock_issued(macroblock_issued),
+    .macroblock_issued_set(macroblock_issued_set),
     .count_format_error(count_format_error)
+  );
+
+  // WEIGHT MATRICES
+  matrix_store matrices (
+    .clk(clk),
+    .reset_n(core_reset_n),
+    .scan_enable(scan_en),
+    .matrix_write(matrix_write),
+    .matrix_write_set(matrix_write_set),
+    .matrix_write_non_intra(matrix_write_non_intra),
+    .matrix_write_pair(matrix_write_pair),
+    .matrix_write_weights(matrix_write_weights),
+    .matrix_set_busy(matrix_set_busy),
+    .macroblock_issued(macroblock_issued),
+    .macroblock_issued_set(macroblock_issued_set),
+    .macroblock_weighted(macroblock_weighted),
+    .macroblock_weighted_set(macroblock_weighted_set),
+    .weight_set(weight_set),
+    .weight_intra(weight_intra),
+    .weight_position(weight_position),
+    .weight(weight)
   );
 
   // SEQUENCER
@@ -316,8 +361,11 @@ module helvetios_rq
     .window_write_ready(window_write_ready),
     .window_write_direction(window_write_direction),
     .window_write_macro(window_write_macro),
-    .window_write_address(window_write_address),
     .window_write_data(window_write_data),
+    .window_column_valid(window_column_valid),
+    .window_column_direction(window_column_direction),
+    .window_column_macro(window_column_macro),
+    .window_column_address(window_column_address),
     .read_request_valid(read_request_valid),
     .read_request_ready(read_request_ready),
     .read_request_id(read_request_id),
@@ -346,8 +394,11 @@ module helvetios_rq
     .window_write_ready(window_write_ready),
     .window_write_direction(window_write_direction),
     .window_write_macro(window_write_macro),
-    .window_write_address(window_write_address),
     .window_write_data(window_write_data),
+    .window_column_valid(window_column_valid),
+    .window_column_direction(window_column_direction),
+    .window_column_macro(window_column_macro),
+    .window_column_address(window_column_address),
     .drift_valid(drift_valid),
     .drift_ready(drift_ready),
     .drift_sample(drift_sample),
@@ -374,11 +425,10 @@ module helvetios_rq
   reciprocal divisor (
     .clk(clk),
     .reset_n(core_reset_n),
-    .intra_matrix(intra_matrix),
-    .non_intra_matrix(non_intra_matrix),
     .start_valid(start_valid),
     .start_ready(start_ready),
     .start_intra(start_intra),
+    .start_matrix_set(start_matrix_set),
     .start_alternate_scan(start_alternate_scan),
     .start_dc_precision(start_dc_precision),
     .start_old_scale(start_old_scale),
@@ -387,7 +437,13 @@ module helvetios_rq
     .coefficient_valid(coefficient_valid),
     .coefficient_factor(coefficient_factor),
     .coefficient_divisor(coefficient_divisor),
-    .coefficient_reciprocal(coefficient_reciprocal)
+    .coefficient_reciprocal(coefficient_reciprocal),
+    .weight_set(weight_set),
+    .weight_intra(weight_intra),
+    .weight_position(weight_position),
+    .weight_read(weight),
+    .macroblock_weighted(macroblock_weighted),
+    .macroblock_weighted_set(macroblock_weighted_set)
   );
 
   // REQUANTIZER
@@ -401,6 +457,7 @@ module helvetios_rq
     .start_valid(start_valid),
     .start_ready(start_ready),
     .start_intra(start_intra),
+    .start_matrix_set(start_matrix_set),
     .start_alternate_scan(start_alternate_scan),
     .start_dc_precision(start_dc_precision),
     .start_old_scale(start_old_scale),

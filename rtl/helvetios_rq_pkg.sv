@@ -14,6 +14,7 @@ package helvetios_rq_pkg;
   localparam logic [2:0] KIND_LEVEL = 3'b000;
   localparam logic [2:0] KIND_MACROBLOCK = 3'b001;
   localparam logic [2:0] KIND_VECTOR = 3'b010;
+  localparam logic [2:0] KIND_MATRIX = 3'b011;
   localparam logic [2:0] KIND_PICTURE = 3'b100;
   localparam logic [2:0] KIND_ADDRESS = 3'b101;
 
@@ -32,6 +33,7 @@ package helvetios_rq_pkg;
     logic [23:0] error_base;
     logic [23:0] forward_base;
     logic [23:0] backward_base;
+    logic matrix_set;
   } picture_t;
 
   typedef struct packed {

@@ -34,11 +34,22 @@ module level_input
   output logic [31:0] buffer_read_data,
   output logic buffer_block_written,      // 32 more level words are in the buffer
 
+  // MATRIX SETS
+  output logic matrix_write,
+  output logic matrix_write_set,
+  output logic matrix_write_non_intra,
+  output logic [4:0] matrix_write_pair,
+  output logic [15:0] matrix_write_weights,
+  input  logic [1:0] matrix_set_busy,
+  output logic macroblock_issued,
+  output logic macroblock_issued_set,
+
   output logic count_format_error
 );
 
   localparam int QUEUE_DEPTH = 3;
   localparam logic [6:0] SCALE_MAX = 7'd112;
+  localparam logic [6:0] SET_WORDS = 7'd64;
 
   typedef enum logic [2:0] {
     STATE_DROP,
@@ -118,6 +129,10 @@ module level_input
   logic address_ok;
   logic macroblock_ok;
   logic vector_ok;
+  logic matrix_ok;
+  logic [6:0] matrix_count;
+  logic current_set;
+  logic set_complete;
   logic [1:0] address_index;
   logic [1:0] vector_index;
   logic [6:0] expected_x;
@@ -129,6 +144,8 @@ module level_input
   assign address_ok = head[28:27] == address_index;
   assign macroblock_ok = head[28:22] == expected_x && head[21:15] == expected_y && head[9:3] != 7'd0 && head[9:3] <= SCALE_MAX;
   assign vector_ok = head[28:27] == vector_index;
+  assign matrix_ok = address_index == 2'd0 && matrix_count != SET_WORDS && head[28] == matrix_count[5] && head[20:16] == matrix_count[4:0];
+  assign set_complete = matrix_count == 7'd0 || matrix_count == SET_WORDS;
   assign last_macroblock = expected_x == picture.width - 7'd1 && expected_y == rows - 7'd1;
 
   always_comb begin
@@ -154,6 +171,7 @@ module level_input
   logic abandon;
   logic take_picture;
   logic take_address;
+  logic take_matrix;
   logic take_macroblock;
   logic take_vector;
   logic take_level;
@@ -169,6 +187,7 @@ module level_input
     abandon = 1'b0;
     take_picture = 1'b0;
     take_address = 1'b0;
+    take_matrix = 1'b0;
     take_macroblock = 1'b0;
     take_vector = 1'b0;
     take_level = 1'b0;
@@ -178,7 +197,11 @@ module level_input
     end else if (head_valid) begin
       case (state)
         STATE_ADDRESS: begin
-          if (kind == KIND_ADDRESS && address_ok) begin
+          // A matrix word waits while pictures before still read the set that it goes into.
+          if (kind == KIND_MATRIX && matrix_ok) begin
+            pop = !matrix_set_busy[~current_set];
+            take_matrix = !matrix_set_busy[~current_set];
+          end else if (kind == KIND_ADDRESS && address_ok && set_complete) begin
             pop = passthrough_free;
             take_address = passthrough_free;
           end else begin
@@ -245,6 +268,8 @@ module level_input
       expected_x <= '0;
       expected_y <= '0;
       rows <= '0;
+      matrix_count <= '0;
+      current_set <= 1'b0;
       count_format_error <= 1'b0;
     end else begin
       count_format_error <= format_error;
@@ -254,9 +279,16 @@ module level_input
       if (take_picture) begin
         state <= STATE_ADDRESS;
         address_index <= '0;
+        matrix_count <= '0;
         expected_x <= '0;
         expected_y <= '0;
         rows <= (head[26:25] == STRUCTURE_FRAME) ? head[13:7] : {1'b0, head[13:8]};
+      end
+      if (take_matrix) begin
+        matrix_count <= matrix_count + 7'd1;
+        if (matrix_count == SET_WORDS - 7'd1) begin
+          current_set <= ~current_set;
+        end
       end
       if (take_address) begin
         address_index <= address_index + 2'd1;
@@ -313,6 +345,9 @@ module level_input
         picture.height <= head[13:7];
       end
       if (take_address) begin
+        if (address_index == 2'd0) begin
+          picture.matrix_set <= current_set;
+        end
         case (address_index)
           2'd0: picture.error_base <= head[23:0];
           2'd1: picture.forward_base <= head[23:0];
@@ -343,6 +378,29 @@ module level_input
         if (vector_index == 2'd3) begin
           macroblock_valid <= 1'b1;
         end
+      end
+    end
+  end
+
+  // MATRIX WRITES
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      matrix_write <= 1'b0;
+      matrix_write_set <= 1'b0;
+      matrix_write_non_intra <= 1'b0;
+      matrix_write_pair <= '0;
+      matrix_write_weights <= '0;
+      macroblock_issued <= 1'b0;
+      macroblock_issued_set <= 1'b0;
+    end else begin
+      matrix_write <= take_matrix;
+      macroblock_issued <= take_vector && vector_index == 2'd3;
+      macroblock_issued_set <= picture.matrix_set;
+      if (take_matrix) begin
+        matrix_write_set <= ~current_set;
+        matrix_write_non_intra <= head[28];
+        matrix_write_pair <= head[20:16];
+        matrix_write_weights <= head[15:0];
       end
     end
   end

@@ -21,8 +21,11 @@ module motion_compensation
   output logic window_write_ready,
   input  logic window_write_direction,
   input  logic [1:0] window_write_macro,
-  input  logic [8:0] window_write_address,
   input  logic [63:0] window_write_data,
+  input  logic [2:0] window_column_valid,       // copies for the west, middle and east columns
+  input  logic [2:0] window_column_direction,
+  input  logic [2:0][1:0] window_column_macro,
+  input  logic [2:0][8:0] window_column_address,
 
   // DRIFT
   output logic drift_valid,
@@ -629,13 +632,15 @@ module motion_compensation
   end
   assign window_write_ready = alive & ~write_target_busy;
 
+  // Forward luma is the west column, chroma the middle one and backward luma the east one.
   for (genvar d = 0; d < 2; d++) begin : direction
     for (genvar m = 0; m < 3; m++) begin : macro
+      localparam int COLUMN = (m == 2) ? 1 : 2 * d;
       logic write_hit;
 
-      assign write_hit = window_write_valid
-                       & (window_write_direction == 1'(d))
-                       & (window_write_macro == 2'(m))
+      assign write_hit = window_column_valid[COLUMN]
+                       & (window_column_direction[COLUMN] == 1'(d))
+                       & (window_column_macro[COLUMN] == 2'(m))
                        & ~read_select[d][m];
 
       sram_512x64 window (
@@ -643,7 +648,7 @@ module motion_compensation
         .reset_n(reset_n),
         .select(read_select[d][m] | write_hit),
         .write(~read_select[d][m]),
-        .address(read_select[d][m] ? read_address[d] : window_write_address),
+        .address(read_select[d][m] ? read_address[d] : window_column_address[COLUMN]),
         .write_data(window_write_data),
         .read_data(window_data[d][m])
       );

@@ -2,11 +2,10 @@
 module reciprocal (
   input  logic clk,
   input  logic reset_n,
-  input  logic [511:0] intra_matrix,      // weight of natural position i in bits 8i+7 to 8i
-  input  logic [511:0] non_intra_matrix,
   input  logic start_valid,               // one macroblock
   output logic start_ready,
   input  logic start_intra,
+  input  logic start_matrix_set,
   input  logic start_alternate_scan,
   input  logic [1:0] start_dc_precision,
   input  logic [6:0] start_old_scale,
@@ -15,7 +14,15 @@ module reciprocal (
   output logic coefficient_valid,
   output logic [14:0] coefficient_factor,      // A
   output logic [14:0] coefficient_divisor,     // D
-  output logic [17:0] coefficient_reciprocal   // floor(2^17 / D)
+  output logic [17:0] coefficient_reciprocal,  // floor(2^17 / D)
+
+  // WEIGHT READ
+  output logic weight_set,
+  output logic weight_intra,
+  output logic [5:0] weight_position,
+  input  logic [7:0] weight_read,
+  output logic macroblock_weighted,       // last weight of a macroblock taken
+  output logic macroblock_weighted_set
 );
 
   // The reciprocal comes from a restoring division of 2^17 by D, shift and trial subtract as in the
@@ -28,6 +35,7 @@ module reciprocal (
   logic [5:0] scan_position;
   logic [2:0] block;
   logic macroblock_intra;
+  logic macroblock_matrix_set;
   logic macroblock_alternate_scan;
   logic [1:0] macroblock_dc_precision;
   logic [6:0] macroblock_old_scale;
@@ -38,12 +46,13 @@ module reciprocal (
   logic position_valid;
   logic [5:0] position_natural;
   logic position_intra;
+  logic position_set;
+  logic position_last;
   logic position_dc;
   logic [1:0] position_dc_precision;
   logic [6:0] position_old_scale;
   logic [6:0] position_new_scale;
 
-  logic [7:0] matrix_weight;
   logic weight_valid;
   logic [7:0] weight;
   logic weight_dc;
@@ -88,6 +97,7 @@ module reciprocal (
       scan_position <= '0;
       block <= '0;
       macroblock_intra <= 1'b0;
+      macroblock_matrix_set <= 1'b0;
       macroblock_alternate_scan <= 1'b0;
       macroblock_dc_precision <= '0;
       macroblock_old_scale <= '0;
@@ -97,6 +107,7 @@ module reciprocal (
       scan_position <= '0;
       block <= '0;
       macroblock_intra <= start_intra;
+      macroblock_matrix_set <= start_matrix_set;
       macroblock_alternate_scan <= start_alternate_scan;
       macroblock_dc_precision <= start_dc_precision;
       macroblock_old_scale <= start_old_scale;
@@ -124,6 +135,8 @@ module reciprocal (
       position_valid <= 1'b0;
       position_natural <= '0;
       position_intra <= 1'b0;
+      position_set <= 1'b0;
+      position_last <= 1'b0;
       position_dc <= 1'b0;
       position_dc_precision <= '0;
       position_old_scale <= '0;
@@ -132,6 +145,8 @@ module reciprocal (
       position_valid <= active;
       position_natural <= natural_position;
       position_intra <= macroblock_intra;
+      position_set <= macroblock_matrix_set;
+      position_last <= block == 3'd5 && scan_position == 6'd63;
       position_dc <= macroblock_intra && scan_position == 6'd0;
       position_dc_precision <= macroblock_dc_precision;
       position_old_scale <= macroblock_old_scale;
@@ -140,7 +155,12 @@ module reciprocal (
   end
 
   // WEIGHT
-  assign matrix_weight = position_intra ? intra_matrix[8 * position_natural +: 8] : non_intra_matrix[8 * position_natural +: 8];
+  // The store frees a set once the last weight of its last macroblock in flight is loaded here.
+  assign weight_set = position_set;
+  assign weight_intra = position_intra;
+  assign weight_position = position_natural;
+  assign macroblock_weighted = advance && position_valid && position_last;
+  assign macroblock_weighted_set = position_set;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -152,7 +172,7 @@ module reciprocal (
       weight_new_scale <= '0;
     end else if (advance) begin
       weight_valid <= position_valid;
-      weight <= (matrix_weight == 8'd0) ? 8'd1 : matrix_weight;
+      weight <= weight_read;
       weight_dc <= position_dc;
       weight_dc_precision <= position_dc_precision;
       weight_old_scale <= position_old_scale;

@@ -16,8 +16,6 @@ module register_ring (
 
   // CONFIGURATION
   output logic enable,
-  output logic [511:0] intra_matrix,
-  output logic [511:0] non_intra_matrix,
 
   // COUNT PULSES
   input  logic count_out_of_window,
@@ -28,21 +26,6 @@ module register_ring (
 
   localparam logic [11:0] ADDRESS_CONTROL = 12'h000;
   localparam logic [9:0] ADDRESS_COUNTS = 10'h001;      // 0x004 to 0x007
-  localparam logic [5:0] ADDRESS_INTRA = 6'h01;         // 0x040 to 0x07F
-  localparam logic [5:0] ADDRESS_NON_INTRA = 6'h02;     // 0x080 to 0x0BF
-
-  // Default intra matrix of ISO/IEC 13818-2, 6.3.11, in natural order.
-  localparam logic [7:0] DEFAULT_INTRA [64] = '{
-    8'd8,  8'd16, 8'd19, 8'd22, 8'd26, 8'd27, 8'd29, 8'd34,
-    8'd16, 8'd16, 8'd22, 8'd24, 8'd27, 8'd29, 8'd34, 8'd37,
-    8'd19, 8'd22, 8'd26, 8'd27, 8'd29, 8'd34, 8'd34, 8'd38,
-    8'd22, 8'd22, 8'd26, 8'd27, 8'd29, 8'd34, 8'd37, 8'd40,
-    8'd22, 8'd26, 8'd27, 8'd29, 8'd32, 8'd35, 8'd40, 8'd48,
-    8'd26, 8'd27, 8'd29, 8'd32, 8'd35, 8'd40, 8'd48, 8'd58,
-    8'd26, 8'd27, 8'd29, 8'd34, 8'd38, 8'd46, 8'd56, 8'd69,
-    8'd27, 8'd29, 8'd35, 8'd38, 8'd46, 8'd56, 8'd69, 8'd83
-  };
-  localparam logic [7:0] DEFAULT_NON_INTRA = 8'd16;
 
   // RING SIDE
   logic node_write_load;
@@ -59,12 +42,9 @@ module register_ring (
   logic write_valid;
   logic [11:0] write_address;
   logic [7:0] write_data;
-  logic [7:0] weight;
   logic control_write;
   logic control_clk;
   logic reset_load;
-  logic intra_select;
-  logic non_intra_select;
   logic count_select;
   logic [3:0] count_pulse;
   logic [3:0] count_clear;
@@ -124,9 +104,6 @@ module register_ring (
     end
   end
 
-  // A weight written as 0 is stored as 1.
-  assign weight = write_data == 8'd0 ? 8'd1 : write_data;
-
   // The gates also open while the core is in reset. The registers then see clock edges with the reset
   // low, so that a two-state simulator, which acts on edges only, loads their reset values too.
   assign reset_load = ~reset_n;
@@ -147,55 +124,6 @@ module register_ring (
     end else begin
       enable <= write_data[0];
     end
-  end
-
-  // WEIGHT MATRICES
-  assign intra_select = write_valid && write_address[11:6] == ADDRESS_INTRA;
-  assign non_intra_select = write_valid && write_address[11:6] == ADDRESS_NON_INTRA;
-
-  for (genvar i = 0; i < 64; i++) begin : matrix_entry
-    logic intra_write;
-    logic non_intra_write;
-    logic intra_clk;
-    logic non_intra_clk;
-    logic [7:0] intra_weight;
-    logic [7:0] non_intra_weight;
-
-    assign intra_write = intra_select && write_address[5:0] == 6'(i);
-    assign non_intra_write = non_intra_select && write_address[5:0] == 6'(i);
-
-    clock_gate intra_gate (
-      .clk(clk),
-      .enable(intra_write | reset_load),
-      .test_enable(scan_enable),
-      .gated_clk(intra_clk)
-    );
-
-    clock_gate non_intra_gate (
-      .clk(clk),
-      .enable(non_intra_write | reset_load),
-      .test_enable(scan_enable),
-      .gated_clk(non_intra_clk)
-    );
-
-    always_ff @(posedge intra_clk or negedge reset_n) begin
-      if (!reset_n) begin
-        intra_weight <= DEFAULT_INTRA[i];
-      end else begin
-        intra_weight <= weight;
-      end
-    end
-
-    always_ff @(posedge non_intra_clk or negedge reset_n) begin
-      if (!reset_n) begin
-        non_intra_weight <= DEFAULT_NON_INTRA;
-      end else begin
-        non_intra_weight <= weight;
-      end
-    end
-
-    assign intra_matrix[8*i +: 8] = intra_weight;
-    assign non_intra_matrix[8*i +: 8] = non_intra_weight;
   end
 
   // COUNTS

@@ -15,6 +15,7 @@ module requantizer
   output logic start_valid,
   input  logic start_ready,
   output logic start_intra,
+  output logic start_matrix_set,
   output logic start_alternate_scan,
   output logic [1:0] start_dc_precision,
   output logic [6:0] start_old_scale,
@@ -101,6 +102,7 @@ module requantizer
   assign requantization_ready = start_ready && record_count != 2'd2;
   assign start_valid = requantization_valid && record_count != 2'd2;
   assign start_intra = requantization_macroblock.intra;
+  assign start_matrix_set = requantization_picture.matrix_set;
   assign start_alternate_scan = requantization_picture.alternate_scan;
   assign start_dc_precision = requantization_picture.dc_precision;
   assign start_old_scale = requantization_macroblock.old_scale;

@@ -21,8 +21,11 @@ module window_fill
   input  logic window_write_ready,
   output logic window_write_direction,
   output logic [1:0] window_write_macro,
-  output logic [8:0] window_write_address,
   output logic [63:0] window_write_data,
+  output logic [2:0] window_column_valid,          // west, middle, east column of window macros
+  output logic [2:0] window_column_direction,
+  output logic [2:0][1:0] window_column_macro,
+  output logic [2:0][8:0] window_column_address,
 
   // READ REQUESTS
   output logic read_request_valid,
@@ -570,14 +573,12 @@ module window_fill
     if (!reset_n) begin
       window_write_direction <= 1'b0;
       window_write_macro <= '0;
-      window_write_address <= '0;
       window_write_data <= '0;
       write_burst_end <= 1'b0;
       write_id <= '0;
     end else if (beat_take) begin
       window_write_direction <= read_beat_id[2];
       window_write_macro <= read_beat_id[1:0];
-      window_write_address <= context_word[read_beat_id] | {8'd0, half};
       write_burst_end <= half & read_beat_last;
       write_id <= read_beat_id;
 
@@ -587,6 +588,44 @@ module window_fill
         window_write_data <= read_beat_data[63:0];
       end
     end
+  end
+
+  // WINDOW WRITE COPIES
+  // Each column of two window macros gets its own copy of the write valid, target and address, kept
+  // through synthesis and placed beside its macros, so that no register drives all six. One copy for
+  // all six had 1.2 to 1.5 ns slews at the slow corner. The originals keep the handshake.
+  for (genvar c = 0; c < 3; c++) begin : column
+    (* keep *) logic valid;
+    (* keep *) logic direction;
+    (* keep *) logic [1:0] macro;
+    (* keep *) logic [8:0] address;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        valid <= 1'b0;
+      end else if (beat_take) begin
+        valid <= 1'b1;
+      end else if (write_load) begin
+        valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        direction <= 1'b0;
+        macro <= '0;
+        address <= '0;
+      end else if (beat_take) begin
+        direction <= read_beat_id[2];
+        macro <= read_beat_id[1:0];
+        address <= context_word[read_beat_id] | {8'd0, half};
+      end
+    end
+
+    assign window_column_valid[c] = valid;
+    assign window_column_direction[c] = direction;
+    assign window_column_macro[c] = macro;
+    assign window_column_address[c] = address;
   end
 
   // READ CONTEXT UPDATE

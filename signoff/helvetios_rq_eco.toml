@@ -163,11 +163,6 @@ text = ["default: write_target_busy = 1'b0;"]
 reason = "window_write_macro is loaded from the RID of a read beat, and every read burst is issued with a macro field of 0 to 2, so an AXI4 interconnect never returns macro 3"
 
 [[coverage.exclude]]
-module = "reciprocal"
-text = ["(matrix_weight == 8'd0) ? 8'd1 : matrix_weight"]
-reason = "register_ring already stores a written weight of 0 as 1 and resets every entry to a nonzero default, so no matrix entry is 0 here"
-
-[[coverage.exclude]]
 module = "reset_synchronizer"
 text = ["scan_mode ? reset_n_in : second_stage"]
 reason = "scan_mode is held low in functional operation, so the raw reset is selected only in scan test, which the scan shift simulation of the netlist drives"
