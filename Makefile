@@ -8,7 +8,7 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 include flow/flow.mk
 
-.PHONY: synth floorplan scan grid global_place scan_chains detail_place place cts global_route detail_route eco final image image_routed ci ci_bench ci_placement clean
+.PHONY: synth floorplan scan grid global_place scan_chains spare_cells detail_place place cts global_route detail_route eco final image image_routed ci ci_bench ci_placement clean
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/2_floorplan.odb
@@ -16,6 +16,7 @@ scan: $(RUN_DIR)/3_scan.odb
 grid: $(RUN_DIR)/4_grid.odb
 global_place: $(RUN_DIR)/5_global_place.odb
 scan_chains: $(RUN_DIR)/5_1_scan_chains.odb
+spare_cells: $(RUN_DIR)/5_2_spare_cells.odb
 detail_place: $(RUN_DIR)/6_detail_place.odb
 place: detail_place
 cts: $(RUN_DIR)/7_cts.odb
@@ -67,7 +68,7 @@ ci: ci_placement ci_bench ieee1180_rtl
 ci_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
 
-ci_placement: $(RUN_DIR)/5_1_scan_chains.odb
+ci_placement: $(RUN_DIR)/5_2_spare_cells.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 	openroad -python -exit scripts/check_floorplan.py $<
 
@@ -79,15 +80,16 @@ check_failures:
 	python3 scripts/check_failures.py --build build/check_failures
 
 # LAYOUT PICTURE
+# The viewer's pictures are cut to 64 colours, which keeps each under 200 KB for the README.
 image: $(RUN_DIR)/6_detail_place.odb
 	IMAGE_DB=$< IMAGE_FILE=$(abspath $(RUN_DIR))/placed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RUN_DIR))/xdg \
 	  $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1
-	cp $(RUN_DIR)/placed.png doc/images/placed.png
+	convert $(RUN_DIR)/placed.png -colors 64 PNG8:doc/images/placed.png
 
 image_routed: $(RUN_DIR)/final.odb
 	IMAGE_DB=$< IMAGE_FILE=$(abspath $(RUN_DIR))/routed.png IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RUN_DIR))/xdg \
 	  $(OPENROAD) flow/image.tcl > $(LOGS)/image_routed.log 2>&1
-	cp $(RUN_DIR)/routed.png doc/images/routed.png
+	convert $(RUN_DIR)/routed.png -colors 64 PNG8:doc/images/routed.png
 
 # The ECO revision's routed picture, from the final database that make eco_io leaves.
 .PHONY: image_eco
@@ -95,7 +97,7 @@ image_eco: $(ECO_DIR)/final.odb
 	mkdir -p $(ECO_LOGS)
 	IMAGE_DB=$< IMAGE_FILE=$(abspath $(ECO_DIR))/routed.png IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(ECO_DIR))/xdg \
 	  $(OPENROAD) flow/image.tcl > $(ECO_LOGS)/image_routed.log 2>&1
-	cp $(ECO_DIR)/routed.png doc/images/routed_eco.png
+	convert $(ECO_DIR)/routed.png -colors 64 PNG8:doc/images/routed_eco.png
 
 # FOUR-STATE RESET CHECK
 .PHONY: reset_x

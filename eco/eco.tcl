@@ -2,7 +2,6 @@ source flow/corners.tcl
 source flow/parasitics.tcl
 load_corners $run/1_pins.odb
 set_corner_rc
-read_built_constraints
 set block [ord::get_db_block]
 file delete -force {*}[glob -nocomplain $run/reports/eco_*]
 
@@ -155,9 +154,11 @@ puts [format "ECO port cells moved %d, chains of length %s, farthest %.1f um fro
 
 # PARASITICS
 # Nets that the repair builds or changes are estimated from their placement, and every other net keeps the base's extraction with sign-off's factor at each corner. The port paths are timed first on the base's own extraction, and then with the AXI port nets estimated, since their extraction runs to the north edge.
+# The SDC is read once the base's extraction is in place, so that the port budgets count from the register that sign-off chooses. Nothing before this point is timed.
 estimate_parasitics -placement
 write_corner_spefs $run/base.spef
 read_corner_spefs $run/base.spef
+read_built_constraints
 report_port_margin $run/reports/eco_port_margin_base.rpt
 estimate_parasitics -placement
 write_corner_spefs $run/base_kept.spef
@@ -346,6 +347,7 @@ write_verilog $run/final.v
 
 # TIMING
 extract_round $run/final.spef
+read_built_constraints
 report_port_margin $run/reports/eco_port_margin.rpt
 report_corners $run/reports/eco_clock.rpt
 source flow/report_timing.tcl

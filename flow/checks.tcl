@@ -1,5 +1,5 @@
 # CONSTRAINED ENDPOINTS
-# Open scan data pins wait for the chains, and the reset synchronizers' inputs are timed by set_max_delay alone. Any other endpoint that check_setup lists stops the flow.
+# Open scan data pins wait for the chains, the reset synchronizers' inputs are timed by set_max_delay alone, and the spare flops' clock pins are tied low. Any other endpoint that check_setup lists stops the flow.
 set setup_file $run/reports/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_file
 set setup_report [read [set file [open $setup_file]]]
@@ -7,6 +7,7 @@ close $file
 set unconstrained {}
 set open_scan_data 0
 set bounded 0
+set tied_clocks 0
 foreach line [split $setup_report "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     continue
@@ -19,6 +20,14 @@ foreach line [split $setup_report "\n"] {
       continue
     }
   }
+  if {[regexp {^(spare_[0-9]+_flop)/CLK$} $escaped -> inst_name]} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst ne "NULL" && [set net [[$inst findITerm CLK] getNet]] ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"
+        && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      incr tied_clocks
+      continue
+    }
+  }
   set pin [get_pins -quiet $escaped]
   if {[llength $pin] == 1 && abs([get_property $pin slack_max]) < 1e6} {
     incr bounded
@@ -26,7 +35,7 @@ foreach line [split $setup_report "\n"] {
   }
   lappend unconstrained $name
 }
-puts "CHECK open scan data pins $open_scan_data, endpoints bounded by set_max_delay alone $bounded"
+puts "CHECK open scan data pins $open_scan_data, endpoints bounded by set_max_delay alone $bounded, tied clock pins $tied_clocks"
 if {[llength $unconstrained] || [regexp {Warning: There (is|are) [0-9]+ (clock|generated|combinational|register)} $setup_report]} {
   error "check_setup: [llength $unconstrained] unconstrained endpoints or clock faults, first [lrange $unconstrained 0 4]"
 }

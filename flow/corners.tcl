@@ -22,6 +22,7 @@ proc load_corners {odb} {
 }
 
 # Once the tree stands, the SDC puts port budgets on the registers' mean arrival, so it is read after the flag is set.
+# The register nearest the mean is chosen from the clock arrivals as they stand when the SDC is read. Every stage therefore reads it with its parasitics in place, as sign-off does after its extraction, and again once they change and before ports are timed. Without wires the choice was 0.1 ns off sign-off's (run 21).
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC)

@@ -205,6 +205,7 @@ source flow/checks.tcl
 
 # TIMING
 estimate_parasitics -placement
+read_built_constraints
 report_corners $run/reports/7_cts_clock.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/7_cts_timing.rpt

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage $run/5_1_scan_chains.odb
+load_stage $run/5_2_spare_cells.odb
 
 # LEGALIZATION
 detailed_placement

@@ -3,6 +3,7 @@ source flow/parasitics.tcl
 source flow/clock_slew.tcl
 load_corners $run/8_global_route.odb
 set_corner_rc
+# Read for the checks only. Ports are timed on the extraction, after the SDC is read again.
 read_built_constraints
 
 # ROUTING
@@ -31,6 +32,7 @@ write_db $run/9_detail_route.odb
 
 # TIMING
 extract_scaled $run/9_detail_route.spef
+read_built_constraints
 report_corners $run/reports/9_detail_route_clock.rpt
 check_clock_pin_slew $run/reports/9_detail_route_clock_slew.rpt
 source flow/report_timing.tcl

@@ -4,10 +4,10 @@ source flow/clock_slew.tcl
 source flow/sram_slew.tcl
 load_corners $run/9_detail_route.odb
 set_corner_rc
-read_built_constraints
 # Nets that the repair builds or changes are estimated from their placement with the fitted layer figures, and every other net keeps its extraction with sign-off's factor at each corner. Without the first line the resizer sizes new buffers for no wire at all.
 estimate_parasitics -placement
 read_corner_spefs $run/9_detail_route.spef
+read_built_constraints
 set block [ord::get_db_block]
 
 # STARTING POINT
@@ -34,11 +34,13 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Clock pins that the routing left over the slew limit get a buffer beside them first (flow/clock_slew.tcl), and SRAM inputs near their slew limit after the electrical repair get one too (flow/sram_slew.tcl). Repair works on the extracted parasitics of the routed nets, and incremental routing follows every net that it changes. Setup is repaired against the tighter port budgets of the late I/O change, as at global routing, with 0.1 ns of margin, since in run 13 each round's rerouting took 0.10 and 0.08 ns from paths repaired to 0.05 ns; hold keeps a margin, since 0.03 ns had left nothing at sign-off.
-set_revised_port_budgets
 global_route -start_incremental
 repair_clock_pin_slew
 repair_design -slew_margin 10 -cap_margin 10
 repair_sram_input_slew
+# Buffers on clock pins move the register mean, so the SDC is read again before the setup repair.
+read_built_constraints
+set_revised_port_budgets
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -105,7 +107,6 @@ write_db $run/9_1_eco.odb
 
 # TIMING
 extract_scaled $run/9_1_eco.spef
-report_port_margin $run/reports/9_1_eco_port_margin.rpt
 read_built_constraints
 
 # SRAM INPUTS
@@ -123,3 +124,5 @@ report_corners $run/reports/9_1_eco_clock.rpt
 check_clock_pin_slew $run/reports/9_1_eco_clock_slew.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/9_1_eco_timing.rpt
+set_revised_port_budgets
+report_port_margin $run/reports/9_1_eco_port_margin.rpt

@@ -4,6 +4,7 @@ source flow/clock_slew.tcl
 source flow/sram_slew.tcl
 load_corners $run/9_2_eco.odb
 set_corner_rc
+# Read for the checks only. Ports are timed on the extraction, after the SDC is read again.
 read_built_constraints
 
 # ANTENNAS
@@ -39,6 +40,7 @@ write_verilog $run/final.v
 
 # TIMING
 extract_scaled $run/final.spef
+read_built_constraints
 report_corners $run/reports/10_final_clock.rpt
 check_clock_pin_slew $run/reports/10_final_clock_slew.rpt
 report_sram_input_slew $run/reports/10_final_sram_slew.rpt

@@ -59,8 +59,16 @@ $(RUN_DIR)/5_1_scan_chains.stamp: $(RUN_DIR)/5_global_place.odb FORCE
 $(RUN_DIR)/5_1_scan_chains.odb: $(RUN_DIR)/5_1_scan_chains.stamp
 	$(OPENROAD_PYTHON) flow/scan_chains.py > $(LOGS)/5_1_scan_chains.log 2>&1 || { tail -20 $(LOGS)/5_1_scan_chains.log; exit 1; }
 
+# SPARE CELLS
+$(RUN_DIR)/5_2_spare_cells.stamp: $(RUN_DIR)/5_1_scan_chains.odb FORCE
+	$(call stamp,$< flow/spare_cells.py,$(MACRO_HALO) $(SPARE_COLUMNS) $(SPARE_ROWS))
+
+$(RUN_DIR)/5_2_spare_cells.odb: $(RUN_DIR)/5_2_spare_cells.stamp
+	$(OPENROAD_PYTHON) flow/spare_cells.py > $(LOGS)/5_2_spare_cells.log 2>&1 || { tail -20 $(LOGS)/5_2_spare_cells.log; exit 1; }
+	@grep '^SPARE groups' $(LOGS)/5_2_spare_cells.log
+
 # DETAILED PLACEMENT
-$(RUN_DIR)/6_detail_place.stamp: $(RUN_DIR)/5_1_scan_chains.odb FORCE
+$(RUN_DIR)/6_detail_place.stamp: $(RUN_DIR)/5_2_spare_cells.odb FORCE
 	$(call stamp,$< $(COMMON) flow/detail_place.tcl flow/report_timing.tcl,)
 
 $(RUN_DIR)/6_detail_place.odb: $(RUN_DIR)/6_detail_place.stamp

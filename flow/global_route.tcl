@@ -3,7 +3,6 @@ source flow/parasitics.tcl
 source flow/clock_slew.tcl
 load_corners $run/7_cts.odb
 set_corner_rc
-read_built_constraints
 # Reports of an earlier run of this stage are removed, so that none is read as this run's.
 file delete -force {*}[glob -nocomplain $run/reports/8_*.rpt]
 
@@ -67,6 +66,7 @@ global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_fi
 # HOLD AND ELECTRICAL REPAIR
 # Hold and a first electrical pass run on placement parasitics, because with global-route ones the router rerouted the congested nets after every inserted hold buffer. Incremental routing starts first, so that it follows every new net, and the changed nets are routed once at the end.
 estimate_parasitics -placement
+read_built_constraints
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 0.08
@@ -86,7 +86,7 @@ repair_clock_pin_slew
 detailed_placement
 global_route -end_incremental -critical_nets_percentage 0 -allow_congestion -congestion_report_file $run/reports/8_congestion_clock.rpt
 estimate_parasitics -global_routing
-
+read_built_constraints
 set_revised_port_budgets
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -100,13 +100,14 @@ check_placement -verbose
 check_antennas -report_file $run/reports/8_antennas.rpt
 
 # TIMING
-# Timed before the checks, because the routes that the estimate needs were gone after them. The port paths are reported against the revised budgets first, and the stage report against the base constraints.
+# Timed before the checks, because the routes that the estimate needs were gone after them. The stage report is against the base constraints, and the port paths then against the revised budgets.
 estimate_parasitics -global_routing
-report_port_margin $run/reports/8_global_route_port_margin.rpt
 read_built_constraints
 report_corners $run/reports/8_global_route_clock.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/8_global_route_timing.rpt
+set_revised_port_budgets
+report_port_margin $run/reports/8_global_route_port_margin.rpt
 if {[check_clock_pin_slew $run/reports/8_global_route_clock_slew.rpt]} {
   error "clock pins over [expr {$::clock_pin_slew_limit * 1e3}] ps at the slow corner after repair"
 }

@@ -14,6 +14,16 @@ TOP_SIGNAL_LAYER = "Metal5"
 GRID_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 SCAN_CHAINS = 8
+SPARE_GROUPS = 177
+SPARE_GROUP = {
+    "nand": "sg13g2_nand2_1",
+    "nor": "sg13g2_nor2_1",
+    "inverter": "sg13g2_inv_1",
+    "multiplexer": "sg13g2_mux2_1",
+    "flop": "sg13g2_dfrbp_1",
+    "tie_gates": "sg13g2_tielo",
+    "tie_flop": "sg13g2_tielo",
+}
 
 if len(sys.argv) != 2:
     sys.exit("usage: openroad -python -exit scripts/check_floorplan.py DATABASE")
@@ -261,7 +271,7 @@ report("floorplan_layers", failures[:50] if len(failures) > 50 else failures,
        f"signals {match.group(1)}-{match.group(2)}" if match else "signals unknown")
 
 # SCAN FLOPS
-# Every flop is a scan flop whose enable comes from scan_en through buffers (and the delay cells of hold repair) only.
+# Every flop but the spares is a scan flop whose enable comes from scan_en through buffers (and the delay cells of hold repair) only.
 
 
 def source(net):
@@ -281,6 +291,8 @@ flops = []
 for inst in cells:
     master = inst.getMaster().getName()
     if re.match(r"sg13g2_(df|dl[hl]|sdf)", master):
+        if re.match(r"spare_\d+_flop$", inst.getName()):
+            continue
         if not master.startswith("sg13g2_sdf"):
             failures.append(f"{inst.getName()} is a plain {master}")
             continue
@@ -352,6 +364,50 @@ missing = len(flops) - len(chained)
 if missing:
     failures.append(f"{missing} scan flops are on no chain")
 report("scan_chains", failures, f"{len(chained)} of {len(flops)} flops on chains of {' '.join(lengths)}")
+
+# SPARE CELLS
+# Each group holds its seven cells, every input of its gates and flop, the clock and reset included, is driven by one of the group's own tie-low cells, and no spare joins a scan chain.
+failures = []
+groups = {}
+for inst in cells:
+    match = re.match(r"spare_(\d+)_(\w+)$", inst.getName())
+    if match:
+        groups.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+if len(groups) != SPARE_GROUPS:
+    failures.append(f"{len(groups)} spare groups, not {SPARE_GROUPS}")
+tied = 0
+for index, group in sorted(groups.items()):
+    for kind, master in SPARE_GROUP.items():
+        if kind not in group:
+            failures.append(f"spare group {index} has no {kind}")
+        elif group[kind].getMaster().getName() != master:
+            failures.append(f"spare_{index}_{kind} is a {group[kind].getMaster().getName()}, not {master}")
+    for kind, inst in group.items():
+        if kind not in SPARE_GROUP:
+            failures.append(f"spare_{index}_{kind} is no part of a group")
+            continue
+        if inst.getName() in chained:
+            failures.append(f"spare_{index}_{kind} is on chain {chained[inst.getName()]}")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or iterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                continue
+            if iterm.getIoType() == "OUTPUT" and any(load.getMTerm().getName() == "SCD" for load in net.getITerms()):
+                failures.append(f"spare_{index}_{kind}/{iterm.getMTerm().getName()} drives a scan data pin")
+        if kind.startswith("tie_"):
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getIoType() != "INPUT" or iterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                continue
+            net = iterm.getNet()
+            drivers = [term.getInst().getName() for term in net.getITerms() if term.isOutputSignal()] if net else []
+            if drivers not in ([f"spare_{index}_tie_gates"], [f"spare_{index}_tie_flop"]):
+                failures.append(f"spare_{index}_{kind}/{iterm.getMTerm().getName()} is not tied low in its group")
+            else:
+                tied += 1
+spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                 for group in groups.values() for inst in group.values())
+report("spare_cells", failures, f"{len(groups)} groups, {tied} inputs tied, {um(um(spare_area)):.0f} um2")
 
 # VERDICT
 # A failing key listed in signoff/pending is still printed, and leaves the verdict open.

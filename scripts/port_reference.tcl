@@ -1,10 +1,10 @@
 # The register that the port budgets of an SDC take as their reference (at_mean_arrival, the register nearest the mean clock arrival when
 # the SDC is read), and the worst setup path from a port at the slow corner. CORNERS is "slow fast", as the flow times, or "slow", as
-# sign-off times each corner in a session of its own. ORDER is "sdc_first", as the flow's sessions read the SDC before any parasitics,
-# or "spef_first", as sign-off reads the extraction first. A reading aid, not a check.
+# sign-off times each corner in a session of its own. ORDER is "spef_first", as sign-off and the flow's stages read the extraction
+# before the SDC, or "sdc_first", as release 1.0's stages did, which chose the register without wires. A reading aid, not a check.
 #
 #   RUN_DIR=build/scratch THREADS=2 ODB=build/helvetios_rq_eco/final.odb SPEF=build/helvetios_rq_eco/final.spef \
-#     SDC=constraints/func_eco.sdc CORNERS="slow fast" ORDER=sdc_first PORT=axi_wready openroad -exit scripts/port_reference.tcl
+#     SDC=constraints/func_eco.sdc CORNERS="slow fast" ORDER=spef_first PORT=axi_wready openroad -exit scripts/port_reference.tcl
 #
 # SPEF is the flow's nominal extraction; each corner reads its scaled copy (flow/parasitics.tcl).
 source flow/corners.tcl
