@@ -20,6 +20,9 @@ repair_design
 # loads costs over 1% of utilization, so the loads are then split into groups of at most 8 neighbours,
 # the kit's fanout limit, within 80 um of wire (half perimeter), and each group keeps one tie cell.
 proc tie_groups {loads} {
+  if {[llength $loads] == 0} {
+    return {}
+  }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -36,7 +39,7 @@ proc tie_groups {loads} {
 proc port_cell {inst} {
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    if {[$term isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
       return 1
     }
   }
