@@ -262,6 +262,32 @@ ports at that arrival, within the 0.264 ns by which the block's own port registe
 run 20 (slow corner). The timing models give the clock tree delay at each corner (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on the clock pins) for the chip's tree builder.
 
+Weight matrices
+---------------
+
+Release 1.1 takes the quantiser matrices on the input link. The parser sends a set of 64 matrix words
+(kind 011) after the picture header of every picture whose matrices differ from the picture before it
+on the channel, and the block requantizes each picture with the set given ahead of its first
+macroblock. Programs with different matrices can therefore be interleaved picture by picture without a
+stop or a drain. The ring addresses ``0x040`` to ``0x0BF``, which held the matrices in release 1.0, are
+acknowledged and ignored, so a ring controller written for release 1.0 must send its matrices through
+the parser instead. The format, the reset values and every case where requests meet are in the
+interface note, section "Weight matrices".
+
+Spare cells
+-----------
+
+177 groups of spare cells lie over the standard-cell rows, placed before the clock tree and left out of
+the scan chains. Each group is a 2-input NAND, a 2-input NOR, an inverter, a 2-to-1 multiplexer and a
+flop with reset (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1``,
+``sg13g2_dfrbp_1``), with every input tied low by the group's two ``sg13g2_tielo`` cells. Group ``N``
+has the instances ``spare_N_nand``, ``spare_N_nor``, ``spare_N_inverter``, ``spare_N_multiplexer``,
+``spare_N_flop``, ``spare_N_tie_gates`` and ``spare_N_tie_flop``. Every point of the core has a group
+within about 175 um, the farthest being beside the keep-out. The gates and tie cells are marked
+``dont_touch``, which a metal-only change must clear before it connects one, and the flop is left free
+because a ``dont_touch`` flop stops the clock tree builder. A spare flop that is used
+needs its clock from a nearby leaf net of the clock tree, and it is not on a scan chain.
+
 Resets
 ------
 

@@ -687,7 +687,7 @@ read_constraints {misspelt_sdc(folder)}
 
 @case("tie_fanout", "flow/global_place.tcl", "tie cell fanout")
 def tie_fanout(work, folder):
-    code, text = work.tcl(folder, "ties", with_section(folder, "flow/global_place.tcl", "TIE CELLS", exclude="^repair_tie_fanout") + f"""
+    code, text = work.tcl(folder, "ties", with_section(folder, "flow/global_place.tcl", "TIE CELLS", exclude="^(repair_tie_fanout|share_tie_cells)") + f"""
 source flow/common.tcl
 load_stage {work.built('5_global_place.odb')}
 set ties {{}}
