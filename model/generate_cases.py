@@ -11,17 +11,18 @@ from .error_frame import (
 from .helvetios_rq import READ_FAULT, WRITE_FAULT, HelvetiosRq
 from .link import MACROBLOCK_WORDS
 from .prediction import predict_direction
-from .registers import CONTROL, INTRA_MATRIX, NON_INTRA_MATRIX, ring_entry
+from .registers import CONTROL, ring_entry
 from .window import Window
 from .words import (
-    ADDRESS_BACKWARD, ADDRESS_ERROR, ADDRESS_FORWARD, PICTURE_B, PICTURE_I, PICTURE_P,
-    STRUCTURE_BOTTOM, STRUCTURE_FRAME, STRUCTURE_TOP, MacroblockHeader, PictureHeader, Vector,
-    address_word, level_word, macroblock_word, picture_word, vector_word,
+    ADDRESS_BACKWARD, ADDRESS_ERROR, ADDRESS_FORWARD, KIND_MATRIX, MATRIX_INTRA, MATRIX_NON_INTRA,
+    PICTURE_B, PICTURE_I, PICTURE_P, SET_WORDS, STRUCTURE_BOTTOM, STRUCTURE_FRAME, STRUCTURE_TOP,
+    MacroblockHeader, PictureHeader, Vector, address_word, level_word, macroblock_word,
+    matrix_set_words, matrix_word, picture_word, vector_word, word_kind,
 )
 
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 COMMAND = "python3 -m model.generate_cases"
-
+NO_MARK = 0xFFFFFFFF
 
 @dataclass
 class Profile:
@@ -37,6 +38,15 @@ class Profile:
     old_scales: tuple = (2, 31)
     scale_step: tuple = (0, 20)
     field_select: tuple = (0, 1)
+    spread: bool = False                          # vectors over the whole window
+
+
+@dataclass
+class CoreReset:
+    word: int                                     # first input word not sent before rst_n falls
+    next_part: int                                # first input word of the next part
+    header_waits: bool                            # the next part's picture header waits across the reset
+    owed_output: int = None                       # output word of the part not yet taken at the reset
 
 
 class Case:
@@ -49,10 +59,13 @@ class Case:
         self.words = []
         self.ring = [(CONTROL, 1)]
         self.faults = []
-        self.part_two = None
-        self.ring_part_one = None
-        self.reset_word = None
+        self.resets = []                              # core resets, each ending a part
+        self.ring_after_reset = [(CONTROL, 1)]
         self.marks = None
+        self.cut_written = set()                      # beats written by parts that a reset cuts
+        self.ring_resets = []                         # input indices
+        self.control_writes = []                      # input index, CONTROL value
+        self.stalls = []                              # output index, delay, cycles of out_ready low
 
     # MEMORY
 
@@ -75,13 +88,6 @@ class Case:
     def stale_frame(self, base, width, height):
         self.fill(base, width, height, lambda: self.random.randint(0, 255))
 
-    # RING
-
-    def load_matrices(self, intra, non_intra):
-        writes = [(INTRA_MATRIX + position, weight) for position, weight in enumerate(intra)]
-        writes += [(NON_INTRA_MATRIX + position, weight) for position, weight in enumerate(non_intra)]
-        self.ring = writes + [(CONTROL, 1)]
-
     # STREAM
 
     def word(self, data, scale=None):
@@ -89,8 +95,12 @@ class Case:
             scale = self.random.randint(0, 255)
         self.words.append((scale, data))
 
+    def matrix_set(self, matrices, count=SET_WORDS):
+        for word in matrix_set_words(*matrices)[:count]:
+            self.word(word)
+
     def picture(self, picture_type, structure, width, height, bases, profile,
-                alternate_scan=0, dc_precision=0, malformed=None, special=None):
+                alternate_scan=0, dc_precision=0, malformed=None, special=None, matrices=None):
         header = PictureHeader(picture_type, structure, alternate_scan, dc_precision, width, height)
         size = frame_bytes(width, height)
         for reference in bases[1:]:
@@ -98,6 +108,8 @@ class Case:
             if picture_type != PICTURE_B and not apart:
                 raise ValueError(f"error frame at {bases[0]:#x} overlaps reference frame at {reference:#x}")
         self.word(picture_word(header))
+        if matrices is not None:
+            self.matrix_set(matrices)
         for which, base in zip((ADDRESS_ERROR, ADDRESS_FORWARD, ADDRESS_BACKWARD), bases):
             self.word(address_word(which, base))
         malformed = malformed or {}
@@ -123,10 +135,14 @@ class Case:
         for _ in range(count):
             self.word(level_word(self.random.randint(-50, 50), self.random.randint(-50, 50)))
 
-    def start_part_two(self):
-        self.part_two = len(self.words)
-        self.ring_part_one = self.ring
-        self.ring = [(CONTROL, 1)]
+    # The words from here on form the next part. With header_waits the next word is a picture header
+    # that waits on the link across the reset, and it is dropped because CONTROL is still 0 when it is taken.
+    def core_reset(self, word, header_waits=False, owed_output=None):
+        self.resets.append(CoreReset(word, len(self.words), header_waits, owed_output))
+
+    def passed_words(self, first, last):
+        """Words from first to last that reach the output of a stream without format errors."""
+        return sum(1 for _, word in self.words[first:last] if word_kind(word) != KIND_MATRIX)
 
 
 # MACROBLOCK CONTENT
@@ -150,6 +166,8 @@ def random_levels(rng, intra, dc_precision, profile):
 
 
 def random_vector(rng, header, field_motion, outside, profile):
+    if profile.spread and not outside:
+        return spread_vector(rng, header, field_motion, profile)
     if header.frame_picture and not field_motion:
         reach = (300, 80) if outside else (80, 28)
     elif header.frame_picture:
@@ -162,6 +180,19 @@ def random_vector(rng, header, field_motion, outside, profile):
     return Vector(field_select=rng.choice(profile.field_select),
                   horizontal=rng.randint(-horizontal, horizontal),
                   vertical=rng.randint(-vertical, vertical))
+
+
+# Any component up to the window's reach, so that reads and alignment cover every window column and line.
+def spread_vector(rng, header, field_motion, profile):
+    if header.frame_picture and not field_motion:
+        reach = (128, 32)
+    elif header.frame_picture:
+        reach = (128, 16)
+    else:
+        reach = (128, 8)
+    return Vector(field_select=rng.choice(profile.field_select),
+                  horizontal=rng.randint(-reach[0], reach[0]),
+                  vertical=rng.randint(-reach[1], reach[1]))
 
 
 def outside_count(case, header, mb_header, base, vectors):
@@ -298,11 +329,15 @@ def limit_macroblock(side, inside, field_motion=None):
 # CASES
 
 def case_workload():
-    case = Case("workload", 101, "P frame picture, 22 x 3 macroblocks, frame and field motion, "
-                "field DCT, row starts, sustained rate")
-    case.reference_frame(0x010000, 22, 3)
-    case.stale_frame(0x020000, 22, 3)
-    profile = Profile(no_motion=0.03)
+    case = Case("workload", 101, "I, P and B frame pictures, 22 x 2 macroblocks each, frame and field "
+                "motion, field DCT, bidirectional macroblocks, vectors spread over the window, row starts, "
+                "sustained rate")
+    intra_frame = 0x010000
+    predicted_frame = 0x018000
+    case.stale_frame(intra_frame, 22, 2)
+    case.stale_frame(predicted_frame, 22, 2)
+    case.picture(PICTURE_I, STRUCTURE_FRAME, 22, 2, (intra_frame, 0x028000, 0x028000), Profile())
+
     special = {
         22 + 5: limit_macroblock("left", True),
         22 + 8: limit_macroblock("left", False),
@@ -311,8 +346,12 @@ def case_workload():
         22 + 6: limit_macroblock("down", True),
         22 + 16: limit_macroblock("up", False),
     }
-    case.picture(PICTURE_P, STRUCTURE_FRAME, 22, 3, (0x020000, 0x010000, 0x030000), profile,
-                 special=special)
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 22, 2, (predicted_frame, intra_frame, 0x028000),
+                 Profile(no_motion=0.03, field_motion=0.4, spread=True), special=special)
+
+    bidirectional = Profile(directions=(0.15, 0.15, 0.7), intra=0.04, field_motion=0.4, spread=True)
+    case.picture(PICTURE_B, STRUCTURE_FRAME, 22, 2, (0x028000, intra_frame, predicted_frame),
+                 bidirectional)
     return case
 
 
@@ -363,38 +402,87 @@ def case_field_picture():
     return case
 
 
+def random_matrices(rng, low=1, high=255):
+    return [[rng.randint(low, high) for _ in range(64)] for _ in range(2)]
+
+
 def case_core_reset():
-    case = Case("core_reset", 105, "core reset in mid-traffic, then an independent picture with "
-                "default matrices")
+    case = Case("core_reset", 105, "two pictures with their own matrix sets and a core reset in mid-traffic "
+                "behind the second set, then core resets at set words 1, 33 and 64 and before the third "
+                "address word, each while the picture before, on the other set, is in the requantizer and "
+                "each followed by a picture header taken in the first cycle after the reset, then a picture "
+                "with the default matrices and one with a set")
     rng = case.random
     case.reference_frame(0x090000, 6, 2)
     case.stale_frame(0x092000, 6, 2)
-    non_intra = [rng.randint(8, 40) for _ in range(64)]
-    case.load_matrices([16] * 64, non_intra)
+    case.stale_frame(0x096000, 6, 1)
     counted = {1: limit_macroblock("left", False), 3: limit_macroblock("right", False)}
-    case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 2, (0x092000, 0x090000, 0x094000), Profile(),
-                 special=counted)
-    case.reset_word = 4 + 6 * 197 + 60
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 2, (0x092000, 0x090000, 0x094000),
+                 Profile(intra=0.3), special=counted, matrices=random_matrices(rng, 8, 40))
+    reset_word = len(case.words) + 1 + SET_WORDS // 2
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 1, (0x096000, 0x090000, 0x094000),
+                 Profile(intra=0.3), matrices=random_matrices(rng, 8, 40))
+    case.core_reset(reset_word)
+    matrix_set_resets(case)
 
-    case.start_part_two()
     case.reference_frame(0x0A0000, 6, 2)
     case.stale_frame(0x0A2000, 6, 2)
+    case.stale_frame(0x0A6000, 2, 1)
     case.junk(5)
     case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 2, (0x0A2000, 0x0A0000, 0x0A4000),
-                 Profile(outside=0.2))
+                 Profile(outside=0.2, intra=0.3))
+    case.picture(PICTURE_I, STRUCTURE_FRAME, 2, 1, (0x0A6000, 0x0A4000, 0x0A4000), Profile(),
+                 matrices=random_matrices(rng))
     return case
 
 
 def case_ring_reset():
-    case = Case("ring_reset", 106, "P frame picture, 8 x 2, for ring resets alone in mid-traffic")
+    case = Case("ring_reset", 106, "two P frame pictures, 8 x 1, each with its own matrix set, a ring "
+                "reset alone after set word 33 of the first set and after word 63 of the second")
     rng = case.random
-    case.reference_frame(0x0B0000, 8, 2)
-    case.stale_frame(0x0B2000, 8, 2)
-    case.ring = [(NON_INTRA_MATRIX + position, rng.randint(10, 30)) for position in (0, 9, 18, 27, 63)]
-    case.ring.append((CONTROL, 1))
-    case.picture(PICTURE_P, STRUCTURE_FRAME, 8, 2, (0x0B2000, 0x0B0000, 0x0B4000),
-                 Profile(outside=0.15))
+    case.reference_frame(0x0B0000, 8, 1)
+    case.stale_frame(0x0B2000, 8, 1)
+    case.stale_frame(0x0B4000, 8, 1)
+    for (error, forward), sent in zip(((0x0B2000, 0x0B0000), (0x0B4000, 0x0B2000)), (33, SET_WORDS - 1)):
+        case.ring_resets.append(len(case.words) + 1 + sent)
+        case.picture(PICTURE_P, STRUCTURE_FRAME, 8, 1, (error, forward, 0x0B6000),
+                     Profile(outside=0.15, intra=0.3), matrices=random_matrices(rng, 4, 60))
     return case
+
+
+def matrix_set_resets(case):
+    """Core resets at set words 1, 33 and 64 and before the third address word."""
+    rng = case.random
+    steps = [(1, True), (33, False), (SET_WORDS, True), (SET_WORDS + 2, False)]  # words sent, set before
+    for number, (sent, with_set) in enumerate(steps):
+        reference = 0x0C0000 + 0x4000 * number
+        error = reference + 0x1000
+        case.reference_frame(reference, 3, 1)
+        case.stale_frame(error, 3, 1)
+
+        # The picture before the reset, still in the requantizer when it lands. Its last 17 output words,
+        # more than the output queue holds, must still be owed then.
+        first = len(case.words)
+        case.picture(PICTURE_P, STRUCTURE_FRAME, 3, 1, (error, reference, reference), Profile(intra=0.3),
+                     matrices=random_matrices(rng) if with_set else None)
+        owed = case.passed_words(first, len(case.words)) - 17
+
+        # The picture cut by the reset, with a set into the other set
+        header = len(case.words)
+        case.word(picture_word(PictureHeader(PICTURE_P, STRUCTURE_FRAME, 0, 0, 3, 1)))
+        case.matrix_set(random_matrices(rng))
+        for which, base in zip((ADDRESS_ERROR, ADDRESS_FORWARD, ADDRESS_BACKWARD), (error, reference, reference)):
+            case.word(address_word(which, base))
+        case.core_reset(header + 1 + sent, header_waits=True, owed_output=owed)
+
+        # The next part opens with a picture that CONTROL at 0 drops. When the picture after it has no set
+        # of its own, this one carries a set, which must not be taken.
+        next_with_set = number + 1 < len(steps) and steps[number + 1][1]
+        if next_with_set or number + 1 == len(steps):
+            case.word(picture_word(PictureHeader(PICTURE_P, STRUCTURE_FRAME, 0, 0, 3, 1)))
+        else:
+            case.picture(PICTURE_I, STRUCTURE_FRAME, 1, 1, (0x0D0000, 0x0D4000, 0x0D4000), Profile(),
+                         matrices=random_matrices(rng))
 
 
 def review_intra_dc(case, header, bases, mb_x, mb_y, profile):
@@ -405,20 +493,22 @@ def review_intra_dc(case, header, bases, mb_x, mb_y, profile):
 
 
 def case_matrices():
-    case = Case("matrices", 107, "loaded matrices, an I picture whose first block has DC level 100 at "
+    case = Case("matrices", 107, "a matrix set with weights of 0 taken as 1, an I picture whose first block has DC level 100 at "
                 "old scale 8 and new scale 16, then a P picture mixing intra and non-intra macroblocks, "
-                "then a one-macroblock P picture predicted from the one-macroblock I picture just before it")
+                "then a one-macroblock P picture predicted from the one-macroblock I picture just before it, "
+                "then a set of weights 255 and 1 with levels of 2047, scales 1 and 112, in_scale 0 and "
+                "extreme drift")
     rng = case.random
     intra = [rng.randint(1, 255) for _ in range(64)]
     non_intra = [rng.randint(1, 255) for _ in range(64)]
     for position in (5, 40):
         intra[position] = 0
         non_intra[position + 1] = 0
-    case.load_matrices(intra, non_intra)
     case.stale_frame(0x0C0000, 6, 1)
     case.stale_frame(0x0C1000, 6, 1)
     case.picture(PICTURE_I, STRUCTURE_FRAME, 6, 1, (0x0C0000, 0x0C2000, 0x0C2000),
-                 Profile(old_scales=(4, 20)), dc_precision=0, special={0: review_intra_dc})
+                 Profile(old_scales=(4, 20)), dc_precision=0, special={0: review_intra_dc},
+                 matrices=(intra, non_intra))
     case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 1, (0x0C1000, 0x0C0000, 0x0C2000),
                  Profile(intra=0.4, old_scales=(4, 20)), dc_precision=1)
 
@@ -428,6 +518,7 @@ def case_matrices():
     case.picture(PICTURE_I, STRUCTURE_FRAME, 1, 1, (0x0C4000, 0x0C2000, 0x0C2000), Profile(old_scales=(4, 20)))
     case.picture(PICTURE_P, STRUCTURE_FRAME, 1, 1, (0x0C5000, 0x0C4000, 0x0C2000),
                  Profile(intra=0.0, skipped=0.0, outside=0.0, old_scales=(4, 20)))
+    saturation_pictures(case)
     return case
 
 
@@ -597,21 +688,17 @@ def saturation_macroblock(case, header, bases, mb_x, mb_y, profile):
     return mb_header, vectors, levels, in_scale
 
 
-def case_saturation():
-    case = Case("saturation", 110, "levels of 2047, scales 1 and 112, weights 255 and 1, in_scale 0, "
-                "extreme drift")
+def saturation_pictures(case):
     intra = [255 if (position // 8 + position % 8) % 2 else 1 for position in range(64)]
     non_intra = [1 if (position // 8 + position % 8) % 2 else 255 for position in range(64)]
-    case.load_matrices(intra, non_intra)
     case.reference_frame(0x0F0000, 4, 2, extremes=0.5, spread=127)
     case.stale_frame(0x0F1000, 4, 2)
     case.stale_frame(0x0F2000, 4, 2)
     special = {index: saturation_macroblock for index in range(8)}
     case.picture(PICTURE_I, STRUCTURE_FRAME, 4, 2, (0x0F1000, 0x0F3000, 0x0F3000), Profile(),
-                 dc_precision=3, special=special)
+                 dc_precision=3, special=special, matrices=(intra, non_intra))
     case.picture(PICTURE_P, STRUCTURE_FRAME, 4, 2, (0x0F2000, 0x0F0000, 0x0F3000),
                  Profile(intra=0.25, skipped=0.0, outside=0.0), special=special)
-    return case
 
 
 def case_backpressure():
@@ -634,6 +721,72 @@ def case_backpressure():
     return case
 
 
+def case_matrix_programs():
+    case = Case("matrix_programs", 113, "I, P and B pictures of three programs with their own matrices, "
+                "interleaved picture by picture, 1 to 3 macroblocks wide, each set arriving while the "
+                "pictures before it are still in the pipeline, for long output stalls, then one-macroblock "
+                "I pictures with a set each and output stalls of 40 to 100 cycles as their last positions "
+                "enter the reciprocal")
+    rng = case.random
+    widths = {"first": 2, "second": 1, "third": 3}
+    matrices = {name: random_matrices(rng) for name in widths}
+    frames = {name: [0x130000 + 0x4000 * number + 0x1000 * copy for copy in range(3)]
+              for number, name in enumerate(widths)}
+    for name, width in widths.items():
+        for base in frames[name]:
+            case.stale_frame(base, width, 1)
+    written = {}
+    sequence = [
+        ("first", PICTURE_I, True), ("second", PICTURE_I, True), ("first", PICTURE_P, True),
+        ("second", PICTURE_P, True), ("third", PICTURE_I, True), ("first", PICTURE_P, True),
+        ("first", PICTURE_B, False), ("second", PICTURE_P, True), ("third", PICTURE_P, True),
+        ("third", PICTURE_P, True), ("second", PICTURE_B, True), ("first", PICTURE_P, True),
+        ("second", PICTURE_P, True), ("first", PICTURE_I, True), ("third", PICTURE_B, True),
+    ]
+    profile = Profile(intra=0.3, skipped=0.0, outside=0.05, directions=(0.3, 0.3, 0.4), old_scales=(2, 20))
+    for name, picture_type, with_set in sequence:
+        width = widths[name]
+        history = written.get(name, [])
+        newer = history[-1] if history else frames[name][2]
+        older = history[-2] if len(history) > 1 else newer
+        if picture_type == PICTURE_B:
+            bases = (0x13C000, older, newer)
+        else:
+            error = next(base for base in frames[name] if base not in history[-2:])
+            bases = (error, newer, 0x13C000)
+            written[name] = history + [error]
+        case.picture(picture_type, STRUCTURE_FRAME, width, 1, bases, profile,
+                     matrices=matrices[name] if with_set else None)
+
+    # LAST POSITIONS BEHIND AN OUTPUT STALL
+    # One-macroblock I pictures with a set each, so that every set waits at the input while the picture
+    # two before, on the same set, has its last positions in the reciprocal. The output stops for 40 to
+    # 100 cycles at a range of distances before each picture's last level word, one level apart, so that
+    # some stall holds the last position of block 5 between the reciprocal's position and weight registers.
+    for number, (distance, delay) in enumerate(STALL_POINTS):
+        error = 0x140000 + 0x1000 * number
+        case.stale_frame(error, 1, 1)
+        case.picture(PICTURE_I, STRUCTURE_FRAME, 1, 1, (error, 0x13C000, 0x13C000), profile,
+                     special={0: last_positions_macroblock}, matrices=random_matrices(rng))
+        last_word = case.passed_words(0, len(case.words)) - 1
+        case.stalls.append((last_word - distance, delay, rng.randint(40, 100)))
+    return case
+
+
+# Output words before a picture's last level word, and cycles from that word to the stall. The
+# requantizer makes one level a cycle, so a cycle of delay moves the stall by one level.
+STALL_POINTS = [(distance, delay) for distance in range(18, 23) for delay in (0, 1)]
+
+
+def last_positions_macroblock(case, header, bases, mb_x, mb_y, profile):
+    """An intra macroblock with small levels in the last eight scan positions of block 5."""
+    mb_header, vectors, levels, in_scale = make_macroblock(case, header, bases, mb_x, mb_y, profile)
+    rng = case.random
+    for position in range(56, 64):
+        levels[5][position] = rng.choice((-1, 1)) * rng.randint(1, 6)
+    return mb_header, vectors, levels, in_scale
+
+
 def macroblock_start(first, index):
     return first + 4 + index * MACROBLOCK_WORDS
 
@@ -646,7 +799,9 @@ def case_format_error():
     case = Case("format_error", 112, "words before the first picture header, an unlisted kind, a "
                 "misplaced level word, address and vector words out of order, malformed and early picture "
                 "headers, a macroblock cut short in its level words and a picture without macroblocks, each "
-                "followed by recovery at the next picture header, for held-back write responses")
+                "followed by recovery at the next picture header, for held-back write responses, then matrix "
+                "sets cut short, out of order, doubled and outside a set, a macroblock cut short in its vector "
+                "words by a picture with a set into the other set, and CONTROL.enable cleared at set word 40")
     rng = case.random
     case.reference_frame(0x110000, 6, 1)
     case.stale_frame(0x111000, 6, 1)
@@ -714,48 +869,151 @@ def case_format_error():
     del case.words[first + 4:]
     case.word(level_word(3, -3))
     case.picture(PICTURE_P, STRUCTURE_FRAME, 10, 2, (0x126000, 0x120000, 0x128000), Profile())
+    matrix_set_errors(case)
     return case
 
 
+def matrix_set_errors(case):
+    rng = case.random
+    profile = Profile(intra=0.5)
+    reference = 0x12C000
+    error = 0x12D000
+    case.reference_frame(reference, 2, 1)
+    case.stale_frame(error, 2, 1)
+
+    def small_picture(matrices=None):
+        return case.picture(PICTURE_P, STRUCTURE_FRAME, 2, 1, (error, reference, 0x12E000), profile,
+                            matrices=matrices)
+
+    def header_only():
+        case.word(picture_word(PictureHeader(PICTURE_P, STRUCTURE_FRAME, 0, 0, 2, 1)))
+
+    # TWO SETS AFTER ONE HEADER
+    # The first set is taken and the picture is dropped at the first word of the second.
+    first_set = random_matrices(rng)
+    header_only()
+    case.matrix_set(first_set)
+    case.matrix_set(random_matrices(rng))
+    case.word(address_word(ADDRESS_ERROR, error))
+    small_picture()
+
+    # SET CUT SHORT BY AN ADDRESS WORD
+    first = len(case.words)
+    small_picture(random_matrices(rng))
+    del case.words[first + 1 + 40:first + 1 + SET_WORDS]
+    small_picture()
+
+    # SET CUT SHORT BY AN EARLY PICTURE HEADER
+    header_only()
+    case.matrix_set(random_matrices(rng), count=20)
+    small_picture()
+
+    # MATRIX WORDS OUT OF ORDER
+    first = len(case.words)
+    small_picture(random_matrices(rng))
+    swap_words(case, first + 1 + 33, first + 1 + 34)
+    first = len(case.words)
+    small_picture(random_matrices(rng))
+    swap_words(case, first + 1 + 31, first + 1 + 32)
+    small_picture()
+
+    # MATRIX WORDS OUTSIDE A SET
+    # One after the first address word, one in place of a level word.
+    first = len(case.words)
+    small_picture()
+    case.words.insert(first + 2, (0, matrix_word(MATRIX_INTRA, 0, 9, 9)))
+    first = len(case.words)
+    small_picture()
+    level = macroblock_start(first, 1) + 5 + 10
+    case.words[level] = (case.words[level][0], matrix_word(MATRIX_NON_INTRA, 3, 7, 7))
+    small_picture()
+
+    # SET WITH NO MACROBLOCK AFTER IT
+    # The set is taken at its last word and serves the picture whose header comes early.
+    header_only()
+    case.matrix_set(random_matrices(rng))
+    small_picture()
+
+    # MACROBLOCK CUT SHORT IN ITS VECTOR WORDS
+    # The second picture's first header group ends after two vector words at an early picture header with
+    # a set into the other set. The group raised no record, so the second picture's set must be free
+    # again for the set of the fourth picture.
+    small_picture(random_matrices(rng))
+    first = len(case.words)
+    small_picture(random_matrices(rng))
+    del case.words[macroblock_start(first + SET_WORDS, 0) + 3:]
+    small_picture(random_matrices(rng))
+    small_picture(random_matrices(rng))
+    small_picture()
+
+    # CONTROL.ENABLE CLEARED IN A SET
+    # Clearing acts on the word at the head of the input, so the set is dropped with the rest of its
+    # picture, also after enable is set again at set word 51, and the next picture uses the set before.
+    first = len(case.words)
+    small_picture(random_matrices(rng))
+    case.control_writes += [(first + 1 + 40, 0), (first + 1 + 50, 1)]
+    small_picture()
+
+
 CASES = [
-    case_workload, case_alternate_scan, case_ready_drops, case_field_picture, case_core_reset,
-    case_ring_reset, case_matrices, case_edges, case_slverr, case_saturation, case_backpressure,
+    case_workload, case_matrix_programs, case_alternate_scan, case_ready_drops, case_field_picture,
+    case_core_reset, case_ring_reset, case_matrices, case_edges, case_slverr, case_backpressure,
     case_format_error,
 ]
 
 
 # RUN AND WRITE
 
-def run_model(memory, ring, words, faults):
+def run_model(memory, ring, words, faults, control_writes=()):
     model = HelvetiosRq(memory, faults)
     for address, data in ring:
         model.ring_write(address, data)
-    return model.run(words)
+    return model.run(controlled_words(model, words, control_writes))
 
 
-def check_part_two(case, part_one, part_two):
-    touched = part_two.read_beats | part_two.written_beats
-    overlap = part_one.written_beats & touched
-    if overlap:
-        raise RuntimeError(f"{case.name}: part two touches {len(overlap)} beats of part one")
+# The model reads CONTROL as it takes each word, so a write listed at a word lands just before it.
+def controlled_words(model, words, control_writes):
+    writes = dict(control_writes)
+    for index, word in enumerate(words):
+        if index in writes:
+            model.ring_write(CONTROL, writes[index])
+        yield word
+
+
+def check_parts(case, results):
+    for number, cut in enumerate(results[:-1]):
+        for later in results[number + 1:]:
+            overlap = cut.written_beats & (later.read_beats | later.written_beats)
+            if overlap:
+                raise RuntimeError(f"{case.name}: a later part touches {len(overlap)} beats of part {number}")
 
 
 def build(case):
-    memory = bytearray(case.memory)
-    if case.part_two is None:
-        result = run_model(memory, case.ring, case.words, case.faults)
-        output = result.output
-        written = result.written_beats
-    else:
-        part_one = run_model(bytearray(case.memory), case.ring_part_one,
-                             case.words[:case.part_two], case.faults)
-        result = run_model(memory, case.ring, case.words[case.part_two:], case.faults)
-        check_part_two(case, part_one, result)
-        case.part_one_written = part_one.written_beats
-        output = part_one.output + result.output
-        written = result.written_beats
-        case.marks = [case.part_two, len(part_one.output), case.reset_word]
-    return output, result.counts, written, memory
+    if not case.resets:
+        memory = bytearray(case.memory)
+        result = run_model(memory, case.ring, case.words, case.faults, case.control_writes)
+        return result.output, result.counts, result.written_beats, memory
+
+    # Every part is modelled from a reset. A part that a reset cuts gives a prefix of its output.
+    starts = [0] + [reset.next_part + reset.header_waits for reset in case.resets]
+    ends = [reset.next_part for reset in case.resets] + [len(case.words)]
+    results = []
+    for number, (first, last) in enumerate(zip(starts, ends)):
+        memory = bytearray(case.memory)
+        ring = case.ring if number == 0 else case.ring_after_reset
+        results.append(run_model(memory, ring, case.words[first:last], case.faults))
+    check_parts(case, results)
+
+    output = []
+    case.marks = []
+    for reset, result, next_first in zip(case.resets, results, starts[1:]):
+        owed = NO_MARK if reset.owed_output is None else len(output) + reset.owed_output
+        held = reset.next_part if reset.header_waits else NO_MARK
+        output += result.output
+        case.marks += [reset.word, held, next_first, len(output), owed]
+        case.cut_written |= result.written_beats
+    output += results[-1].output
+    return output, results[-1].counts, results[-1].written_beats, memory
 
 
 def write_case(case, folder):
@@ -765,13 +1023,19 @@ def write_case(case, folder):
     write_list(folder / "output.hex", output, 8)
     write_beats(folder / "memory.hex", case.memory, case.initial_beats)
     write_beats(folder / "expected.hex", memory, written)
-    if case.part_two is None:
-        write_list(folder / "ring.hex", [ring_entry(*write) for write in case.ring], 8)
-    else:
-        write_list(folder / "ring.hex", [ring_entry(*write) for write in case.ring_part_one], 8)
-        write_list(folder / "ring2.hex", [ring_entry(*write) for write in case.ring], 8)
-        write_lines(folder / "marks.hex", case.marks, 8)
-        write_beats(folder / "part_one.hex", bytearray(MEMORY_BYTES), case.part_one_written)
+    write_list(folder / "ring.hex", [ring_entry(*write) for write in case.ring], 8)
+    if case.resets:
+        write_list(folder / "ring2.hex", [ring_entry(*write) for write in case.ring_after_reset], 8)
+        write_list(folder / "marks.hex", case.marks, 8)
+        write_beats(folder / "cut_parts.hex", bytearray(MEMORY_BYTES), case.cut_written)
+    if case.ring_resets:
+        write_list(folder / "ring_resets.hex", case.ring_resets, 8)
+    if case.control_writes:
+        write_list(folder / "control_writes.hex",
+                   [(index << 16) | data for index, data in case.control_writes], 12)
+    if case.stalls:
+        write_list(folder / "stalls.hex",
+                   [(index << 16) | (delay << 8) | cycles for index, delay, cycles in case.stalls], 12)
     write_lines(folder / "counts.hex", counts, 4)
     write_list(folder / "faults.hex", [(kind << 28) | beat for kind, beat in case.faults], 8)
     return len(case.words), len(output), len(written), counts
@@ -817,18 +1081,38 @@ Each case is a folder named after its bench run (``+test=NAME``). The files are 
      - SLVERR faults as ``{{kind[3:0], beat[27:0]}}``: kind 1 fails every read burst that contains the
        beat, kind 2 every write burst (the beat is still written)
    * - ``marks.hex``
-     - two-part cases only: input index of the first word of part two, output index of the first word
-       of part two, and the input index in part one at which ``rst_n`` is asserted (all from 0)
+     - cases in parts only: five entries for each core reset, see below
    * - ``ring2.hex``
-     - two-part cases only: register writes after the reset, before part two
-   * - ``part_one.hex``
-     - two-part cases only: the beats that part one writes, which the reset may cut short, so their
-       data is not compared
+     - cases in parts only: register writes after each core reset, before the next part
+   * - ``cut_parts.hex``
+     - cases in parts only: the beats that the parts cut by a core reset write, which the reset may cut
+       short, so their data is not compared
+   * - ``ring_resets.hex``
+     - input indices at which the bench stops the input, asserts ``ring_rst_n`` alone and lets the
+       input go on through the reset
+   * - ``control_writes.hex``
+     - ``CONTROL`` writes as ``{{index[31:0], data[15:0]}}``; the bench stops the input before the word at
+       the index, writes ``CONTROL``, waits until the write has reached the core and lets the input go on
+   * - ``stalls.hex``
+     - output stalls as ``{{index[31:0], delay[7:0], cycles[7:0]}}``; ``out_ready`` is held low for that
+       many cycles, starting the delay in cycles after the output word at the index is taken
+
+A case in parts has a core reset at the end of every part but the last. Each part is modelled on its
+own from a reset, and the output of a part that a reset cuts is compared as far as it arrives. The
+entries of ``marks.hex`` for each reset are, all from 0:
+
+- the input index of the first word not sent before ``rst_n`` falls
+- the input index of a picture header that waits on the link across the reset and is taken, and
+  dropped, in the first cycle after it, or ``ffffffff`` when the reset lands in mid-traffic, with the
+  word then on the link waiting instead
+- the input index at which the next part's words go on
+- the output index of the next part's first word
+- an output index that the output must not have reached when ``rst_n`` falls, or ``ffffffff``
 
 Error frames that a case reads before writing them are filled with random errors (mostly -20 to 20,
 with some extremes) in ``memory.hex``. Error frames that the design writes start with random bytes,
 so a missing write shows in ``expected.hex``. A write to a beat that neither ``expected.hex`` nor
-``part_one.hex`` lists is an error, so B pictures and stray write-backs are seen wherever they land.
+``cut_parts.hex`` lists is an error, so B pictures and stray write-backs are seen wherever they land.
 Words of ``input.hex`` other than macroblock headers carry random ``in_scale`` values, which the
 design must ignore.
 

@@ -4,7 +4,7 @@ from .blocks import merge_blocks, split_blocks
 from .error_frame import (
     BEAT_BYTES, CB, CR, LUMA, sample_address, split_bursts, write_sample,
 )
-from .link import parse_link
+from .link import LinkParser
 from .prediction import NoWindow, predict_macroblock
 from .quantization import dc_multiplier, requantize_block
 from .registers import Registers
@@ -74,9 +74,12 @@ class HelvetiosRq:
         self.registers.write(address, data)
 
     def run(self, words):
-        pictures, format_errors = parse_link(words, self.registers.enable)
-        self.registers.count("format_errors", format_errors)
-        for picture in pictures:
+        parser = LinkParser()
+        for in_scale, word in words:
+            parser.push(in_scale, word, self.registers.enable)
+        self.parser = parser
+        self.registers.count("format_errors", parser.format_errors)
+        for picture in parser.pictures:
             self.output += picture.words
             self.process_picture(picture)
         return Result(self.output, self.registers.count_values(), self.written_beats,
@@ -118,7 +121,7 @@ class HelvetiosRq:
             drift_blocks = split_blocks(*planes, field_dct)
 
             # REQUANTIZATION
-            matrix = registers.intra_matrix if mb_header.intra else registers.non_intra_matrix
+            matrix = picture.matrices[0] if mb_header.intra else picture.matrices[1]
             level_words = []
             residual_blocks = []
             for block in range(6):

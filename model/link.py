@@ -1,9 +1,10 @@
 from dataclasses import dataclass, field
 
+from .tables import DEFAULT_INTRA_MATRIX, DEFAULT_NON_INTRA_MATRIX
 from .words import (
-    KIND_ADDRESS, KIND_LEVEL, KIND_MACROBLOCK, KIND_PICTURE, KIND_VECTOR,
-    Macroblock, decode_address, decode_levels, decode_macroblock,
-    decode_picture, decode_vector, word_kind,
+    KIND_ADDRESS, KIND_LEVEL, KIND_MACROBLOCK, KIND_MATRIX, KIND_PICTURE, KIND_VECTOR,
+    MATRIX_PAIRS, SET_WORDS, Macroblock, decode_address, decode_levels, decode_macroblock,
+    decode_matrix, decode_picture, decode_vector, word_kind,
 )
 
 MACROBLOCK_WORDS = 197
@@ -12,12 +13,17 @@ VECTOR_ORDER = [(0, 0), (0, 1), (1, 0), (1, 1)]
 MAXIMUM_SCALE = 112
 
 
+DEFAULT_MATRICES = (tuple(DEFAULT_INTRA_MATRIX), tuple(DEFAULT_NON_INTRA_MATRIX))
+
+
 @dataclass
 class Picture:
     header: object
     bases: list                                   # error, forward, backward
-    words: list = field(default_factory=list)
+    words: list = field(default_factory=list)     # passed to the output
     macroblocks: list = field(default_factory=list)
+    matrices: tuple = DEFAULT_MATRICES            # intra, non-intra
+    set_words: int = 0                            # matrix words taken after the header
 
 
 class FormatError(Exception):
@@ -66,6 +72,10 @@ class LinkParser:
         self.macroblock = None
         self.position = 0                         # word index inside the current unit
         self.expected_macroblocks = 0
+        self.matrices = DEFAULT_MATRICES          # last set taken
+        self.new_set = None                       # weights of a set not yet complete
+        self.sets_taken = 0
+        self.sets_discarded = 0
 
     def push(self, in_scale, word, enable=True):
         if not enable:
@@ -86,6 +96,9 @@ class LinkParser:
     def drop(self):
         if self.macroblock is not None and self.position >= 5:
             self.picture.macroblocks.append(self.macroblock)
+        if self.new_set is not None:
+            self.sets_discarded += 1
+            self.new_set = None
         self.dropping = True
         self.picture = None
         self.macroblock = None
@@ -106,6 +119,15 @@ class LinkParser:
             self.expected_macroblocks = header.width * header.rows
             return
 
+        # MATRIX SET
+        if not self.picture.bases and kind == KIND_MATRIX:
+            self.accept_matrix(word)
+            return
+        if self.new_set is not None:
+            if kind == KIND_ADDRESS:
+                raise FormatError("matrix set cut short by an address word")
+            raise wrong_word(kind, "matrix word expected")
+
         # ADDRESS WORDS
         if len(self.picture.bases) < 3:
             which, base = decode_address(word)
@@ -114,6 +136,7 @@ class LinkParser:
             self.picture.bases.append(base)
             self.picture.words.append(word)
             if len(self.picture.bases) == 3:
+                self.picture.matrices = self.matrices
                 self.pictures.append(self.picture)
             return
 
@@ -167,8 +190,22 @@ class LinkParser:
             self.macroblock = None
 
 
-def parse_link(words, enable=True):
-    parser = LinkParser()
-    for in_scale, word in words:
-        parser.push(in_scale, word, enable)
-    return parser.pictures, parser.format_errors
+    # A set is taken with its last word, and a second set after the same header is an error at its
+    # first word.
+    def accept_matrix(self, word):
+        index = self.picture.set_words
+        if index == SET_WORDS:
+            raise FormatError("second matrix set after one picture header")
+        matrix, pair, even, odd = decode_matrix(word)
+        if (matrix, pair) != divmod(index, MATRIX_PAIRS):
+            raise FormatError("matrix word out of order")
+        if self.new_set is None:
+            self.new_set = ([0] * 64, [0] * 64)
+        weights = self.new_set[matrix]
+        weights[2 * pair] = even or 1
+        weights[2 * pair + 1] = odd or 1
+        self.picture.set_words += 1
+        if self.picture.set_words == SET_WORDS:
+            self.matrices = (tuple(self.new_set[0]), tuple(self.new_set[1]))
+            self.new_set = None
+            self.sets_taken += 1

@@ -34,7 +34,7 @@ def dequantize(level, factor, intra):
 
 def rebuild(level, divisor, intra, intra_dc, multiplier):
     if intra_dc:
-        return multiplier * level
+        return saturate(multiplier * level)
     if intra:
         magnitude = (abs(level) * divisor) >> 4
     elif level:

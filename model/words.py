@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 KIND_LEVEL = 0b000
 KIND_MACROBLOCK = 0b001
 KIND_VECTOR = 0b010
+KIND_MATRIX = 0b011
 KIND_PICTURE = 0b100
 KIND_ADDRESS = 0b101
 
@@ -20,6 +21,11 @@ ADDRESS_BACKWARD = 2
 
 FORWARD = 0
 BACKWARD = 1
+
+MATRIX_INTRA = 0
+MATRIX_NON_INTRA = 1
+MATRIX_PAIRS = 32
+SET_WORDS = 2 * MATRIX_PAIRS
 
 
 def bits(word, high, low):
@@ -142,6 +148,24 @@ def level_word(even, odd):
     return (to_unsigned(odd, 12) << 12) | to_unsigned(even, 12)
 
 
+def matrix_word(matrix, pair, even, odd):
+    for weight in (even, odd):
+        if not 0 <= weight <= 255:
+            raise ValueError(f"weight {weight} does not fit 8 bits")
+    return (KIND_MATRIX << 29) | (matrix << 28) | (pair << 16) | (odd << 8) | even
+
+
+def matrix_set_words(intra, non_intra):
+    """The 64 words of a set, weights in natural order."""
+    words = []
+    for matrix, weights in ((MATRIX_INTRA, intra), (MATRIX_NON_INTRA, non_intra)):
+        if len(weights) != 64:
+            raise ValueError("a matrix has 64 weights")
+        for pair in range(MATRIX_PAIRS):
+            words.append(matrix_word(matrix, pair, weights[2 * pair], weights[2 * pair + 1]))
+    return words
+
+
 # DECODING
 
 def decode_picture(word):
@@ -181,6 +205,10 @@ def decode_vector(word):
         vertical=to_signed(bits(word, 12, 0), 13),
     )
     return direction, index, vector
+
+
+def decode_matrix(word):
+    return bits(word, 28, 28), bits(word, 20, 16), bits(word, 7, 0), bits(word, 15, 8)
 
 
 def decode_levels(word):

@@ -446,6 +446,15 @@ module helvetios_rq
     .macroblock_weighted_set(macroblock_weighted_set)
   );
 
+`ifndef SYNTHESIS
+  // A weight is loaded only from a set with a macroblock in flight.
+  always_ff @(posedge clk) begin
+    if (core_reset_n && divisor.advance && divisor.position_valid && matrices.in_flight[weight_set] == 3'd0) begin
+      $error("weight of matrix set %0d read with no macroblock in flight", weight_set);
+    end
+  end
+`endif
+
   // REQUANTIZER
   requantizer requantization (
     .clk(clk),

@@ -15,6 +15,10 @@ module helvetios_rq_tb;
   localparam int MID_BURST_WAIT = 1500;
   localparam longint REPEAT_START = 400;    // release to the first input word of a repeat
   localparam int HELD_RESPONSE_CYCLES = 800;
+  localparam int CORE_RESETS = 16;
+  localparam int MARKS_PER_RESET = 5;
+  localparam logic [31:0] NO_MARK = 32'hffffffff;
+  localparam int SETTLE_CYCLES = 8;         // input stopped to the core reset
 
   // REGISTER ADDRESSES
   localparam logic [11:0] CONTROL = 12'h000;
@@ -22,8 +26,7 @@ module helvetios_rq_tb;
   localparam logic [11:0] READ_ERRORS = 12'h005;
   localparam logic [11:0] WRITE_ERRORS = 12'h006;
   localparam logic [11:0] FORMAT_ERRORS = 12'h007;
-  localparam logic [11:0] INTRA_MATRIX = 12'h040;
-  localparam logic [11:0] NON_INTRA_MATRIX = 12'h080;
+  localparam logic [11:0] FORMER_MATRIX = 12'h040;    // matrix registers of release 1.0, now unlisted
   localparam logic [11:0] UNLISTED = 12'h123;
 
   // CLOCKS AND RESETS
@@ -96,9 +99,11 @@ module helvetios_rq_tb;
   logic [31:0] ring_writes [0:RING_WRITES];   // entry 0 is the count
   logic [31:0] ring_writes_second [0:RING_WRITES];
   logic [15:0] expected_counts [0:3];
-  logic [31:0] marks [0:2];
+  logic [31:0] marks [0:CORE_RESETS * MARKS_PER_RESET];   // entry 0 is the count
+  int core_resets;
   bit two_parts;
-  logic [15:0] non_intra_first;     // value held at NON_INTRA_MATRIX + 0
+  logic [31:0] ring_resets [0:RING_WRITES];
+  logic [47:0] control_writes [0:RING_WRITES];
   int writes_done;                  // ring writes since the last core reset
 
   // REPEATS
@@ -130,7 +135,6 @@ module helvetios_rq_tb;
     first_error_time = 0.0;
     finished = 1'b0;
     two_parts = 1'b0;
-    non_intra_first = 16'd16;
     writes_done = 0;
     tracing = 1'b0;
   end
@@ -437,13 +441,23 @@ module helvetios_rq_tb;
     if (!exists({folder, "expected.hex"})) report({"cannot open ", folder, "expected.hex"});
     else axi_memory.allow_writes({folder, "expected.hex"});
 
-    two_parts = exists({folder, "marks.hex"});
-    if (two_parts) begin
-      $readmemh({folder, "marks.hex"}, marks);
+    ring_resets[0] = '0;
+    if (exists({folder, "ring_resets.hex"})) $readmemh({folder, "ring_resets.hex"}, ring_resets);
 
-      // Part one's writes are cut by the reset, so their beats are allowed but not compared.
-      if (!exists({folder, "part_one.hex"})) report({"cannot open ", folder, "part_one.hex"});
-      else axi_memory.allow_writes({folder, "part_one.hex"});
+    control_writes[0] = '0;
+    if (exists({folder, "control_writes.hex"})) $readmemh({folder, "control_writes.hex"}, control_writes);
+    if (exists({folder, "stalls.hex"})) link_monitor.load_stalls({folder, "stalls.hex"});
+
+    two_parts = exists({folder, "marks.hex"});
+    core_resets = 0;
+    if (two_parts) begin
+      marks[0] = '0;
+      $readmemh({folder, "marks.hex"}, marks);
+      core_resets = int'(marks[0]) / MARKS_PER_RESET;
+
+      // The writes of every part but the last are cut by a reset, so their beats are allowed but not compared.
+      if (!exists({folder, "cut_parts.hex"})) report({"cannot open ", folder, "cut_parts.hex"});
+      else axi_memory.allow_writes({folder, "cut_parts.hex"});
 
       ring_writes_second[0] = '0;
       if (!exists({folder, "ring2.hex"})) report({"cannot open ", folder, "ring2.hex"});
@@ -452,9 +466,17 @@ module helvetios_rq_tb;
         report("ring2.hex holds too many writes");
         ring_writes_second[0] = '0;
       end
-      if (marks[0] > link_driver.count || marks[1] > link_monitor.count || marks[2] > marks[0]) begin
-        report($sformatf("marks %0d %0d %0d do not fit the case", marks[0], marks[1], marks[2]));
+      if (core_resets == 0 || core_resets > CORE_RESETS || int'(marks[0]) != core_resets * MARKS_PER_RESET) begin
+        report($sformatf("marks.hex holds %0d entries, not %0d for each of 1 to %0d resets", marks[0],
+                         MARKS_PER_RESET, CORE_RESETS));
         two_parts = 1'b0;
+      end
+      for (int r = 0; r < core_resets && two_parts; r++) begin
+        if (reset_mark(r, 0) > next_part_first(r) || next_part_first(r) > reset_mark(r, 2)
+            || reset_mark(r, 2) > link_driver.count || reset_mark(r, 3) > link_monitor.count) begin
+          report($sformatf("marks of core reset %0d do not fit the case", r));
+          two_parts = 1'b0;
+        end
       end
     end
   endtask
@@ -463,7 +485,6 @@ module helvetios_rq_tb;
   task automatic ring_write(input logic [11:0] address, input logic [15:0] data);
     ring.write(address, data);
     writes_done++;
-    if (address == NON_INTRA_MATRIX) non_intra_first = data;
   endtask
 
   task automatic play_ring_writes(input bit second);
@@ -480,9 +501,9 @@ module helvetios_rq_tb;
     repeat (16) @(posedge ring_clk);
   endtask
 
-  // Rewrites a matrix entry with the value it already holds, so the result cannot depend on when it lands.
+  // Rewrites CONTROL with the value it already holds, so the result cannot depend on when it lands.
   task automatic neutral_write();
-    ring_write(NON_INTRA_MATRIX, non_intra_first);
+    ring_write(CONTROL, 16'h0001);
   endtask
 
   task automatic check_ring_node();
@@ -491,7 +512,8 @@ module helvetios_rq_tb;
     ring.read_check(READ_ERRORS, 16'h0000, "READ_ERRORS after reset");
     ring.read_check(WRITE_ERRORS, 16'h0000, "WRITE_ERRORS after reset");
     ring.read_check(FORMAT_ERRORS, 16'h0000, "FORMAT_ERRORS after reset");
-    ring.read_check(INTRA_MATRIX, 16'h0000, "INTRA_MATRIX");
+    ring.write(FORMER_MATRIX, 16'h00ff);
+    ring.read_check(FORMER_MATRIX, 16'h0000, "former matrix address after a write");
     ring.read_check(UNLISTED, 16'h0000, "unlisted address");
 
     ring.pass_check({2'd0, OTHER_NODE, CONTROL, 16'h0000}, 4, "read request for another node");
@@ -552,41 +574,81 @@ module helvetios_rq_tb;
     repeat (4) @(posedge ring_clk);
   endtask
 
-  // The core reset lands mid-traffic. The word on the input link stays there across the reset, so it is
-  // offered in the first cycle after the release, and the first ring write starts at the first ring edge.
+  // MARKS OF A CORE RESET
+  function automatic logic [31:0] reset_mark(input int reset, input int entry);
+    return marks[1 + MARKS_PER_RESET * reset + entry];
+  endfunction
+
+  // The input word at which the part after a reset begins, the waiting picture header included
+  function automatic int unsigned next_part_first(input int reset);
+    return (reset_mark(reset, 1) == NO_MARK) ? reset_mark(reset, 2) : reset_mark(reset, 1);
+  endfunction
+
+  // Every part but the last ends with a core reset, and the output of each part is compared as far as it
+  // arrives. The part after the reset starts once CONTROL is written again.
   task automatic core_reset_run();
-    int unsigned second_input;
-    int unsigned second_output;
+    int unsigned first;
+
+    first = 0;
+    for (int r = 0; r < core_resets; r++) begin
+      core_reset_part(r, first);
+      first = reset_mark(r, 2);
+    end
+    link_driver.start(first, link_driver.count);
+  endtask
+
+  // A reset without a waiting header lands mid-traffic, at a moment with a read and a write burst both part
+  // done if one comes soon, and the word then on the input link stays there across the reset. A reset with
+  // a waiting header lands with the input stopped at its word, and the header is offered in the first cycle
+  // after the release, while CONTROL is still 0.
+  task automatic core_reset_part(input int reset, input int unsigned first);
     int unsigned reset_input;
+    int unsigned waiting_header;
+    int unsigned part_end;
+    int unsigned next_output;
+    int unsigned owed_output;
 
-    second_input = marks[0];
-    second_output = marks[1];
-    reset_input = marks[2];
+    reset_input = reset_mark(reset, 0);
+    waiting_header = reset_mark(reset, 1);
+    next_output = reset_mark(reset, 3);
+    owed_output = reset_mark(reset, 4);
+    part_end = next_part_first(reset);
 
-    link_monitor.hold_to(second_output);
-    link_driver.start(0, second_input);
-    link_driver.wait_sent(reset_input);
+    link_monitor.hold_to(next_output);
+    if (waiting_header == NO_MARK) begin
+      link_driver.start(first, part_end);
+      while (link_driver.next_index < reset_input) @(posedge clk);
 
-    // Look for a moment with a read and a write burst both part done.
-    for (int i = 0; i < MID_BURST_WAIT && !(axi_memory.mid_read() && axi_memory.mid_write())
-                    && link_driver.sent + 1 < second_input; i++) begin
-      @(posedge clk);
+      // Look for a moment with a read and a write burst both part done.
+      for (int i = 0; i < MID_BURST_WAIT && !(axi_memory.mid_read() && axi_memory.mid_write())
+                      && link_driver.next_index + 1 < part_end; i++) begin
+        @(posedge clk);
+      end
+    end else begin
+      link_driver.start(first, reset_input);
+      link_driver.wait_idle();
+      repeat (SETTLE_CYCLES) @(posedge clk);
     end
 
     #(clock_period * 0.37);
     $display("core reset at input word %0d, output word %0d, %0d write bursts outstanding, mid read %0d, mid write %0d",
-             link_driver.sent, link_monitor.received, axi_memory.writes_outstanding, axi_memory.mid_read(),
+             link_driver.next_index, link_monitor.index, axi_memory.writes_outstanding, axi_memory.mid_read(),
              axi_memory.mid_write());
+    if (owed_output != NO_MARK && link_monitor.index >= owed_output) begin
+      report($sformatf("core reset %0d came after output word %0d, so the picture before had left the requantizer",
+                       reset, owed_output));
+    end
     rst_n = 1'b0;
 
     // Words can still move until the reset has passed the synchronizer.
     repeat (2) @(posedge clk);
     #(clock_period * 0.5);
-    link_monitor.restart(second_output);
+    link_monitor.restart(next_output);
 
-    // Only a word of part one may wait on the link across the reset.
+    // Only a word of the part before, or the waiting header, may be on the link across the reset.
     link_driver.force_valid = 1'b1;
-    if (link_driver.next_index < second_input) link_driver.stop_index = link_driver.next_index + 1;
+    if (waiting_header != NO_MARK) link_driver.start(waiting_header, waiting_header + 1);
+    else if (link_driver.next_index < part_end) link_driver.stop_index = link_driver.next_index + 1;
     else link_driver.stop_index = link_driver.next_index;
 
     // The node still forwards frames but answers none of its own.
@@ -596,38 +658,61 @@ module helvetios_rq_tb;
     #(5.9);
     rst_n = 1'b1;
     writes_done = 0;
-    non_intra_first = 16'd16;
 
-    // Nothing has been counted since the reset, so the counts must read 0 before the first write.
+    // Nothing has been counted since the reset, so the counts must read 0.
     ring.fragments_allowed = 1'b1;
-    check_counts_clear("after the core reset");
-    play_ring_writes(1'b1);
+    if (waiting_header == NO_MARK) begin
+      check_counts_clear("after the core reset");
+      play_ring_writes(1'b1);
+    end else begin
+      play_ring_writes(1'b1);
+      check_counts_clear("after the core reset");
+    end
     ring.fragments_allowed = 1'b0;
 
     link_driver.wait_idle();
     link_driver.force_valid = 1'b0;
-    link_driver.start(second_input, link_driver.count);
   endtask
 
-  // Two ring resets, the first after an odd and the second after an even number of writes.
+  // The input stops before each listed word, CONTROL is written and reaches the core, and the input goes on.
+  task automatic control_write_run();
+    int unsigned first;
+    int unsigned stop;
+
+    first = 0;
+    for (int unsigned i = 1; i <= control_writes[0]; i++) begin
+      stop = control_writes[i][47:16];
+      link_driver.start(first, stop);
+      link_driver.wait_idle();
+      $display("CONTROL written with %0d at input word %0d", control_writes[i][15:0], stop);
+      ring_write(CONTROL, control_writes[i][15:0]);
+      repeat (16) @(posedge ring_clk);
+      first = stop;
+    end
+    link_driver.start(first, link_driver.count);
+  endtask
+
+  // The input stops at each listed word, in a matrix set, and goes on through the ring reset. The
+  // resets follow an odd and then an even number of writes.
   task automatic ring_reset_run();
-    link_driver.start(0, link_driver.count);
+    int unsigned next_stop;
 
-    link_driver.wait_sent(link_driver.count / 3);
-    neutral_write();
-    if (writes_done % 2 == 0) neutral_write();
-    ring_reset_pulse();
-
-    link_driver.wait_sent(2 * link_driver.count / 3);
-    neutral_write();
-    ring_reset_pulse();
+    link_driver.start(0, ring_resets[1]);
+    for (int unsigned i = 1; i <= ring_resets[0]; i++) begin
+      link_driver.wait_idle();
+      neutral_write();
+      if (writes_done % 2 == i % 2) neutral_write();
+      next_stop = (i < ring_resets[0]) ? ring_resets[i + 1] : link_driver.count;
+      ring_reset_pulse(ring_resets[i], next_stop);
+    end
   endtask
 
-  task automatic ring_reset_pulse();
+  task automatic ring_reset_pulse(input int unsigned resume, input int unsigned stop);
     $display("ring reset after %0d writes, at input word %0d", writes_done, link_driver.sent);
     repeat (2) @(posedge ring_clk);
     #(13.7);
     ring_rst_n = 1'b0;
+    link_driver.start(resume, stop);
     repeat (5) @(posedge ring_clk);
     #(9.1);
     ring_rst_n = 1'b1;
@@ -639,10 +724,10 @@ module helvetios_rq_tb;
     link_driver.force_valid = 1'b0;
   endtask
 
-  // Part two runs twice more, each after a core reset. The releases fall on clk edges of opposite parity, and
+  // The last part runs twice more, each after a core reset. The releases fall on clk edges of opposite parity, and
   // the link and AXI partners keep fixed timing. A core reset must leave nothing of the traffic before it, so
   // both repeats must show the same port outputs in every cycle from the release on.
-  task automatic repeat_part_two(input int parity);
+  task automatic repeat_last_part(input int parity);
     longint release_cycle;
 
     link_driver.gaps = 1'b0;
@@ -658,13 +743,12 @@ module helvetios_rq_tb;
     #(clock_period * 0.5);
     rst_n = 1'b1;
     release_cycle = cycle;
-    $display("repeat of part two, core reset released at cycle %0d", release_cycle);
+    $display("repeat of the last part, core reset released at cycle %0d", release_cycle);
     port_trace.delete();
     tracing = 1'b1;
 
     repeat (3) @(posedge ring_clk);
     writes_done = 0;
-    non_intra_first = 16'd16;
     play_ring_writes(1'b1);
     if (cycle - release_cycle >= REPEAT_START) begin
       report($sformatf("ring writes of the repeat took %0d cycles", cycle - release_cycle));
@@ -672,8 +756,8 @@ module helvetios_rq_tb;
 
     while (cycle - release_cycle < REPEAT_START) @(posedge clk);
     #(clock_period * 0.25);
-    link_monitor.restart(marks[1]);
-    link_driver.start(marks[0], link_driver.count);
+    link_monitor.restart(reset_mark(core_resets - 1, 3));
+    link_driver.start(reset_mark(core_resets - 1, 2), link_driver.count);
 
     while (!link_monitor.done()) @(posedge clk);
     link_driver.wait_idle();
@@ -731,13 +815,13 @@ module helvetios_rq_tb;
     load_case();
     $display("run %s, seed %0d, %0d input words, %0d output words, %0d ring writes", test, seeded ? seed : 0,
              link_driver.count, link_monitor.count, ring_writes[0]);
-    if (two_parts) $display("two parts, marks %0d %0d %0d", marks[0], marks[1], marks[2]);
+    if (two_parts) $display("%0d parts, %0d core resets", core_resets + 1, core_resets);
 
     // PATTERNS
     link_driver.gaps = seeded;
     axi_memory.reorder = seeded;
     axi_memory.ready_drops = test == "ready_drops";
-    if (test == "backpressure") link_monitor.select("stalls");
+    if (test == "backpressure" || test == "matrix_programs") link_monitor.select("stalls");
     else if (test == "ready_drops") link_monitor.select("holds");
     else if (seeded) link_monitor.select("drops");
     else link_monitor.select("high");
@@ -757,7 +841,8 @@ module helvetios_rq_tb;
 
     // TRAFFIC
     if (two_parts) core_reset_run();
-    else if (test == "ring_reset") ring_reset_run();
+    else if (ring_resets[0] != 0) ring_reset_run();
+    else if (control_writes[0] != 0) control_write_run();
     else link_driver.start(0, link_driver.count);
 
     while (!link_monitor.done()) @(posedge clk);
@@ -774,10 +859,28 @@ module helvetios_rq_tb;
     clear_counts();
 
     macroblock_cycles = link_monitor.macroblock_cycles();
-    if (test == "workload" || test == "alternate_scan") begin
+    link_monitor.close_picture();
+    if (test == "alternate_scan") begin
       $display("macroblocks on the output %0d", link_monitor.macroblocks);
       if (macroblock_cycles < 0) report("fewer than two macroblocks, no throughput figure");
       else $display("FIGURE mb_cycles %0d", macroblock_cycles);
+    end
+    if (test == "workload") begin
+      string names [3];
+      longint largest;
+
+      names = '{"i", "p", "b"};
+      largest = -1;
+      $display("macroblocks on the output %0d", link_monitor.macroblocks);
+      for (int type_index = 0; type_index < 3; type_index++) begin
+        longint figure;
+
+        figure = link_monitor.type_cycles(type_index + 1);
+        if (figure < 0) report({"no throughput figure for picture type ", names[type_index]});
+        else $display("FIGURE mb_cycles_%s %0d", names[type_index], figure);
+        if (figure > largest) largest = figure;
+      end
+      $display("FIGURE mb_cycles %0d", largest);
     end
     if (test == "alternate_scan" && macroblock_cycles > MACROBLOCK_BUDGET) begin
       report($sformatf("%0d cycles a macroblock, more than %0d", macroblock_cycles, MACROBLOCK_BUDGET));
@@ -785,9 +888,9 @@ module helvetios_rq_tb;
 
     // REPEATS
     if (two_parts) begin
-      repeat_part_two(0);
+      repeat_last_part(0);
       first_trace = port_trace;
-      repeat_part_two(1);
+      repeat_last_part(1);
       compare_repeats();
 
       axi_memory.check_expected({folder, "expected.hex"}, compared, mismatches);

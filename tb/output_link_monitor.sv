@@ -10,8 +10,10 @@ module output_link_monitor (
   timeprecision 1ps;
 
   localparam int CAPACITY = 1 << 20;
+  localparam int STALL_CAPACITY = 256;
   localparam logic [2:0] KIND_LEVEL = 3'b000;
   localparam logic [2:0] KIND_MACROBLOCK = 3'b001;
+  localparam logic [2:0] KIND_PICTURE = 3'b100;
 
   // READY PATTERNS
   localparam int READY_HIGH = 0;
@@ -27,12 +29,27 @@ module output_link_monitor (
   int pattern;
   int stall;
 
+  // STALLS AT CHOSEN WORDS
+  logic [47:0] stall_points [0:STALL_CAPACITY];   // {index, delay, cycles}, entry 0 is the count
+  int unsigned stall_count;
+  int unsigned stall_next;
+  int stall_delay;
+  int stall_pending;
+
   // THROUGHPUT
   longint cycle;
   longint first_level_cycle;
   longint last_level_cycle;
   int macroblocks;
   bit level_awaited;
+
+  // THROUGHPUT BY PICTURE TYPE
+  int picture_type;
+  longint picture_first_cycle;
+  longint picture_last_cycle;
+  int picture_macroblocks;
+  longint type_span [4];
+  longint type_intervals [4];
 
   int errors;
   string first_error;
@@ -46,11 +63,23 @@ module output_link_monitor (
     received = 0;
     pattern = READY_HIGH;
     stall = 0;
+    stall_count = 0;
+    stall_next = 1;
+    stall_delay = 0;
+    stall_pending = 0;
     cycle = 0;
     first_level_cycle = 0;
     last_level_cycle = 0;
     macroblocks = 0;
     level_awaited = 1'b0;
+    picture_type = 0;
+    picture_first_cycle = 0;
+    picture_last_cycle = 0;
+    picture_macroblocks = 0;
+    for (int i = 0; i < 4; i++) begin
+      type_span[i] = 0;
+      type_intervals[i] = 0;
+    end
     errors = 0;
     first_error = "";
     first_error_time = 0.0;
@@ -82,6 +111,17 @@ module output_link_monitor (
       count = 0;
     end
     limit = count;
+  endtask
+
+  // out_ready falls for the listed cycles, a listed delay after each listed word, besides the pattern.
+  task automatic load_stalls(input string path);
+    stall_points[0] = '0;
+    $readmemh(path, stall_points);
+    stall_count = int'(stall_points[0]);
+    if (stall_count > STALL_CAPACITY) begin
+      report($sformatf("%s holds %0d stalls, the bench takes %0d", path, stall_count, STALL_CAPACITY));
+      stall_count = 0;
+    end
   endtask
 
   task automatic select(input string name);
@@ -116,6 +156,22 @@ module output_link_monitor (
     if (macroblocks < 2) return -1;
     span = last_level_cycle - first_level_cycle;
     return (span + longint'(macroblocks) - 2) / (longint'(macroblocks) - 1);
+  endfunction
+
+  // The figure of the worst picture, in cycles between first level words, rounded up.
+  function automatic longint type_cycles(input int type_code);
+    if (type_intervals[type_code] == 0) return -1;
+    return type_span[type_code];
+  endfunction
+
+  function automatic void close_picture();
+    longint picture_cycles;
+
+    if (picture_macroblocks < 2) return;
+    picture_cycles = (picture_last_cycle - picture_first_cycle + longint'(picture_macroblocks) - 2)
+                   / (longint'(picture_macroblocks) - 1);
+    if (picture_cycles > type_span[picture_type]) type_span[picture_type] = picture_cycles;
+    type_intervals[picture_type] += longint'(picture_macroblocks) - 1;
   endfunction
 
   function automatic bit next_ready();
@@ -161,19 +217,37 @@ module output_link_monitor (
         if (out_data !== words[index + 1]) begin
           report($sformatf("word %0d expected %08x seen %08x at cycle %0d", index, words[index + 1], out_data, cycle));
         end
+        if (stall_next <= stall_count && 32'(index) == stall_points[stall_next][47:16]) begin
+          stall_delay = int'(stall_points[stall_next][15:8]);
+          stall_pending = int'(stall_points[stall_next][7:0]);
+          stall_next++;
+        end
         index++;
       end
 
-      if (out_data[31:29] == KIND_MACROBLOCK) begin
+      if (out_data[31:29] == KIND_PICTURE) begin
+        close_picture();
+        picture_type = int'(out_data[28:27]);
+        picture_macroblocks = 0;
+      end else if (out_data[31:29] == KIND_MACROBLOCK) begin
         level_awaited = 1'b1;
       end else if (out_data[31:29] == KIND_LEVEL && level_awaited) begin
         if (macroblocks == 0) first_level_cycle = cycle;
         last_level_cycle = cycle;
         macroblocks++;
+        if (picture_macroblocks == 0) picture_first_cycle = cycle;
+        picture_last_cycle = cycle;
+        picture_macroblocks++;
         level_awaited = 1'b0;
       end
     end
 
+    if (stall_pending > 0 && stall_delay == 0) begin
+      stall = stall_pending;
+      stall_pending = 0;
+    end else if (stall_pending > 0) begin
+      stall_delay--;
+    end
     out_ready <= next_ready();
   end
 
