@@ -315,7 +315,7 @@ level ``L``, the block computes in this order:
    * - rebuilt ``R``
      - non-intra ``((2|L'| + 1) D) >> 5`` if ``L'`` is not 0; intra AC ``(|L'| D) >> 4``; with the sign
        of ``L'``, saturated to -2048 to 2047 (ISO/IEC 13818-2, 7.4.2.3, without mismatch control)
-     - ``m L'``
+     - ``m L'``, saturated to -2048 to 2047 (ISO/IEC 13818-2, 7.4.3)
    * - error ``E``
      - ``C - R``, saturated to -2048 to 2047
      - same

@@ -301,11 +301,17 @@ sets, 2,048 flops behind 128 clock gates of one weight pair each, and both reset
 defaults. A complete set flips the current set, so the macroblocks already in the pipeline keep the
 other one. Because records pass the reciprocal in order, a set is free again once the reciprocal has
 weighted the last macroblock issued with it, which ``matrix_store`` tracks with one count of
-macroblocks in flight for each set. A matrix word waits at the input while its set is busy. The count
-needs 3 bits, since at most the input record, the two halves of the coefficient buffer and the
-reciprocal's macroblock can be in flight; a testbench assertion fails on an overflow. Release 1.0 kept
-one set of 1,024 flops in ``register_ring``, so the second set adds about 1,024 flops, 64 clock gates
-and a second 64-to-1 read multiplexer, about 2,500 cells.
+macroblocks in flight for each set. The count goes up when ``level_input`` raises a macroblock record
+after its fourth vector word, so a header group cut short counts nothing, and down when the reciprocal's
+weight register loads the last position of block 5. The set and a last-position flag travel with the
+reciprocal's position stage, so an output stall at the end of a macroblock cannot free the set early. A
+matrix word waits at the input while its set is busy. The count needs 3 bits, since at most the input
+record, the two halves of the coefficient buffer and the reciprocal's macroblock can be in flight.
+Simulation assertions in ``matrix_store`` fail on an overflow or underflow of a count, and one in
+``helvetios_rq`` fails when the reciprocal loads a weight from a set whose count is 0. Release 1.0 kept one set of 1,024 flops in ``register_ring``,
+so the second set adds 1,024 flops, 64 clock gates and a wider read multiplexer. The flow's synthesis
+of the release 1.1 RTL counts 91,235 logic cells (buffers and ties aside), 3,591 more than release
+1.0's 87,644 (run 18) and within the bar of 93,000.
 
 Throughput on B pictures
 ------------------------
@@ -319,13 +325,19 @@ Spare cells
 -----------
 
 Spare cells let a later metal-only change fix a logic fault without new placement. A stage after the
-scan chains and before the clock tree places groups of spare cells on an even grid over the rows, found
-by query, each group a 2-input NAND, a 2-input NOR, an inverter, a 2-to-1 multiplexer and a flop with
-reset, with every input, the flop's clock and reset included, tied to a tie cell of the group. At 196
-groups on a 14 x 14 grid (about 200 um apart) any cell of the core has a group within about 150 um, and
-the 980 cells add about 0.5% to the placed area. Spare flops are not scan flops and are left out of the
-chains, and with their clock tied they add no load to the clock tree. A change that uses one connects
-its clock to a nearby leaf net of the tree.
+scan chains and before the clock tree places groups of spare cells over the rows, found by query. Each
+group holds a 2-input NAND, a 2-input NOR, an inverter, a 2-to-1 multiplexer and a flop with reset,
+with every input, the flop's clock and reset included, tied low. The gates and the flop take two tie
+cells, because a tie cell drives at most eight inputs under the library's fanout limit.
+
+The groups are spread on a grid of 14 x 14 points over the core, 206 um apart across and 137 um up.
+A point that has no free row within 34 um, inside a macro's halo or the keep-out, gets no group, and 12
+groups stand along the band between the window macros and the logic. That leaves 177 groups of 7
+cells, 1,239 cells in all, about 18,600 um2 or 1% of the placed cell area. From any cell of the core
+the nearest group lies within about 175 um, which a metal-only change can still reach with one
+repeater, and the farthest places are those beside the keep-out. Spare flops are not scan flops and
+are left out of the chains, and with their clock tied they add no load to the clock tree. A change
+that uses one connects its clock to a nearby leaf net of the tree.
 
 Size and the transform parameter
 --------------------------------
@@ -374,6 +386,12 @@ each tied pin, the port buffers and the resizer's buffers (1.922 mm2 of cells), 
 less the keep-out, within the 3 points that the floorplan check allows. The die is 2,930 x 1,970 um,
 5.77 mm2.
 
+Release 1.1 keeps the outline. Its second matrix set and the spare cells took the first placement to
+56.0% (run 22), so the placement stage now lets up to 8 neighbouring tied pins share one tie cell, the
+library's fanout limit, where it gave each of about 11,500 tied pins its own. That keeps 1,822 tie
+cells and frees about 70,000 um2, and the release 1.1 netlist with spare cells fills 54.8% (1.959 mm2
+of cells) at the spare cell stage of run 23.
+
 Floorplan
 ---------
 
@@ -384,9 +402,12 @@ The eight macros take 1.074 mm2. The placed cells of the run at commit f8db77a, 
 TopMetal1 stripes, 2,930 x 1,970 um. The plan's first outline of 2,260 x 1,510 um came from an estimate
 of 0.68 mm2 of cells and gave 89.6% utilization (see runs/).
 
-- The window write address and enables come from one register copy for each macro row, placed in the
-  band beside that row's three macros and kept apart through synthesis. One copy for all six had
-  0.26 pF and 1.2 to 1.5 ns slews at slow, and run 18 missed sign-off's slew limit on 11 SRAM inputs.
+- The window write address and enables come from one register copy for each column of two window
+  macros (forward luma, chroma, backward luma), kept apart through synthesis and placed by their loads
+  in the band between the column's facing macros, whose address pins are 160 um apart. One copy for all
+  six had 0.26 pF and 1.2 to 1.5 ns slews at slow, and run 18 missed sign-off's slew limit on 11 SRAM
+  inputs. A copy for each macro row would still span the row's three macros, about 1,650 um of wire
+  against 2,130 um for the single copy, so the copies follow the columns.
 - The six window macros fill the north in two rows of three, with 20 um halos and a 40 um gap between
   the columns. The first row sits at the north edge facing south (R0), the second is mirrored (MX) to
   face it across a 160 um band, which holds the read capture registers, the alignment shifters and the
@@ -540,7 +561,9 @@ runs are:
        ``FIGURE mb_cycles``
    * - ``matrix_programs``
      - pictures of programs with different matrices interleaved, sets arriving while the previous
-       picture is still in the requantizer, pictures of one macroblock behind output stalls
+       picture is still in the requantizer, pictures of one macroblock behind output stalls, and
+       one-macroblock intra pictures with a set each, whose output stops for 40 to 100 cycles as their
+       last positions enter the reciprocal while the next set but one waits at the input
    * - ``alternate_scan``
      - B picture with both directions and alternate scan, at 400 cycles a macroblock or less
    * - ``ready_drops``
@@ -549,27 +572,33 @@ runs are:
      - top and bottom P field pictures, vectors inside and beyond 4 field lines
    * - ``core_reset``
      - core reset alone during read and write bursts, memory model reset with it, then an input and a
-       ring access in the first cycle after the reset
+       ring access in the first cycle after the reset; core resets alone at set words 1, 33 and 64 and
+       before the third address word while the picture before, on the other set, is in the
+       requantizer, each followed by a picture header in the first cycle after it and a ``CONTROL``
+       write, then pictures with a set and without one (defaults)
    * - ``ring_reset``
-     - ring reset alone after an odd and after an even number of writes, mid-traffic
+     - ring reset alone after an odd and after an even number of writes, mid-traffic, after set word 33
+       of one set and word 63 of the next, both sets taken
    * - ``matrices``
-     - intra and non-intra macroblocks with loaded matrices, and the intra DC case of the second review
+     - intra and non-intra macroblocks with loaded matrices, weights written as 0, the intra DC case of
+       the second review, then weights 1 and 255 with levels of 2047, scales 1 and 112 and ``in_scale``
+       of 0
    * - ``edges``
      - macroblocks on all four picture edges, vectors out of the picture
    * - ``slverr``
      - SLVERR on reads and writes, odd-parity read faults, a B picture that must not write
-   * - ``saturation``
-     - levels of 2047, scales 1 and 112, weights 1 and 255, ``in_scale`` of 0
    * - ``backpressure``
      - long output stalls
    * - ``format_error``
      - malformed words, address and vector words out of order, malformed and early picture headers, a
        macroblock cut short in its level words, a picture without macroblocks, recovery at the next
-       picture header, ``CONTROL.enable``, write responses held back 800 cycles
+       picture header, write responses held back 800 cycles; matrix sets cut short, out of order,
+       doubled and outside a set, a macroblock cut short in its vector words by a picture with a set
+       into the other set, and ``CONTROL.enable`` cleared at set word 40
 
 The AXI memory model returns bursts of different IDs out of order and interleaved, can hold write
 responses back, checks the protocol, and fails on a write to any beat that the case does not expect.
-``core_reset`` also replays its second part after core resets released on clock edges of both
+``core_reset`` also replays its last part after core resets released on clock edges of both
 parities and compares every core output cycle by cycle, and every run clears the four counts over the
 ring at its end and reads them back as 0. The project's own checks are the
 read-to-port latency on the workload (``scripts/check_latency.py``), the four-state reset simulation

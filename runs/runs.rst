@@ -343,3 +343,26 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none reported
      - 0
      - run21
+   * - 22
+     - 76a9062 (release 1.1 RTL) with the spare cell stage and one tie cell a tied pin
+     - 2,890 x 1,930
+     - global route, stopped there
+     - 91,235
+     - 2.03
+     - -0.357
+     - -1.664
+     - +0.129
+     - not reached
+     - not reached
+     - -0.033 (fast, one scan path)
+     - none
+     - not reached
+     - matrix_sets
+
+Notes that span several runs:
+
+- `Release 1.0 by check <release_1.0_checks.rst>`__
+- `Late I/O change in release 1.0 <late_io_change.rst>`__
+- `Port budget reference on the ECO ready path <port_reference.rst>`__
+- `Known weaknesses of release 1.0 <weaknesses_1.0.rst>`__
+- `Matrix sets and B pictures in release 1.1 <matrix_sets.rst>`__
