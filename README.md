@@ -97,7 +97,7 @@ Open since release 1.0:
 - Mutant survivors that no port sequence tells apart (three of release 1.0, and one of 1.1 that only
   rewrites the data a macro holds).
 - Field pictures beyond 4 field lines.
-- CI takes about 26 minutes, above the 20 aimed at.
+- CI takes about 22 to 26 minutes, above the 20 aimed at.
 
 `signoff/pending` is empty.
 
@@ -139,7 +139,7 @@ This runs `make ci`: the bench, coverage and the mutant check through `signoff`,
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
-a check and closes on the count, `N passed, N failed`. The landing before release 1.0 took 1,534 s.
+a check and closes on the count, `N passed, N failed`. A clean clone of 47067c1 ran it in 1,342 s, with 17 checks passed, beside a flow run on the same machine.
 
 ## Limits of the function
 
