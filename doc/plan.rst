@@ -374,8 +374,9 @@ The locked size bar allows 93,000 logic cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 693d55a, the last commit that changed ``rtl/``. Later RTL changes need a
-reason from a report, a review finding or a failing test. The frozen RTL synthesizes (commit d2d49bc)
+Release 1.0's RTL was frozen at commit 693d55a, and release 1.1's at c1abb6f, the last commits that
+changed ``rtl/`` for each. Later RTL changes need a reason from a report, a review finding or a
+failing test. The release 1.0 RTL synthesizes (commit d2d49bc)
 to 87,644 logic cells of 1.494 mm2, without the macros and the buffers that ABC inserts and the
 floorplan removes. The table above was made with the flat reading of the RTL that synthesis used
 before, which gave 87,757 cells at 4 multipliers. With the 17,162 flops swapped for their scan twins the cells take 1.743 mm2, and

@@ -70,3 +70,43 @@ proc report_sram_input_slew {file} {
   puts [format "SRAM INPUT SLEW at slow: worst %.3f ns, %d over %.4f ns" [lindex $rows 0 0] $over $::sram_input_slew_limit]
   return $over
 }
+
+# SRAM OUTPUT CAPACITANCE
+# The SDC holds the read data pins of the 512x64 and 256x64 macros to 0.064 pF, and repair_design leaves
+# nets that a macro drives alone, since it can neither size nor move the driver. In run 23 sign-off found
+# A_DOUT[46] of the forward chroma macro at 64.06 fF, which a buffer 225 um away fed through a long wire.
+# Each read data net over nine tenths of the limit at the slow corner gets a buffer beside the pin that
+# takes over all its loads, so that the macro drives only the stub to the buffer.
+set ::sram_output_cap_limit 0.064e-12
+
+proc repair_sram_output_cap {} {
+  set nets {}
+  set scene [sta::find_scene slow]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set net [get_nets -of_objects $pin]
+      set cap [$net capacitance $scene max]
+      if {$cap > 0.9 * $::sram_output_cap_limit} {
+        lappend nets [list $pin $net $cap]
+      }
+    }
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach row $nets {
+    lassign $row pin net cap
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+      -buffer_name sram_output -net_name sram_output_net -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    puts [format "SRAM OUTPUT %s: %.2f fF, now %.2f fF" [get_full_name $pin] [expr {$cap * 1e15}] [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]]
+  }
+  puts "SRAM OUTPUT buffers inserted [llength $nets]"
+  return [llength $nets]
+}
