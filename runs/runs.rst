@@ -358,6 +358,21 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - not reached
      - matrix_sets
+   * - 23
+     - fb32ed3, synthesis to grid taken on from run 22 (same files)
+     - 2,890 x 1,930
+     - sign-off, SIGNOFF FAIL (electrical on one read data pin, rtl register pairing)
+     - 91,235
+     - 2.10
+     - -0.354
+     - -1.602
+     - +0.147
+     - -0.033 routed, +0.287 after one ECO round
+     - +0.287
+     - +0.052 (fast)
+     - none
+     - 0
+     - run23
 
 Notes that span several runs:
 
@@ -366,3 +381,4 @@ Notes that span several runs:
 - `Port budget reference on the ECO ready path <port_reference.rst>`__
 - `Known weaknesses of release 1.0 <weaknesses_1.0.rst>`__
 - `Matrix sets and B pictures in release 1.1 <matrix_sets.rst>`__
+- `Run 23, the release 1.1 base <run23.rst>`__

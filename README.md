@@ -4,52 +4,57 @@ Helvetios-RQ is the drift-compensated requantizer of an MPEG-2 statistical-multi
 built flat as `helvetios_rq` in IHP SG13G2 at 117.5 MHz, with eight SRAM macros, and the ECO revision
 `helvetios_rq_eco` moves the AXI pins to the east edge with revised I/O budgets.
 
-![Detailed placement of the release 1.0 base](doc/images/placed.png)
+![Detailed placement of the release 1.1 base](doc/images/placed.png)
 
-The picture is the detailed placement of the release 1.0 base (run 18, dcdd232). The routed pictures
-of both revisions are listed in [runs/release_1.0_checks.rst](runs/release_1.0_checks.rst).
+The picture is the detailed placement of the release 1.1 base (run 23, fb32ed3), with the six window
+macros in two rows at the north, the level and write-back buffers at the south-west, and the keep-out at
+the south-east corner. The routed pictures in `doc/images/` are those of release 1.0 (runs 20 and 21,
+[runs/release_1.0_checks.rst](runs/release_1.0_checks.rst)).
 
 **Release 1.0 is commit 4d26d37, and both revisions are signed off in it.** Release 1.1 is in
 progress. Its RTL takes each program's weight matrices as matrix words on the input link into two
 matrix sets, so that programs with different matrices can be interleaved picture by picture, drives the
 window writes from one register copy for each column of window macros, and its flow adds spare cells,
 shares tie cells and reads the parasitics before the SDC. The 1.1 RTL, bench and flow have landed and
-pass CI. The base is being rebuilt with them (run 23), and neither revision is signed off for 1.1.
+pass CI. The first rebuild of the base (run 23) met timing with more margin than release 1.0 but ended
+SIGNOFF FAIL on two checks, so neither revision is signed off for 1.1.
 
 ## Targets and results
 
 The release 1.0 figures of the base are those of run 20 (a clean `make signoff` at e827e8b), and those
 of the ECO revision come from run 21 (`make eco_io` at 8b45d74, signed off at 29c3be1). The release runs
 of both revisions at 4d26d37 measured the same figures ([runs/release.rst](runs/release.rst)). The
-release 1.1 figures so far come from synthesis at 76a9062, from run 23's placement at fb32ed3
-([runs/matrix_sets.rst](runs/matrix_sets.rst)) and from `signoff run --only
+release 1.1 figures so far come from synthesis at 76a9062, from run 23 at fb32ed3 and its failed
+sign-off ([runs/run23.rst](runs/run23.rst)), and from `signoff run --only
 lock,design,bench,coverage,mutants` on the RTL and bench of c1abb6f.
 
 | Target | Limit | Base 1.0, run 20 (e827e8b) | ECO 1.0, run 21 (8b45d74) | Base 1.1 | ECO 1.1 | Measured by |
 |---|---|---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | not yet run | not yet run | `signoff` slack |
-| setup margin, slow corner | 0 or more, 250 ps uncertainty | +0.191 ns | +0.080 ns (AXI ready path) | not yet run | not yet run | `signoff` slack |
-| hold margin, fast corner | 0 or more, 50 ps uncertainty | +0.038 ns | +0.038 ns | not yet run | not yet run | `signoff` slack |
-| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 (76a9062) | not yet run | synthesis, `signoff` size |
-| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | not yet run | not yet run | `signoff` goals |
+| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns, not signed off (run 23) | not yet run | `signoff` slack |
+| setup margin, slow corner | 0 or more, 250 ps uncertainty | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns (run 23, not signed off) | not yet run | `signoff` slack |
+| hold margin, fast corner | 0 or more, 50 ps uncertainty | +0.038 ns | +0.038 ns | +0.052 ns (run 23, not signed off) | not yet run | `signoff` slack |
+| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis (76a9062), 91,227 by sign-off's count (run 23) | not yet run | synthesis, `signoff` size |
+| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 (run 23) | not yet run | `signoff` goals |
 | utilization | 52% less the keep-out, within 3 points | 54.2% at detailed placement | frozen | 54.8% at the spare cell stage (run 23) | not yet run | `scripts/check_floorplan.py` |
 | keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty at placement (run 23) | not yet run | `scripts/check_floorplan.py` |
 | throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 | 388 | 388 (I, P and B pictures each 388) | not yet run | `signoff` goals |
-| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | not yet run | not yet run | `make latency` |
+| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 (run 23) | not yet run | `make latency` |
 | coverage | 90% of lines and branches | 100% and 100%, 19 points excluded for a written reason | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded for a written reason | not yet run | `signoff` coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | not yet run | `signoff` mutants |
-| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | not yet run | not yet run | `signoff` gatesim |
-| DRC | the kit's main rules, no waiver | 0 markers | pass | not yet run | not yet run | `signoff` drc |
-| LVS | match | 12 of 12 | pass | not yet run | not yet run | `signoff` lvs |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | not yet run | not yet run | `signoff` ir |
+| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24 (run 23) | not yet run | `signoff` gatesim |
+| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers (run 23) | not yet run | `signoff` drc |
+| LVS | match | 12 of 12 | pass | pass (run 23) | not yet run | `signoff` lvs |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) (run 23) | not yet run | `signoff` ir |
 | instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | not yet run | `signoff` frozen, goals |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | not yet run | not yet run | `signoff` clocks |
-| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | not yet run | not yet run | `signoff` electrical |
-| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | not yet run | not yet run | `signoff` clocks |
-| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | not yet run | not yet run | `signoff` slack |
-| scan | full scan, eight chains | 17,162 flops, shift passes on the final netlist | shift passes on run 21's netlist | 18,244 flops on eight chains at placement (run 23), shift not yet run | not yet run | `make scan_shift_final` |
-| IDCT accuracy | IEEE 1180 | model passes (peak MSE 0.0115), RTL equals the model on 3,840,064 samples | same RTL | not yet run | not yet run | `make ieee1180`, `make ieee1180_rtl` |
-| power | none | 120.13 mW (clock 38.27 mW) | 120.21 mW (clock 38.30 mW) | not yet run | not yet run | `signoff` power |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps (run 23) | not yet run | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.460 ns (run 23) | not yet run | `signoff` electrical |
+| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 64.06 fF, over by 0.06 fF (run 23) | not yet run | `signoff` electrical |
+| final netlist against the RTL | every register | pass | pass | 332 of 18,910 registers unpaired or differing (run 23) | not yet run | `signoff` rtl |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns (run 23) | not yet run | `signoff` clocks |
+| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`, run 23) | not yet run | `signoff` slack |
+| scan | full scan, eight chains | 17,162 flops, shift passes on the final netlist | shift passes on run 21's netlist | 18,244 flops, shift passes on the final netlist (run 23) | not yet run | `make scan_shift_final` |
+| IDCT accuracy | IEEE 1180 | model passes (peak MSE 0.0115), RTL equals the model on 3,840,064 samples | same RTL | RTL equals the model on 3,840,064 samples (run 23) | not yet run | `make ieee1180`, `make ieee1180_rtl` |
+| power | none | 120.13 mW (clock 38.27 mW) | 120.21 mW (clock 38.30 mW) | 115.3 mW (clock 39.07 mW, run 23) | not yet run | `signoff` power |
 
 The flow's own port margins of both revisions, level outputs included, are in
 [runs/late_io_change.rst](runs/late_io_change.rst). The transform parameter is 4, since three
@@ -82,14 +87,20 @@ Landed for release 1.1:
   pass ([runs/matrix_sets.rst](runs/matrix_sets.rst)).
 - Spare cells (177 groups, 1,239 cells, 18,627 um2), shared tie cells, which bring the placement back to
   54.8%, and parasitics read before the SDC in the flow.
+- The window write copies: after detailed routing of run 23 the worst SRAM input slew was 0.513 ns
+  at slow, under the limit of 0.5952 ns, where run 18 had 11 pins over it.
 
 Open for release 1.1:
 
-- The rebuild of the base with the 1.1 RTL and flow (run 23, started) and its SIGNOFF PASS.
+- The base's SIGNOFF PASS. Run 23 (fb32ed3) ended SIGNOFF FAIL on two checks and passed the other 27
+  ([runs/run23.rst](runs/run23.rst)). One SRAM read data net is 0.06 fF over its limit, which the ECO
+  stage now buffers (620aa28, tried on run 23's database, not yet rerun). The RTL comparison leaves
+  332 registers of the transforms unpaired or differing, although equivalence with the synthesized
+  netlist passed. Its cause is not yet found.
 - The ECO on the new base, its SIGNOFF PASS, and hand-off views of both revisions.
-- The effect of the column copies on SRAM input slew, and the agreement of the flow's port paths with
-  sign-off's, both to be read on run 23.
 - The timing tables of the integration notes from the new runs.
+- A comparison of the flow's port-path figures with sign-off's now that the flow reads the parasitics
+  first.
 - The release run, `signoff run --release` of both revisions on one clean commit.
 
 Open since release 1.0:
