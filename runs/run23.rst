@@ -98,8 +98,12 @@ Equivalence with the synthesized netlist passed, so the netlist keeps the RTL's 
 synthesized netlist holds registers of both names. This is the symptom that release 1.0 met on an older
 layout, when synthesis widened the transforms' register arrays into other words than sign-off's reading
 (``runs/fanout_and_naming.rst``), but the flat and hierarchical readings are unchanged since then, and
-the transform RTL did not change in release 1.1. The cause has not been found yet. Comparing the
-synthesized netlist alone with the RTL, and the same check on the release 1.0 netlist with this
-version of sign-off, are the next steps.
+the transform RTL did not change in release 1.1. Sign-off's reading script for the comparison, run
+again by hand with registers named after their output wires, gives
+``drift_transform.column_pass.operands[0]`` as one word of 68 bits and no ``unit.once`` register of the
+second multiplier, which it merges as equal registers, while the synthesized netlist keeps 17 such
+``once`` registers apart from ``operands[0]``. So the two sides again merge and widen these registers
+differently. Why the choice changed from release 1.0 has not been found. The same check on the release
+1.0 netlist with this version of sign-off, and on the synthesized netlist alone, are the next steps.
 
 Release 1.1's base is therefore not signed off.
