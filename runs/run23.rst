@@ -103,7 +103,11 @@ again by hand with registers named after their output wires, gives
 ``drift_transform.column_pass.operands[0]`` as one word of 68 bits and no ``unit.once`` register of the
 second multiplier, which it merges as equal registers, while the synthesized netlist keeps 17 such
 ``once`` registers apart from ``operands[0]``. So the two sides again merge and widen these registers
-differently. Why the choice changed from release 1.0 has not been found. The same check on the release
-1.0 netlist with this version of sign-off, and on the synthesized netlist alone, are the next steps.
+differently. The release 1.0 RTL, synthesized again on this machine with the release 1.0 script (4d26d37),
+gives the same 17 ``once`` registers and the same 68 bits of ``operands[0]`` as the release 1.1
+netlist, so synthesis treats these registers as it did when release 1.0 passed the comparison. Whether
+the comparison itself now pairs them differently has not been settled. The check on a release 1.0
+layout with this version of sign-off is the next step, and if it fails there too, the item becomes a
+pending row whose reason starts with 'tool:'.
 
 Release 1.1's base is therefore not signed off.
