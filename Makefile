@@ -105,6 +105,12 @@ image_eco: $(ECO_DIR)/final.odb
 reset_x: $(RUN_DIR)/synth.v
 	python3 scripts/check_reset_x.py --netlist $< --out build/reset_x
 
+# BENCH ON THE SYNTHESIZED NETLIST
+.PHONY: netlist_bench
+
+netlist_bench: $(RUN_DIR)/synth.v
+	python3 scripts/check_netlist_bench.py --netlist $< --build build/netlist_bench
+
 # SCAN SHIFT
 .PHONY: scan_shift
 
@@ -120,7 +126,7 @@ ieee1180_rtl:
 # SIGN-OFF
 # Rebuilds every result from the committed files to GDS, then runs the sign-off and the project's own checks. Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff own_checks latency ieee1180 floorplan_check scan_shift_final
+.PHONY: signoff own_checks latency ieee1180 floorplan_check scan_shift_final netlist_bench
 
 # The project's checks run beside the sign-off, and their log is printed after it. The sign-off writes its figures to runs/signoff.csv, which is committed.
 signoff: $(RUN_DIR)/final.gds
@@ -131,7 +137,7 @@ signoff: $(RUN_DIR)/final.gds
 	cat $(LOGS)/own_checks.log; \
 	exit $$status
 
-own_checks: latency ieee1180 ieee1180_rtl reset_x scan_shift_final floorplan_check
+own_checks: latency ieee1180 ieee1180_rtl reset_x netlist_bench scan_shift_final floorplan_check
 
 latency:
 	python3 scripts/check_latency.py --build build/check_latency

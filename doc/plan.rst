@@ -603,7 +603,10 @@ responses back, checks the protocol, and fails on a write to any beat that the c
 parities and compares every core output cycle by cycle, and every run clears the four counts over the
 ring at its end and reads them back as 0. The project's own checks are the
 read-to-port latency on the workload (``scripts/check_latency.py``), the four-state reset simulation
-of the synthesized netlist in Icarus (``scripts/check_reset_x.py``), the floorplan and scan targets on
+of the synthesized netlist in Icarus (``scripts/check_reset_x.py``), the workload and
+``matrix_programs`` cases of the bench on the synthesized netlist in Verilator
+(``scripts/check_netlist_bench.py``, which stands in for sign-off's RTL comparison while that stays
+open, ``runs/run24.rst``), the floorplan and scan targets on
 the placed database (``scripts/check_floorplan.py``), the scan shift simulation of the final netlist
 (``scripts/check_scan_shift.py``), the reciprocal proof and the IEEE 1180 test on the model and on
 the RTL inverse DCT. ``make signoff`` runs all of them beside the sign-off on the final layout.

@@ -146,6 +146,14 @@ and with the scratch folder left out of paths.
      - ``RESET_X FAIL 3 unknown control outputs after reset``
      - failed as it should
      - 61
+   * - ``netlist_bench``
+     - ``scripts/check_netlist_bench.py``
+     - D inputs of ``drift_transform.column_pass.operands[0][20]`` and ``[0][21]`` swapped in a copy of
+       run 24's synthesized netlist (``--mutate drift``, added after the full run below, and run alone
+       with ``--only netlist_bench``)
+     - ``NETLIST BENCH FAIL`` on both cases, an output word of ``workload`` off by one bit
+     - failed as it should
+     - 396
    * - ``scan_shift``
      - ``scripts/check_scan_shift.py``
      - scan data input of ``axi_araddr[10]$_DFFE_PN0P_`` left open

@@ -373,6 +373,21 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run23
+   * - 24
+     - 7623f27, run 23's databases up to detailed routing, then the ECO stage of 620aa28
+     - 2,890 x 1,930
+     - sign-off, SIGNOFF FAIL on the rtl check alone, which then became a pending row
+     - 91,235
+     - 2.10
+     - -0.354
+     - -1.602
+     - +0.147
+     - -0.033 routed, +0.287 after the ECO rounds
+     - +0.287
+     - +0.052 (fast)
+     - none
+     - 0
+     - run24
 
 Notes that span several runs:
 
@@ -382,3 +397,4 @@ Notes that span several runs:
 - `Known weaknesses of release 1.0 <weaknesses_1.0.rst>`__
 - `Matrix sets and B pictures in release 1.1 <matrix_sets.rst>`__
 - `Run 23, the release 1.1 base <run23.rst>`__
+- `Run 24, the release 1.1 base with read data buffers <run24.rst>`__

@@ -422,6 +422,15 @@ def reset_x(work, folder):
                    r"^both\s+out_valid\s+FAIL(.*\n)*RESET_X FAIL \d+ unknown control outputs after reset")
 
 
+# BENCH ON THE SYNTHESIZED NETLIST
+@case("netlist_bench", "scripts/check_netlist_bench.py", "bench on the synthesized netlist")
+def netlist_bench(work, folder):
+    code, text = work.run(["python3", "scripts/check_netlist_bench.py", "--netlist", work.built("synth.v"),
+                           "--build", folder / "out", "--mutate", "drift"], folder / "check.log")
+    return Outcome(code, text, "D inputs of two operand flops of the drift transform's column pass swapped in a copy of the built run's netlist",
+                   r"NETLIST BENCH FAIL")
+
+
 # SCAN SHIFT
 # The check reads the chain report beside the database, so each case puts both in its folder.
 def scan_shift_run(work, folder, report, database=None):

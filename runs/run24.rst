@@ -1,0 +1,87 @@
+Run 24: release 1.1 base with read data buffers
+===============================================
+
+Run 24 is ``make final THREADS=10`` at commit 7623f27 on run 23's build folder, then ``make signoff
+THREADS=10``. The stamps of synthesis through detailed routing matched run 23's, so make took those
+databases on and ran from the ECO stage, which commit 620aa28 changed.
+
+=======================  ===================  ================================================
+Stage                    Time                 Figures (slow corner unless named)
+=======================  ===================  ================================================
+ECO round 1              01:34 to 02:03       2 SRAM input buffers, 8 SRAM read data buffers
+                                              (58.0 to 64.06 fF each, then 4.45 fF); 19 cells
+                                              added, 1 resized, 47 moved, 106 nets rerouted
+ECO round 2              02:03 to 02:29       1 read data buffer (``A_DOUT[3]`` of the backward
+                                              chroma macro, at 58.93 fF after round 1's reroute);
+                                              1 cell added, 1 moved, 3 nets rerouted
+final, GDS               02:29 to 02:39       setup +0.287 ns, hold +0.052 ns fast; SRAM input
+                                              slew worst 0.466 ns; clock pin slew worst 154.4 ps
+=======================  ===================  ================================================
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/helvetios_rq.toml -j 8 --record`` beside ``make
+own_checks`` from 02:39 to 03:37. It ended::
+
+    SIGNOFF FAIL helvetios_rq (not signed off): 28 passed; failed: rtl; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+=====================  ============================================================================
+Check                  Run 24
+=====================  ============================================================================
+slack                  39 of 39: setup +0.287 ns slow, +2.582 typical, +3.238 fast; hold +0.212 slow,
+                       +0.116 typical, +0.052 fast (+0.0515 in shift mode)
+electrical             19 of 19, the read data capacitance now within 64 fF
+rtl                    5 of 6, failed: the same 332 of 18,910 transform registers as run 23, with the
+                       same 54 registers of the netlist without a partner
+equiv                  6 of 6
+clocks                 16 of 16: clock pin slew 99.7 ps at typical, port registers within 0.278 ns
+power, ir              115.3 mW on the workload run (clock 39.07 mW); drop 0.056%
+drc, lvs, routing      0 markers; 12 of 12; 0 router violations
+size, goals            91,227 logic cells, 193,634 cells in all; ``bench_mb_cycles`` 388 for I, P
+                       and B pictures
+everything else        pass (lock, design, bench, coverage, mutants, gatesim, structure, crossings,
+                       placement, macros, grid, antenna, parasitics, corners, sdc, constrained,
+                       exceptions)
+=====================  ============================================================================
+
+The project's checks all passed beside it: the bench, the 14-cycle latency, IEEE 1180 on the model and
+on the RTL, the four-state reset check, the scan shift on the final netlist (8 chains, 0 of 256 bits
+wrong in each) and the floorplan check (54.8%). The run wrote its figures to ``runs/signoff.csv``.
+
+Register pairing in the transforms
+----------------------------------
+
+The RTL comparison was run alone (``signoff run --only rtl`` with its own ``--out``) on four netlists,
+each in a checkout of its own with the configuration pointed at the database named:
+
+======================================================  ========  =================================
+Netlist                                                 Time      Result
+======================================================  ========  =================================
+run 23's final database (release 1.1)                   925 s     fail, 332 registers
+release 1.1 synthesized netlist (floorplan database)    778 s     fail, the same 332 registers
+the same, with ``patience`` 16 in place of 4            1,022 s   fail, the same 332 registers
+release 1.0 synthesized again at 4d26d37 (floorplan)    714 s     pass, 6 of 6
+======================================================  ========  =================================
+
+So the layout stages are not the cause. The transforms' RTL did not change in release 1.1, and we
+compared both sides register by register:
+
+- The two synthesized netlists hold the same 8,201 transform flops under the same names.
+- Sign-off's own reading script for the comparison, run by hand on both RTL versions, gives the same
+  8,363 transform register bits under the same names.
+- The 54 registers that the check reports without a partner (``column_pass.operands[0][18]`` and on,
+  the second operand word of each pass) are held under that name by both the RTL reading and the
+  netlist.
+- The only registers that synthesis folds in these words are the low bits of the four butterfly
+  differences, which equal those of the sums. Release 1.0's netlist folds the same bits.
+
+A trial that kept every register after the coarse synthesis step apart added 145 flops (610 logic
+cells) elsewhere and still folded those four bits, so it was not taken further.
+
+Since the same check passes release 1.0's netlist and fails release 1.1's, whose transform registers
+match it on both sides, we take this as a limit of the comparison and not of the netlist. It stands as
+a pending row ``helvetios_rq*:rtl:registers`` whose reason starts with 'tool:', for both revisions.
+Equivalence with the synthesized netlist and the gate-level simulation of the final netlist passed in
+the same run.
