@@ -376,7 +376,7 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
    * - 24
      - 7623f27, run 23's databases up to detailed routing, then the ECO stage of 620aa28
      - 2,890 x 1,930
-     - sign-off, SIGNOFF FAIL on the rtl check alone, which then became a pending row
+     - sign-off, SIGNOFF FAIL on the rtl check alone, then SIGNOFF OPEN with it as a pending row
      - 91,235
      - 2.10
      - -0.354
@@ -388,6 +388,21 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run24
+   * - 25
+     - 7623f27, late I/O change on run 24's final database
+     - 2,890 x 1,930
+     - sign-off of ``helvetios_rq_eco``, SIGNOFF OPEN (rtl under the pending row)
+     - 91,235
+     - 2.10
+     - not run (ECO)
+     - not run (ECO)
+     - not run (ECO)
+     - +0.024 after the first round, +0.143 after the second
+     - +0.143
+     - +0.052 (fast)
+     - none reported
+     - 0
+     - run25
 
 Notes that span several runs:
 
@@ -398,3 +413,4 @@ Notes that span several runs:
 - `Matrix sets and B pictures in release 1.1 <matrix_sets.rst>`__
 - `Run 23, the release 1.1 base <run23.rst>`__
 - `Run 24, the release 1.1 base with read data buffers <run24.rst>`__
+- `Run 25, the late I/O change on the release 1.1 base <run25.rst>`__

@@ -17,19 +17,22 @@ helvetios_rq,setup_slack_ns,0.287399
 helvetios_rq,synth_cells,193634
 helvetios_rq,timed_endpoints,92167
 helvetios_rq,wire_length_um,6.03878e+06
-helvetios_rq_eco,bench_cycles,28948
+helvetios_rq_eco,bench_cycles,56318
 helvetios_rq_eco,bench_mb_cycles,388
-helvetios_rq_eco,cell_area_um2,2.05688e+06
+helvetios_rq_eco,bench_mb_cycles_b,388
+helvetios_rq_eco,bench_mb_cycles_i,388
+helvetios_rq_eco,bench_mb_cycles_p,388
+helvetios_rq_eco,cell_area_um2,2.10119e+06
 helvetios_rq_eco,core_area_um2,5.55965e+06
 helvetios_rq_eco,die_area_um2,5.7721e+06
-helvetios_rq_eco,eco_changed_cells_pct,0.4425
-helvetios_rq_eco,excepted_endpoints,15096
+helvetios_rq_eco,eco_changed_cells_pct,0.451403
+helvetios_rq_eco,excepted_endpoints,17246
 helvetios_rq_eco,exceptions,16
-helvetios_rq_eco,hold_slack_ns,0.037601
+helvetios_rq_eco,hold_slack_ns,0.051506
 helvetios_rq_eco,max_delays_ns,48.51
 helvetios_rq_eco,period_ns,8.51
-helvetios_rq_eco,power_mw,120.212
-helvetios_rq_eco,setup_slack_ns,0.079617
-helvetios_rq_eco,synth_cells,184730
-helvetios_rq_eco,timed_endpoints,85668
-helvetios_rq_eco,wire_length_um,5.71829e+06
+helvetios_rq_eco,power_mw,115.371
+helvetios_rq_eco,setup_slack_ns,0.143048
+helvetios_rq_eco,synth_cells,193634
+helvetios_rq_eco,timed_endpoints,92167
+helvetios_rq_eco,wire_length_um,6.10687e+06

@@ -4,80 +4,77 @@ Helvetios-RQ is the drift-compensated requantizer of an MPEG-2 statistical-multi
 built flat as `helvetios_rq` in IHP SG13G2 at 117.5 MHz, with eight SRAM macros, and the ECO revision
 `helvetios_rq_eco` moves the AXI pins to the east edge with revised I/O budgets.
 
-![Detailed placement of the release 1.1 base](doc/images/placed.png)
+![Routed release 1.1 base](doc/images/routed.png)
 
-The picture is the detailed placement of the release 1.1 base (run 23, fb32ed3), with the six window
-macros in two rows at the north, the level and write-back buffers at the south-west, and the keep-out at
-the south-east corner. The routed pictures in `doc/images/` are those of release 1.0 (runs 20 and 21,
-[runs/release_1.0_checks.rst](runs/release_1.0_checks.rst)).
+The picture is the routed release 1.1 base (run 24, 7623f27), with the six window macros in two rows at
+the north, the level and write-back buffers at the south-west, and the keep-out at the south-east
+corner. `doc/images/` also holds its detailed placement and the routed ECO revision
+(run 25, `doc/images/routed_eco.png`).
 
-**Release 1.0 is commit 4d26d37, and both revisions are signed off in it.** Release 1.1 is in
-progress. Its RTL takes each program's weight matrices as matrix words on the input link into two
-matrix sets, so that programs with different matrices can be interleaved picture by picture, drives the
-window writes from one register copy for each column of window macros, and its flow adds spare cells,
-shares tie cells and reads the parasitics before the SDC. The 1.1 RTL, bench and flow have landed and
-pass CI. The first rebuild of the base (run 23) met timing with more margin than release 1.0 but ended
-SIGNOFF FAIL on two checks, so neither revision is signed off for 1.1.
+**Release 1.0 is commit 4d26d37, and both revisions are signed off in it.** Release 1.1 takes each
+program's weight matrices as matrix words on the input link into two matrix sets, so that programs with
+different matrices can be interleaved picture by picture. Its base (run 24) and ECO revision (run 25)
+pass every sign-off check but one, the RTL comparison's register pairing in the transforms, which
+stands open as a limit of the sign-off tool (`signoff/pending`). Their verdict is SIGNOFF OPEN, so
+release 1.1 is not signed off and has no release run.
 
 ## Targets and results
 
-The release 1.0 figures of the base are those of run 20 (a clean `make signoff` at e827e8b), and those
-of the ECO revision come from run 21 (`make eco_io` at 8b45d74, signed off at 29c3be1). The release runs
-of both revisions at 4d26d37 measured the same figures ([runs/release.rst](runs/release.rst)). The
-release 1.1 figures so far come from synthesis at 76a9062, from run 23 at fb32ed3 and its failed
-sign-off ([runs/run23.rst](runs/run23.rst)), and from `signoff run --only
-lock,design,bench,coverage,mutants` on the RTL and bench of c1abb6f.
+The release 1.0 figures come from run 20 (a clean `make signoff` at e827e8b) and run 21 (`make eco_io`
+at 8b45d74, signed off at 29c3be1), and the release runs at 4d26d37 measured the same
+([runs/release.rst](runs/release.rst)). The release 1.1 figures come from run 24 (`make signoff` at
+7623f27 on run 23's databases up to detailed routing, [runs/run24.rst](runs/run24.rst)) and run 25
+(`make eco_io` at 7623f27 on run 24's final database, signed off in the working tree at 6df1ee1,
+[runs/run25.rst](runs/run25.rst)).
 
-| Target | Limit | Base 1.0, run 20 (e827e8b) | ECO 1.0, run 21 (8b45d74) | Base 1.1 | ECO 1.1 | Measured by |
+| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Measured by |
 |---|---|---|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns, not signed off (run 23) | not yet run | `signoff` slack |
-| setup margin, slow corner | 0 or more, 250 ps uncertainty | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns (run 23, not signed off) | not yet run | `signoff` slack |
-| hold margin, fast corner | 0 or more, 50 ps uncertainty | +0.038 ns | +0.038 ns | +0.052 ns (run 23, not signed off) | not yet run | `signoff` slack |
-| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis (76a9062), 91,227 by sign-off's count (run 23) | not yet run | synthesis, `signoff` size |
-| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 (run 23) | not yet run | `signoff` goals |
-| utilization | 52% less the keep-out, within 3 points | 54.2% at detailed placement | frozen | 54.8% at the spare cell stage (run 23) | not yet run | `scripts/check_floorplan.py` |
-| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty at placement (run 23) | not yet run | `scripts/check_floorplan.py` |
-| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 | 388 | 388 (I, P and B pictures each 388) | not yet run | `signoff` goals |
-| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 (run 23) | not yet run | `make latency` |
-| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded for a written reason | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded for a written reason | not yet run | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | not yet run | `signoff` mutants |
-| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24 (run 23) | not yet run | `signoff` gatesim |
-| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers (run 23) | not yet run | `signoff` drc |
-| LVS | match | 12 of 12 | pass | pass (run 23) | not yet run | `signoff` lvs |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) (run 23) | not yet run | `signoff` ir |
-| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | not yet run | `signoff` frozen, goals |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps (run 23) | not yet run | `signoff` clocks |
-| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.460 ns (run 23) | not yet run | `signoff` electrical |
-| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 64.06 fF, over by 0.06 fF (run 23) | not yet run | `signoff` electrical |
-| final netlist against the RTL | every register | pass | pass | 332 of 18,910 registers unpaired or differing (run 23) | not yet run | `signoff` rtl |
-| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns (run 23) | not yet run | `signoff` clocks |
-| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`, run 23) | not yet run | `signoff` slack |
-| scan | full scan, eight chains | 17,162 flops, shift passes on the final netlist | shift passes on run 21's netlist | 18,244 flops, shift passes on the final netlist (run 23) | not yet run | `make scan_shift_final` |
-| IDCT accuracy | IEEE 1180 | model passes (peak MSE 0.0115), RTL equals the model on 3,840,064 samples | same RTL | RTL equals the model on 3,840,064 samples (run 23) | not yet run | `make ieee1180`, `make ieee1180_rtl` |
-| power | none | 120.13 mW (clock 38.27 mW) | 120.21 mW (clock 38.30 mW) | 115.3 mW (clock 39.07 mW, run 23) | not yet run | `signoff` power |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | `signoff` |
+| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
+| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | `signoff` slack |
+| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | `signoff` slack |
+| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | synthesis, `signoff` size |
+| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | `signoff` goals |
+| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | `scripts/check_floorplan.py` |
+| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | `scripts/check_floorplan.py` |
+| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | `signoff` goals |
+| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | `make latency` |
+| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | `signoff` mutants |
+| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | `signoff` gatesim, `make netlist_bench` |
+| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | `signoff` rtl |
+| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | `signoff` equiv |
+| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | `signoff` drc |
+| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | `signoff` lvs |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | `signoff` ir |
+| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | `signoff` frozen, goals |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | `signoff` electrical |
+| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | `signoff` electrical |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | `signoff` clocks |
+| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | `signoff` slack |
+| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | `make scan_shift_final` |
+| IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | `make ieee1180`, `make ieee1180_rtl` |
+| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | `signoff` power |
 
-The flow's own port margins of both revisions, level outputs included, are in
-[runs/late_io_change.rst](runs/late_io_change.rst). The transform parameter is 4, since three
-multipliers miss the throughput target (`doc/plan.rst`, section "Size and the transform parameter").
-Release 1.1's workload adds a B picture, so its `bench_mb_cycles` is the largest of an I, a P and a B
-picture.
+The transform parameter is 4, since three multipliers miss the throughput target (`doc/plan.rst`,
+section "Size and the transform parameter"). The flow's own port margins of release 1.0 are in
+[runs/late_io_change.rst](runs/late_io_change.rst). With the parasitics read before the SDC, the flow's
+final report of run 24 gives `axi_bready` +2.195 ns against sign-off's +2.194 ns, and in the ECO revision the flow and sign-off both give +0.143 ns on the ready path `axi_arready` and +1.557 ns on `axi_bready`, where release 1.0 differed by 0.103 ns.
 
 ## Status
 
 Closed in release 1.0:
 
 - `signoff run --release` of both revisions on clean clones of 4d26d37 ended SIGNOFF PASS with lock and
-  record ([runs/release.rst](runs/release.rst)).
-- The base's SIGNOFF PASS from an empty build folder, with every project check (run 20,
-  [runs/run20.rst](runs/run20.rst)).
-- The late I/O change, SIGNOFF PASS of `helvetios_rq_eco` frozen against run 20 (run 21,
-  [runs/run21.rst](runs/run21.rst), [runs/late_io_change.rst](runs/late_io_change.rst)).
-- Hand-off views of both revisions, built and checked, and the chip integration notes
-  ([doc/integration.rst](doc/integration.rst)).
-- Every project check seen to fail on a bad input ([runs/check_failures.rst](runs/check_failures.rst)).
-- The check-by-check record of both revisions is [runs/release_1.0_checks.rst](runs/release_1.0_checks.rst).
+  record ([runs/release.rst](runs/release.rst)), after the base's SIGNOFF PASS from an empty build folder
+  (run 20) and the late I/O change frozen against it (run 21,
+  [runs/late_io_change.rst](runs/late_io_change.rst)).
+- Hand-off views of both revisions, the chip integration notes, and every project check seen to fail
+  on a bad input ([runs/check_failures.rst](runs/check_failures.rst),
+  [runs/release_1.0_checks.rst](runs/release_1.0_checks.rst)).
 
-Landed for release 1.1:
+Closed for release 1.1:
 
 - The specification of matrix words and two matrix sets, every case where requests meet
   ([doc/interface.rst](doc/interface.rst)), and a third design review with the test or run behind each
@@ -85,23 +82,24 @@ Landed for release 1.1:
 - The RTL, model, bench and cases. `matrix_programs` failed on the release 1.0 RTL and passes on 1.1,
   the I, P and B pictures of `workload` each take 388 cycles a macroblock, and coverage and mutants
   pass ([runs/matrix_sets.rst](runs/matrix_sets.rst)).
-- Spare cells (177 groups, 1,239 cells, 18,627 um2), shared tie cells, which bring the placement back to
-  54.8%, and parasitics read before the SDC in the flow.
-- The window write copies: after detailed routing of run 23 the worst SRAM input slew was 0.513 ns
-  at slow, under the limit of 0.5952 ns, where run 18 had 11 pins over it.
+- Window write copies for each column of window macros: the worst SRAM input slew after detailed
+  routing was 0.513 ns (run 23), under the limit, where run 18 had 11 pins over it.
+- Spare cells (177 groups, 1,239 cells, 18,627 um2), shared tie cells (54.8% placed), parasitics read
+  before the SDC in the base and the ECO, and buffers beside SRAM read data pins near their limit.
+- The base rebuilt with the same floorplan scripts and both revisions built from it, with margins above
+  release 1.0's (setup +0.287 and +0.143 ns at slow, hold +0.052 ns at fast in both).
+- Hand-off views of both revisions (`make handoff`) and the integration notes for release 1.1
+  ([doc/integration.rst](doc/integration.rst)).
 
 Open for release 1.1:
 
-- The base's SIGNOFF PASS. Run 23 (fb32ed3) ended SIGNOFF FAIL on two checks and passed the other 27
-  ([runs/run23.rst](runs/run23.rst)). One SRAM read data net is 0.06 fF over its limit, which the ECO
-  stage now buffers (620aa28, tried on run 23's database, not yet rerun). The RTL comparison leaves
-  332 registers of the transforms unpaired or differing, although equivalence with the synthesized
-  netlist passed. Its cause is not yet found.
-- The ECO on the new base, its SIGNOFF PASS, and hand-off views of both revisions.
-- The timing tables of the integration notes from the new runs.
-- A comparison of the flow's port-path figures with sign-off's now that the flow reads the parasitics
-  first.
-- The release run, `signoff run --release` of both revisions on one clean commit.
+- The RTL comparison. Sign-off 1.6d finds no partner for 54 transform registers that its RTL reading
+  and the netlist hold under the same names, and fails the 332 registers they feed. It passes release
+  1.0's netlist, whose transform registers are the same. `signoff/pending` lists it as a 'tool:' row for
+  both revisions, and `make netlist_bench` stands in: the workload and `matrix_programs` cases pass on
+  the synthesized netlist, whose equivalence with the final netlist sign-off proves
+  ([runs/run24.rst](runs/run24.rst)).
+- SIGNOFF PASS of both revisions, and so the release runs (`signoff run --release` admits no open item).
 
 Open since release 1.0:
 
@@ -110,7 +108,7 @@ Open since release 1.0:
 - Field pictures beyond 4 field lines.
 - CI takes about 22 to 26 minutes, above the 20 aimed at.
 
-`signoff/pending` is empty.
+`signoff/pending` holds one row, `helvetios_rq*:rtl:registers`, whose reason starts with 'tool:'.
 
 ## Building and tools
 
@@ -121,8 +119,11 @@ KLayout's Python module, GNU make, ImageMagick (for the layout pictures) and the
 PASS counts as signed off.
 
 `make signoff THREADS=10` rebuilds every stage whose inputs changed, up to `final.gds`, runs
-`signoff run signoff/helvetios_rq.toml` and the project's own checks (`make own_checks`), and fails at
-the end if any of them failed. `make eco_io` builds the ECO revision from the base's final database, and
+`signoff run signoff/helvetios_rq.toml` and the project's own checks (`make own_checks`, which include
+the bench on the synthesized netlist, `make netlist_bench`), and fails at the end if any of them failed.
+A stage's stamp holds its thread count, so a later `make` at another count rebuilds from the clock
+tree. `make eco_io` builds the ECO revision from the base's final database (run 25 took
+`make eco_io THREADS=6 -o build/helvetios_rq/final.odb`, so that make left the base's stages alone), and
 `make handoff` (with `REVISION=helvetios_rq_eco` for the ECO revision) writes the views that chip
 integration takes ([doc/integration.rst](doc/integration.rst)).
 
@@ -150,7 +151,7 @@ This runs `make ci`: the bench, coverage and the mutant check through `signoff`,
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
-a check and closes on the count, `N passed, N failed`. A clean clone of 47067c1 ran it in 1,342 s, with 17 checks passed, beside a flow run on the same machine.
+a check and closes on the count, `N passed, N failed`. A clean clone of 6df1ee1 ran it in 1,407 s, with 17 checks passed, beside a sign-off and an ECO run on the same machine.
 
 ## Limits of the function
 
@@ -181,6 +182,10 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
   ([doc/plan.rst](doc/plan.rst)).
 - A new intra DC level is limited to 2,047, not to the range of its DC precision, so an intra DC level
   out of range at the input leaves out of range.
+- The `signoff` target's recipe calls `$(MAKE)`, so `make -n signoff` runs the sign-off rather than
+  printing it.
+- The stand-in for the RTL comparison, `make netlist_bench`, runs two cases on the synthesized netlist
+  in a two-state, zero-delay simulation. The final netlist rests on sign-off's equivalence with it.
 - The faults of the third review's row 3 (a set freed or selected one position early) pass the bench's
   data checks, because an output stall always holds an even position in the reciprocal. Only a
   simulation assertion in `helvetios_rq` catches them.
