@@ -95,7 +95,7 @@ Open for release 1.1:
 
 - The RTL comparison. Sign-off 1.6d finds no partner for 54 transform registers that its RTL reading
   and the netlist hold under the same names, and fails the 332 registers they feed. It passes release
-  1.0's netlist, whose transform registers are the same. `signoff/pending` lists it as a 'tool:' row for
+  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. `signoff/pending` lists it as a 'tool:' row for
   both revisions, and `make netlist_bench` stands in: the workload and `matrix_programs` cases pass on
   the synthesized netlist, whose equivalence with the final netlist sign-off proves
   ([runs/run24.rst](runs/run24.rst)).
@@ -151,7 +151,7 @@ This runs `make ci`: the bench, coverage and the mutant check through `signoff`,
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
-a check and closes on the count, `N passed, N failed`. A clean clone of 6df1ee1 ran it in 1,407 s, with 17 checks passed, beside a sign-off and an ECO run on the same machine.
+a check and closes on the count, `N passed, N failed`. A clean clone of 3708bb2 ran it in 1,337 s, with 17 checks passed.
 
 ## Limits of the function
 
