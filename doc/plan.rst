@@ -572,11 +572,12 @@ runs are:
    * - ``field_picture``
      - top and bottom P field pictures, vectors inside and beyond 4 field lines
    * - ``core_reset``
-     - core reset alone during read and write bursts, memory model reset with it, then an input and a
-       ring access in the first cycle after the reset; core resets alone at set words 1, 33 and 64 and
-       before the third address word while the picture before, on the other set, is in the
+     - core reset alone in mid-traffic at set word 33, then core resets alone at set words 1, 33 and
+       64 and before the third address word while the picture before, on the other set, is in the
        requantizer, each followed by a picture header in the first cycle after it and a ``CONTROL``
-       write, then pictures with a set and without one (defaults)
+       write; a core reset alone inside a read and a write burst, memory model reset with it, then an
+       input and a ring access in the first cycle after the reset; then pictures with a set and without
+       one (defaults)
    * - ``ring_reset``
      - ring reset alone after an odd and after an even number of writes, mid-traffic, after set word 33
        of one set and word 63 of the next, both sets taken
@@ -601,7 +602,9 @@ The AXI memory model returns bursts of different IDs out of order and interleave
 responses back, checks the protocol, and fails on a write to any beat that the case does not expect.
 ``core_reset`` also replays its last part after core resets released on clock edges of both
 parities and compares every core output cycle by cycle, and every run clears the four counts over the
-ring at its end and reads them back as 0. The project's own checks are the
+ring at its end and reads them back as 0. A reset that the case marks as inside bursts fails the run when no
+moment with a read and a write burst both part done comes within 1,500 cycles, and a run fails when a
+listed output stall was never used. The project's own checks are the
 read-to-port latency on the workload (``scripts/check_latency.py``), the four-state reset simulation
 of the synthesized netlist in Icarus (``scripts/check_reset_x.py``), the workload and
 ``matrix_programs`` cases of the bench on the synthesized netlist in Verilator

@@ -47,6 +47,7 @@ class CoreReset:
     next_part: int                                # first input word of the next part
     header_waits: bool                            # the next part's picture header waits across the reset
     owed_output: int = None                       # output word of the part not yet taken at the reset
+    inside_bursts: bool = False                   # lands with a read and a write burst both part done
 
 
 class Case:
@@ -137,8 +138,11 @@ class Case:
 
     # The words from here on form the next part. With header_waits the next word is a picture header
     # that waits on the link across the reset, and it is dropped because CONTROL is still 0 when it is taken.
-    def core_reset(self, word, header_waits=False, owed_output=None):
-        self.resets.append(CoreReset(word, len(self.words), header_waits, owed_output))
+    # With inside_bursts the bench looks for the moment from the word on and fails when it finds none.
+    def core_reset(self, word, header_waits=False, owed_output=None, inside_bursts=False):
+        if inside_bursts and header_waits:
+            raise ValueError("a reset inside bursts lands in mid-traffic, with no header waiting")
+        self.resets.append(CoreReset(word, len(self.words), header_waits, owed_output, inside_bursts))
 
     def passed_words(self, first, last):
         """Words from first to last that reach the output of a stream without format errors."""
@@ -408,10 +412,11 @@ def random_matrices(rng, low=1, high=255):
 
 def case_core_reset():
     case = Case("core_reset", 105, "two pictures with their own matrix sets and a core reset in mid-traffic "
-                "behind the second set, then core resets at set words 1, 33 and 64 and before the third "
+                "at set word 33 of the second set, then core resets at set words 1, 33 and 64 and before the third "
                 "address word, each while the picture before, on the other set, is in the requantizer and "
-                "each followed by a picture header taken in the first cycle after the reset, then a picture "
-                "with the default matrices and one with a set")
+                "each followed by a picture header taken in the first cycle after the reset, then a P frame "
+                "picture, 6 x 2, with a core reset in the level words of its seventh macroblock that must land "
+                "inside a read and a write burst, then a picture with the default matrices and one with a set")
     rng = case.random
     case.reference_frame(0x090000, 6, 2)
     case.stale_frame(0x092000, 6, 2)
@@ -424,6 +429,15 @@ def case_core_reset():
                  Profile(intra=0.3), matrices=random_matrices(rng, 8, 40))
     case.core_reset(reset_word)
     matrix_set_resets(case)
+
+    # RESET INSIDE BURSTS
+    # At the start of the second row the window fill reads the next columns while the first row is
+    # still written back.
+    case.reference_frame(0x0E0000, 6, 2)
+    case.stale_frame(0x0E2000, 6, 2)
+    first = len(case.words)
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 6, 2, (0x0E2000, 0x0E0000, 0x0E4000), Profile(intra=0.1))
+    case.core_reset(macroblock_start(first, 6) + 60, inside_bursts=True)
 
     case.reference_frame(0x0A0000, 6, 2)
     case.stale_frame(0x0A2000, 6, 2)
@@ -1010,7 +1024,7 @@ def build(case):
         owed = NO_MARK if reset.owed_output is None else len(output) + reset.owed_output
         held = reset.next_part if reset.header_waits else NO_MARK
         output += result.output
-        case.marks += [reset.word, held, next_first, len(output), owed]
+        case.marks += [reset.word, held, next_first, len(output), owed, int(reset.inside_bursts)]
         case.cut_written |= result.written_beats
     output += results[-1].output
     return output, results[-1].counts, results[-1].written_beats, memory
@@ -1081,7 +1095,7 @@ Each case is a folder named after its bench run (``+test=NAME``). The files are 
      - SLVERR faults as ``{{kind[3:0], beat[27:0]}}``: kind 1 fails every read burst that contains the
        beat, kind 2 every write burst (the beat is still written)
    * - ``marks.hex``
-     - cases in parts only: five entries for each core reset, see below
+     - cases in parts only: six entries for each core reset, see below
    * - ``ring2.hex``
      - cases in parts only: register writes after each core reset, before the next part
    * - ``cut_parts.hex``
@@ -1095,7 +1109,8 @@ Each case is a folder named after its bench run (``+test=NAME``). The files are 
        the index, writes ``CONTROL``, waits until the write has reached the core and lets the input go on
    * - ``stalls.hex``
      - output stalls as ``{{index[31:0], delay[7:0], cycles[7:0]}}``; ``out_ready`` is held low for that
-       many cycles, starting the delay in cycles after the output word at the index is taken
+       many cycles, starting the delay in cycles after the output word at the index is taken. Stalls are
+       taken in the listed order, and the run fails when one has not held ``out_ready`` low by its end
 
 A case in parts has a core reset at the end of every part but the last. Each part is modelled on its
 own from a reset, and the output of a part that a reset cuts is compared as far as it arrives. The
@@ -1108,6 +1123,12 @@ entries of ``marks.hex`` for each reset are, all from 0:
 - the input index at which the next part's words go on
 - the output index of the next part's first word
 - an output index that the output must not have reached when ``rst_n`` falls, or ``ffffffff``
+- 1 when the reset must land inside bursts, else 0
+
+A reset in mid-traffic lands at the word of its first entry, unless its last entry is 1. The bench
+then lets the input go on from that word for up to 1,500 cycles, within the part, until a read burst
+and a write burst both have some but not all of their beats transferred, and drops ``rst_n`` there.
+When no such moment comes, the run fails. Only a reset in mid-traffic can be marked so.
 
 Error frames that a case reads before writing them are filled with random errors (mostly -20 to 20,
 with some extremes) in ``memory.hex``. Error frames that the design writes start with random bytes,

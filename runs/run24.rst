@@ -85,3 +85,13 @@ match it on both sides, we take this as a limit of the comparison and not of the
 a pending row ``helvetios_rq*:rtl:registers`` whose reason starts with 'tool:', for both revisions.
 Equivalence with the synthesized netlist and the gate-level simulation of the final netlist passed in
 the same run.
+
+The comparison ran alone again on run 24's final database with the installed sign-off, still 1.6d,
+from 07:07 to 07:27 on 23 December (``signoff run signoff/helvetios_rq.toml --only rtl`` with its own
+``--out``). It failed as before, with the same 54 registers of the netlist without a partner. Its list
+of unproved points names them on the netlist's side as found only in the final netlist, and names
+the second multiplier's operand registers of each pass (``multiplier[1].unit.once``, which the RTL
+reading also holds as ``multiplier_operand[1]``) as unmatched on the RTL's side. The netlist holds
+those operand registers under the name ``multiplier[1].unit.once`` as well. We also compared the
+440 operand word flops of the four transform passes in the synthesized netlists of release 1.0 and
+1.1: their names, clocks and data nets are the same in both. The row stays.

@@ -16,7 +16,7 @@ module helvetios_rq_tb;
   localparam longint REPEAT_START = 400;    // release to the first input word of a repeat
   localparam int HELD_RESPONSE_CYCLES = 800;
   localparam int CORE_RESETS = 16;
-  localparam int MARKS_PER_RESET = 5;
+  localparam int MARKS_PER_RESET = 6;
   localparam logic [31:0] NO_MARK = 32'hffffffff;
   localparam int SETTLE_CYCLES = 8;         // input stopped to the core reset
 
@@ -473,7 +473,8 @@ module helvetios_rq_tb;
       end
       for (int r = 0; r < core_resets && two_parts; r++) begin
         if (reset_mark(r, 0) > next_part_first(r) || next_part_first(r) > reset_mark(r, 2)
-            || reset_mark(r, 2) > link_driver.count || reset_mark(r, 3) > link_monitor.count) begin
+            || reset_mark(r, 2) > link_driver.count || reset_mark(r, 3) > link_monitor.count
+            || reset_mark(r, 5) > 1 || (reset_mark(r, 5) == 1 && reset_mark(r, 1) != NO_MARK)) begin
           report($sformatf("marks of core reset %0d do not fit the case", r));
           two_parts = 1'b0;
         end
@@ -597,43 +598,55 @@ module helvetios_rq_tb;
     link_driver.start(first, link_driver.count);
   endtask
 
-  // A reset without a waiting header lands mid-traffic, at a moment with a read and a write burst both part
-  // done if one comes soon, and the word then on the input link stays there across the reset. A reset with
-  // a waiting header lands with the input stopped at its word, and the header is offered in the first cycle
-  // after the release, while CONTROL is still 0.
+  // A reset without a waiting header lands mid-traffic, and the word then on the input link stays there
+  // across the reset. It falls at its word, or when marked, at the first moment from there with a read and a
+  // write burst both part done. A reset with a waiting header lands with the input stopped at its word, and
+  // the header is offered in the first cycle after the release, while CONTROL is still 0.
   task automatic core_reset_part(input int reset, input int unsigned first);
     int unsigned reset_input;
     int unsigned waiting_header;
     int unsigned part_end;
     int unsigned next_output;
     int unsigned owed_output;
+    bit inside_bursts;
+    longint search_start;
 
     reset_input = reset_mark(reset, 0);
     waiting_header = reset_mark(reset, 1);
     next_output = reset_mark(reset, 3);
     owed_output = reset_mark(reset, 4);
+    inside_bursts = reset_mark(reset, 5) == 1;
     part_end = next_part_first(reset);
 
     link_monitor.hold_to(next_output);
     if (waiting_header == NO_MARK) begin
+      // The input and the bursts are judged between edges, where rst_n falls, so that no update at the edge
+      // is missed.
       link_driver.start(first, part_end);
-      while (link_driver.next_index < reset_input) @(posedge clk);
-
-      // Look for a moment with a read and a write burst both part done.
-      for (int i = 0; i < MID_BURST_WAIT && !(axi_memory.mid_read() && axi_memory.mid_write())
-                      && link_driver.next_index + 1 < part_end; i++) begin
+      do begin
         @(posedge clk);
+        #(clock_period * 0.37);
+      end while (link_driver.next_index < reset_input);
+      search_start = cycle;
+      while (inside_bursts && !(axi_memory.mid_read() && axi_memory.mid_write())
+             && cycle - search_start < MID_BURST_WAIT && link_driver.next_index + 1 < part_end) begin
+        @(posedge clk);
+        #(clock_period * 0.37);
       end
     end else begin
       link_driver.start(first, reset_input);
       link_driver.wait_idle();
       repeat (SETTLE_CYCLES) @(posedge clk);
+      #(clock_period * 0.37);
     end
 
-    #(clock_period * 0.37);
-    $display("core reset at input word %0d, output word %0d, %0d write bursts outstanding, mid read %0d, mid write %0d",
-             link_driver.next_index, link_monitor.index, axi_memory.writes_outstanding, axi_memory.mid_read(),
-             axi_memory.mid_write());
+    $display("core reset %0d at cycle %0d, input word %0d, output word %0d, %0d write bursts outstanding, mid read %0d, mid write %0d",
+             reset, cycle, link_driver.next_index, link_monitor.index, axi_memory.writes_outstanding,
+             axi_memory.mid_read(), axi_memory.mid_write());
+    if (inside_bursts && !(axi_memory.mid_read() && axi_memory.mid_write())) begin
+      report($sformatf("core reset %0d found no read and write burst both part done from input word %0d to %0d",
+                       reset, reset_input, link_driver.next_index));
+    end
     if (owed_output != NO_MARK && link_monitor.index >= owed_output) begin
       report($sformatf("core reset %0d came after output word %0d, so the picture before had left the requantizer",
                        reset, owed_output));
@@ -852,6 +865,7 @@ module helvetios_rq_tb;
     drain();
 
     // CHECKS
+    link_monitor.check_stalls();
     axi_memory.check_expected({folder, "expected.hex"}, compared, mismatches);
     $display("memory beats compared %0d, mismatches %0d", compared, mismatches);
 

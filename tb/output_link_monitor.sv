@@ -33,6 +33,7 @@ module output_link_monitor (
   logic [47:0] stall_points [0:STALL_CAPACITY];   // {index, delay, cycles}, entry 0 is the count
   int unsigned stall_count;
   int unsigned stall_next;
+  int unsigned stalls_started;
   int stall_delay;
   int stall_pending;
 
@@ -65,6 +66,7 @@ module output_link_monitor (
     stall = 0;
     stall_count = 0;
     stall_next = 1;
+    stalls_started = 0;
     stall_delay = 0;
     stall_pending = 0;
     cycle = 0;
@@ -123,6 +125,19 @@ module output_link_monitor (
       stall_count = 0;
     end
   endtask
+
+  // A listed stall is used once out_ready has fallen for it. Stalls are taken in the listed order, so one
+  // whose word never comes holds back every stall after it.
+  function automatic void check_stalls();
+    if (stall_count != 0) $display("output stalls used %0d of %0d", stalls_started, stall_count);
+    if (stall_next <= stall_count) begin
+      report($sformatf("%0d of %0d listed stalls unused, the first at output word %0d, and the output ended at word %0d",
+                       stall_count - stalls_started, stall_count, stall_points[stall_next][47:16], index));
+    end else if (stalls_started != stall_count) begin
+      report($sformatf("%0d of %0d listed stalls reached their word but never held out_ready low",
+                       stall_count - stalls_started, stall_count));
+    end
+  endfunction
 
   task automatic select(input string name);
     case (name)
@@ -245,6 +260,7 @@ module output_link_monitor (
     if (stall_pending > 0 && stall_delay == 0) begin
       stall = stall_pending;
       stall_pending = 0;
+      stalls_started++;
     end else if (stall_pending > 0) begin
       stall_delay--;
     end

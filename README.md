@@ -106,7 +106,8 @@ Open since release 1.0:
 - Mutant survivors that no port sequence tells apart (three of release 1.0, and one of 1.1 that only
   rewrites the data a macro holds).
 - Field pictures beyond 4 field lines.
-- CI takes about 22 to 26 minutes, above the 20 aimed at.
+- CI takes about 22 to 26 minutes, above the 20 aimed at. Global placement takes 12 of them, at four
+  threads and at eight alike.
 
 `signoff/pending` holds one row, `helvetios_rq*:rtl:registers`, whose reason starts with 'tool:'.
 
@@ -189,8 +190,8 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
 - The faults of the third review's row 3 (a set freed or selected one position early) pass the bench's
   data checks, because an output stall always holds an even position in the reciprocal. Only a
   simulation assertion in `helvetios_rq` catches them.
-- `core_reset`'s first reset is meant to fall inside read and write bursts, but lands between them.
-- The bench does not check that every output stall of `matrix_programs` was used.
+- The memory model counts write beats sent ahead of their address as a write burst part done, so the
+  reset that `core_reset` places inside bursts could land before a write burst's address is taken.
 - Utilization is 54.8%, inside the floorplan check's 3 points but near its edge, since the outline is
   fixed and release 1.1 added a matrix set and spare cells.
 - The constraint check passes a clock pin tied low only on the spare flops, by name.
