@@ -95,3 +95,19 @@ reading also holds as ``multiplier_operand[1]``) as unmatched on the RTL's side.
 those operand registers under the name ``multiplier[1].unit.once`` as well. We also compared the
 440 operand word flops of the four transform passes in the synthesized netlists of release 1.0 and
 1.1: their names, clocks and data nets are the same in both. The row stays.
+
+Sign-off on the bench of 91fa1ec
+--------------------------------
+
+The bench of 91fa1ec (a core reset inside bursts in ``core_reset``, and the checks on marked resets and
+unused output stalls, ``runs/matrix_sets.rst``) changes no file that a stage reads, so run 24's
+databases stand. ``signoff run signoff/helvetios_rq.toml -j 8 --record`` ran again on them in the
+working tree at 91fa1ec, from 07:56 to 08:53 on 23 December, and ended::
+
+    SIGNOFF OPEN helvetios_rq (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record
+
+The bench passed 16 of 16 items, gate-level simulation 24 of 24, coverage 100% of lines and branches
+and the mutants 29 of 30 and 17 of 20. Every figure that ``runs/signoff.csv`` records came out as
+before, so the file did not change. The RTL comparison failed as in the rest of this note.
+``scripts/check_netlist_bench.py`` passed both cases on run 24's synthesized netlist beside it, with
+all 10 stalls of ``matrix_programs`` used.

@@ -78,3 +78,16 @@ The scan shift check (``scripts/check_scan_shift.py``) passed on run 25's final 
 chain report, 0 of 256 bits wrong on each of the eight chains. ``make handoff REVISION=helvetios_rq_eco
 THREADS=2`` wrote all twelve views and its check passed (512 signal pins in the abstract, the same 514
 in each of the four models; worst slack in its own timing, func slow: setup +0.143, hold +0.212).
+
+Sign-off on the bench of 91fa1ec
+--------------------------------
+
+After the bench change of 91fa1ec (``runs/matrix_sets.rst``), which no stage reads,
+``signoff run signoff/helvetios_rq_eco.toml -j 8 --record`` ran again on run 25's databases in the
+working tree at 91fa1ec, from 08:53 to 09:48 on 23 December, and ended::
+
+    SIGNOFF OPEN helvetios_rq_eco (not signed off): 29 passed; open: rtl; not applicable: rebuilt, levels, faults, record
+
+``frozen`` passed 7 of 7 against run 24, the bench 16 of 16 and gate-level simulation 24 of 24. Every
+figure that ``runs/signoff.csv`` records came out as before, so the file did not change. The RTL
+comparison failed on the same 332 registers, under the pending row.

@@ -25,7 +25,8 @@ at 8b45d74, signed off at 29c3be1), and the release runs at 4d26d37 measured the
 ([runs/release.rst](runs/release.rst)). The release 1.1 figures come from run 24 (`make signoff` at
 7623f27 on run 23's databases up to detailed routing, [runs/run24.rst](runs/run24.rst)) and run 25
 (`make eco_io` at 7623f27 on run 24's final database, signed off in the working tree at 6df1ee1,
-[runs/run25.rst](runs/run25.rst)).
+[runs/run25.rst](runs/run25.rst)). Both sign-offs ran again at 91fa1ec, after the bench change, and
+measured the same.
 
 | Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Measured by |
 |---|---|---|---|---|---|---|
@@ -95,7 +96,8 @@ Open for release 1.1:
 
 - The RTL comparison. Sign-off 1.6d finds no partner for 54 transform registers that its RTL reading
   and the netlist hold under the same names, and fails the 332 registers they feed. It passes release
-  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. `signoff/pending` lists it as a 'tool:' row for
+  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run again
+  with the installed 1.6d on run 24's final database, it failed the same way. `signoff/pending` lists it as a 'tool:' row for
   both revisions, and `make netlist_bench` stands in: the workload and `matrix_programs` cases pass on
   the synthesized netlist, whose equivalence with the final netlist sign-off proves
   ([runs/run24.rst](runs/run24.rst)).
