@@ -154,7 +154,7 @@ This runs `make ci`: the bench, coverage and the mutant check through `signoff`,
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
-a check and closes on the count, `N passed, N failed`. A clean clone of 3708bb2 ran it in 1,337 s, with 17 checks passed.
+a check and closes on the count, `N passed, N failed`. A clean clone of c903b09 ran it in 1,502 s, with 17 checks passed.
 
 ## Limits of the function
 
