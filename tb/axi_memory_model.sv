@@ -267,9 +267,19 @@ module axi_memory_model (
     return 1'b0;
   endfunction
 
-  // A write burst with some of its beats taken
+  // A write burst whose address is taken and some but not all of whose beats are taken. Beats that
+  // arrive ahead of any address belong to no burst yet, and count for none.
   function automatic bit mid_write();
-    return write_beats.size() != 0 || (write_addresses.size() != 0 && write_addresses[0].done != 0);
+    int left;
+    left = write_beats.size();
+    foreach (write_addresses[i]) begin
+      int taken;
+      taken = write_addresses[i].done + left;
+      if (taken == 0) return 1'b0;
+      if (taken < write_addresses[i].length) return 1'b1;
+      left = taken - write_addresses[i].length;
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit fault_in(input logic [3:0] kind, input int unsigned first, input int unsigned length);

@@ -192,8 +192,6 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
 - The faults of the third review's row 3 (a set freed or selected one position early) pass the bench's
   data checks, because an output stall always holds an even position in the reciprocal. Only a
   simulation assertion in `helvetios_rq` catches them.
-- The memory model counts write beats sent ahead of their address as a write burst part done, so the
-  reset that `core_reset` places inside bursts could land before a write burst's address is taken.
 - Utilization is 54.8%, inside the floorplan check's 3 points but near its edge, since the outline is
   fixed and release 1.1 added a matrix set and spare cells.
 - The constraint check passes a clock pin tied low only on the spare flops, by name.
