@@ -96,6 +96,16 @@ those operand registers under the name ``multiplier[1].unit.once`` as well. We a
 440 operand word flops of the four transform passes in the synthesized netlists of release 1.0 and
 1.1: their names, clocks and data nets are the same in both. The row stays.
 
+It ran alone a third time on 23 December, from 12:49 to 13:07, with sign-off still at 1.6d, and failed
+the same way: 332 of 18,910 registers, 54 of the netlist without a partner, and in its list of
+unproved points 278 registers that differ, 127 undecided and the same 54 on each side unpaired. Both
+sides hold the unpaired netlist registers under one name: the RTL reading (sign-off's own reading
+script, run by hand) and the synthesized netlist each widen ``operands`` of a column or row pass into two
+words of four operands (68 bits each in the drift transform's column pass), and both have a register
+``drift_transform.column_pass.operands[0][18]`` and a register
+``drift_transform.column_pass.multiplier[1].unit.once[1]``, the latter with the data net
+``lane_operand[35]`` in the netlist. The row stays.
+
 Sign-off on the bench of 91fa1ec
 --------------------------------
 
@@ -111,3 +121,17 @@ and the mutants 29 of 30 and 17 of 20. Every figure that ``runs/signoff.csv`` re
 before, so the file did not change. The RTL comparison failed as in the rest of this note.
 ``scripts/check_netlist_bench.py`` passed both cases on run 24's synthesized netlist beside it, with
 all 10 stalls of ``matrix_programs`` used.
+
+Sign-off on the bench of bc9ebe9
+--------------------------------
+
+The memory model of bc9ebe9 counts a write burst as part done only once its address is taken
+(``runs/matrix_sets.rst``), which again changes no file that a stage reads. ``signoff run
+signoff/helvetios_rq.toml -j 8 --record`` ran on run 24's databases in the working tree at bc9ebe9, from
+13:08 to 13:57 on 23 December, beside a CI run of a clean clone, and ended::
+
+    SIGNOFF OPEN helvetios_rq (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record
+
+The bench passed 16 of 16 items, gate-level simulation 24 of 24, coverage 100% of 2,564 lines and
+1,060 branches, and the mutants 29 of 30 and 17 of 20 with the same survivors. Setup +0.287 ns at slow,
+hold +0.052 ns at fast and 115.30 mW came out as before, and ``runs/signoff.csv`` did not change.

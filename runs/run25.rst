@@ -91,3 +91,16 @@ working tree at 91fa1ec, from 08:53 to 09:48 on 23 December, and ended::
 ``frozen`` passed 7 of 7 against run 24, the bench 16 of 16 and gate-level simulation 24 of 24. Every
 figure that ``runs/signoff.csv`` records came out as before, so the file did not change. The RTL
 comparison failed on the same 332 registers, under the pending row.
+
+Sign-off on the bench of bc9ebe9
+--------------------------------
+
+After the memory model change of bc9ebe9 (``runs/matrix_sets.rst``), which no stage reads,
+``signoff run signoff/helvetios_rq_eco.toml -j 8 --record`` ran again on run 25's databases in the
+working tree at bc9ebe9, from 13:57 to 14:48 on 23 December, and ended::
+
+    SIGNOFF OPEN helvetios_rq_eco (not signed off): 29 passed; open: rtl; not applicable: rebuilt, levels, faults, record
+
+``frozen`` passed 7 of 7 against run 24, the bench 16 of 16 and gate-level simulation 24 of 24. Every
+figure that ``runs/signoff.csv`` records came out as before, so the file did not change. The RTL
+comparison failed on the same 332 registers, under the pending row.

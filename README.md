@@ -25,8 +25,8 @@ at 8b45d74, signed off at 29c3be1), and the release runs at 4d26d37 measured the
 ([runs/release.rst](runs/release.rst)). The release 1.1 figures come from run 24 (`make signoff` at
 7623f27 on run 23's databases up to detailed routing, [runs/run24.rst](runs/run24.rst)) and run 25
 (`make eco_io` at 7623f27 on run 24's final database, signed off in the working tree at 6df1ee1,
-[runs/run25.rst](runs/run25.rst)). Both sign-offs ran again at 91fa1ec, after the bench change, and
-measured the same.
+[runs/run25.rst](runs/run25.rst)). Both sign-offs ran again at 91fa1ec and at bc9ebe9, after bench
+changes, and measured the same.
 
 | Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Measured by |
 |---|---|---|---|---|---|---|
@@ -96,8 +96,9 @@ Open for release 1.1:
 
 - The RTL comparison. Sign-off 1.6d finds no partner for 54 transform registers that its RTL reading
   and the netlist hold under the same names, and fails the 332 registers they feed. It passes release
-  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run again
-  with the installed 1.6d on run 24's final database, it failed the same way. `signoff/pending` lists it as a 'tool:' row for
+  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run twice
+  more with the installed 1.6d on run 24's final database, the last time at 12:49 on 23 December, it
+  failed the same way. `signoff/pending` lists it as a 'tool:' row for
   both revisions, and `make netlist_bench` stands in: the workload and `matrix_programs` cases pass on
   the synthesized netlist, whose equivalence with the final netlist sign-off proves
   ([runs/run24.rst](runs/run24.rst)).
@@ -154,7 +155,7 @@ This runs `make ci`: the bench, coverage and the mutant check through `signoff`,
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
-a check and closes on the count, `N passed, N failed`. A clean clone of c903b09 ran it in 1,502 s, with 17 checks passed.
+a check and closes on the count, `N passed, N failed`. A clean clone of bc9ebe9 ran it in 1,545 s, with 17 checks passed, beside a sign-off run.
 
 ## Limits of the function
 
