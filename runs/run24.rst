@@ -134,4 +134,5 @@ signoff/helvetios_rq.toml -j 8 --record`` ran on run 24's databases in the worki
 
 The bench passed 16 of 16 items, gate-level simulation 24 of 24, coverage 100% of 2,564 lines and
 1,060 branches, and the mutants 29 of 30 and 17 of 20 with the same survivors. Setup +0.287 ns at slow,
-hold +0.052 ns at fast and 115.30 mW came out as before, and ``runs/signoff.csv`` did not change.
+hold +0.052 ns at fast and 115.30 mW came out as before, and ``runs/signoff.csv`` did not change. ``scripts/check_netlist_bench.py`` then passed both cases on run 24's synthesized netlist with the
+bench of bc9ebe9 (workload 56,318 cycles, ``matrix_programs`` 101,244).
