@@ -136,3 +136,36 @@ The bench passed 16 of 16 items, gate-level simulation 24 of 24, coverage 100% o
 1,060 branches, and the mutants 29 of 30 and 17 of 20 with the same survivors. Setup +0.287 ns at slow,
 hold +0.052 ns at fast and 115.30 mW came out as before, and ``runs/signoff.csv`` did not change. ``scripts/check_netlist_bench.py`` then passed both cases on run 24's synthesized netlist with the
 bench of bc9ebe9 (workload 56,318 cycles, ``matrix_programs`` 101,244).
+
+Which registers the comparison leaves unpaired
+----------------------------------------------
+
+On 23 December the build machine was replaced, and ``make final THREADS=10`` rebuilt the base from an
+empty build folder at 5bf10a6 (run 26, ``runs/run26.rst``). The comparison ran alone a fourth time, on
+that run's floorplan database, from 15:24 to 15:31 with the newly installed sign-off, still 1.6d
+(``signoff run --only rtl`` with its own ``--out``, in a clone whose configuration names the floorplan
+database), and took 404 s. It failed as before: 332 of 18,910 registers, the same 54 without a partner.
+
+Its list of unproved points names as many registers on each side in each pass, and they line up bit
+for bit. In each of the four passes, the netlist's unpaired registers are the second operand of the first operand word
+(``operands[0]`` holds operands 0 to 3, operand 1 from bit ``OPERAND_WIDTH``), and the RTL's
+unmatched ones are the second multiplier's operand register of the same pass, one for one:
+
+=========================================  ======================  =================================
+Pass (operand width)                       Netlist, no partner     RTL, unmatched
+=========================================  ======================  =================================
+``drift_transform.column_pass`` (17 bits)  ``operands[0][18:33]``  ``multiplier[1].unit.once[1:16]``
+``drift_transform.row_pass`` (9 bits)      ``operands[0][10:17]``  ``multiplier[1].unit.once[1:8]``
+``error_transform.column_pass`` (12 bits)  ``operands[0][12:23]``  ``multiplier[1].unit.once[0:11]``
+``error_transform.row_pass`` (18 bits)     ``operands[0][18:35]``  ``multiplier[1].unit.once[0:17]``
+=========================================  ======================  =================================
+
+Bit 0 of operand 1 is missing from the forward passes on both sides, because synthesis folds it with
+bit 0 of operand 5 (the low bits of a butterfly sum and difference are equal). By the RTL of
+``transform_engine``, lane 1 takes ``operands[operand_index(step * 4 + 1)]``, which is operand 1 at
+step 0, and ``multiplier_operand[1]`` (held in the netlist as ``multiplier[1].unit.once``) loads it on
+every cycle. So while a pass is idle, with its step count at 0, the second multiplier's operand register
+holds operand 1 on every cycle after the first, and the two registers the comparison confuses carry
+the same value. A comparison that pairs registers by their values in random runs can take one for the
+other when its runs leave the transforms idle; we did not look into how 1.6d pairs them, and the row
+stays.

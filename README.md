@@ -26,7 +26,9 @@ at 8b45d74, signed off at 29c3be1), and the release runs at 4d26d37 measured the
 7623f27 on run 23's databases up to detailed routing, [runs/run24.rst](runs/run24.rst)) and run 25
 (`make eco_io` at 7623f27 on run 24's final database, signed off in the working tree at 6df1ee1,
 [runs/run25.rst](runs/run25.rst)). Both sign-offs ran again at 91fa1ec and at bc9ebe9, after bench
-changes, and measured the same.
+changes, and measured the same. After the build machine was replaced, run 26 rebuilt the base from an
+empty build folder at 5bf10a6 and gave every stage figure of runs 23 and 24 again
+([runs/run26.rst](runs/run26.rst)).
 
 | Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Measured by |
 |---|---|---|---|---|---|---|
@@ -96,9 +98,11 @@ Open for release 1.1:
 
 - The RTL comparison. Sign-off 1.6d finds no partner for 54 transform registers that its RTL reading
   and the netlist hold under the same names, and fails the 332 registers they feed. It passes release
-  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run twice
-  more with the installed 1.6d on run 24's final database, the last time at 12:49 on 23 December, it
-  failed the same way. `signoff/pending` lists it as a 'tool:' row for
+  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run three
+  more times with 1.6d, the last at 15:24 on 23 December on run 26's synthesized netlist, it failed the same way.
+  In each transform pass it leaves the netlist's operand 1 and the RTL's second multiplier operand
+  register unpaired, two registers that hold the same value while the pass is idle
+  ([runs/run24.rst](runs/run24.rst)). `signoff/pending` lists it as a 'tool:' row for
   both revisions, and `make netlist_bench` stands in: the workload and `matrix_programs` cases pass on
   the synthesized netlist, whose equivalence with the final netlist sign-off proves
   ([runs/run24.rst](runs/run24.rst)).
@@ -109,8 +113,9 @@ Open since release 1.0:
 - Mutant survivors that no port sequence tells apart (three of release 1.0, and one of 1.1 that only
   rewrites the data a macro holds).
 - Field pictures beyond 4 field lines.
-- CI takes about 22 to 26 minutes, above the 20 aimed at. Global placement takes 12 of them, at four
-  threads and at eight alike.
+- CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
+  20 minutes aimed at, and 812 s on the one that replaced it. Global placement is its longest stage, at
+  four threads and at eight alike.
 
 `signoff/pending` holds one row, `helvetios_rq*:rtl:registers`, whose reason starts with 'tool:'.
 
@@ -155,7 +160,8 @@ This runs `make ci`: the bench, coverage and the mutant check through `signoff`,
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
-a check and closes on the count, `N passed, N failed`. A clean clone of bc9ebe9 ran it in 1,545 s, with 17 checks passed, beside a sign-off run.
+a check and closes on the count, `N passed, N failed`. A clean clone of 5bf10a6 ran it in 812 s, with 17 checks passed, beside run 26's routing, on the machine that
+replaced the earlier one on 23 December; there, a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
 
