@@ -1,9 +1,10 @@
-Run 26: the release 1.1 base rebuilt from an empty build folder
-===============================================================
+Run 26: both release 1.1 revisions rebuilt from an empty build folder
+=====================================================================
 
 On 23 December the build machine was replaced, and every database was gone. Run 26 is ``make final
-THREADS=10`` at commit 5bf10a6 from an empty build folder, then ``make signoff THREADS=10``. The
-committed files of the stages are those of runs 23 and 24, so the run shows whether ``make`` gives the
+THREADS=10`` at commit 5bf10a6 from an empty build folder, then ``make signoff THREADS=10``, and the
+late I/O change on its final database. The committed files of the stages are those of runs 23 to 25,
+so the run shows whether ``make`` gives the
 same databases again from the committed files alone, on another machine of the same kind.
 
 =======================  ===================  ================================================
@@ -56,5 +57,36 @@ floorplan check (54.8%).
 The late I/O change
 -------------------
 
-``make eco_io THREADS=6 -o build/helvetios_rq/final.odb`` started on this run's final database at
-16:45, beside the base's sign-off. Its outcome is not recorded here yet.
+``make eco_io THREADS=6 -o build/helvetios_rq/final.odb`` ran on this run's final database from 16:45
+to 17:45, beside the base's sign-off, with run 25's outcome line for line: 522 port cells moved, 869
+nets rerouted in the first round and 2 in the second, 0 antenna nets, and ``ECO cells added 51,
+resized 1, moved 522, removed 0, of 115818: 0.49% added, resized or moved``.
+
+``signoff run signoff/helvetios_rq_eco.toml -j 8 --record`` then ran from 17:47 to 18:16 with this
+run's final database as the frozen start, and ended::
+
+    SIGNOFF OPEN helvetios_rq_eco (not signed off): 29 passed; open: rtl; not applicable: rebuilt, levels, faults, record
+
+``frozen`` passed 7 of 7 (0 cells added, 1 resized, 522 moved, 1,004 nets rerouted,
+``eco_changed_cells_pct`` 0.4514), and every figure that it writes to ``runs/signoff.csv`` (setup
++0.143 ns at slow, hold +0.052 ns at fast, 115.37 mW among them) came out as run 25's, so the file did
+not change. The RTL comparison failed with the same 332 registers under its pending row.
+
+Hand-off views
+--------------
+
+``make handoff`` ran on this run's base from 17:30 to 17:37, and ``make handoff
+REVISION=helvetios_rq_eco`` on the ECO revision from 17:47 to 17:54, beside its sign-off. Both wrote every view and passed
+their own check (514 pins in each model, the same as the abstract). Their timing sessions gave, in ns:
+
+=========================  =====================  =====================
+Mode and corner            Base setup, hold       ECO setup, hold
+=========================  =====================  =====================
+``func``, slow             +0.287, +0.212         +0.143, +0.212
+``func``, fast             +3.237, +0.052         +2.369, +0.052
+``shift``, slow            +19.007, +0.212        +19.007, +0.212
+``shift``, fast            +20.695, +0.052        +20.695, +0.052
+=========================  =====================  =====================
+
+These agree with the sign-off figures in ``doc/integration.rst`` to within 0.001 ns (sign-off gives
++3.238 and +19.006 where the flow's sessions give +3.237 and +19.007).

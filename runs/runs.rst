@@ -406,7 +406,7 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
    * - 26
      - 5bf10a6, from an empty build folder on the machine that replaced the earlier one
      - 2,890 x 1,930
-     - sign-off, SIGNOFF OPEN (rtl under the pending row), every figure as in runs 23 and 24
+     - sign-off of both revisions, SIGNOFF OPEN (rtl under the pending row), every figure as in runs 23 to 25
      - 91,235
      - 2.10
      - -0.354
@@ -429,4 +429,4 @@ Notes that span several runs:
 - `Run 23, the release 1.1 base <run23.rst>`__
 - `Run 24, the release 1.1 base with read data buffers <run24.rst>`__
 - `Run 25, the late I/O change on the release 1.1 base <run25.rst>`__
-- `Run 26, the release 1.1 base rebuilt from an empty build folder <run26.rst>`__
+- `Run 26, both release 1.1 revisions rebuilt from an empty build folder <run26.rst>`__

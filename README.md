@@ -27,8 +27,8 @@ at 8b45d74, signed off at 29c3be1), and the release runs at 4d26d37 measured the
 (`make eco_io` at 7623f27 on run 24's final database, signed off in the working tree at 6df1ee1,
 [runs/run25.rst](runs/run25.rst)). Both sign-offs ran again at 91fa1ec and at bc9ebe9, after bench
 changes, and measured the same. After the build machine was replaced, run 26 rebuilt the base from an
-empty build folder at 5bf10a6 and gave every stage figure of runs 23 and 24 again
-([runs/run26.rst](runs/run26.rst)).
+empty build folder at 5bf10a6, and then the ECO revision on it; both gave every figure of runs 23 to 25
+again, in the stages and in sign-off ([runs/run26.rst](runs/run26.rst)).
 
 | Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Measured by |
 |---|---|---|---|---|---|---|
