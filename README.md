@@ -114,7 +114,7 @@ Open since release 1.0:
   rewrites the data a macro holds).
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
-  20 minutes aimed at, and 812 s on the one that replaced it. Global placement is its longest stage, at
+  20 minutes aimed at, and 812 to 877 s on the one that replaced it. Global placement is its longest stage, at
   four threads and at eight alike.
 
 `signoff/pending` holds one row, `helvetios_rq*:rtl:registers`, whose reason starts with 'tool:'.
@@ -160,8 +160,9 @@ This runs `make ci`: the bench, coverage and the mutant check through `signoff`,
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
-a check and closes on the count, `N passed, N failed`. A clean clone of 5bf10a6 ran it in 812 s, with 17 checks passed, beside run 26's routing, on the machine that
-replaced the earlier one on 23 December; there, a clean clone of bc9ebe9 had taken 1,545 s.
+a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on 23 December, clean clones ran it with 17 checks passed
+in 812 s (5bf10a6, beside run 26's routing) and 877 s (a9d586f, alone); on the earlier machine a clean
+clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
 
