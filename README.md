@@ -98,8 +98,9 @@ Open for release 1.1:
 
 - The RTL comparison. Sign-off 1.6d finds no partner for 54 transform registers that its RTL reading
   and the netlist hold under the same names, and fails the 332 registers they feed. It passes release
-  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run three
-  more times with 1.6d, the last at 15:24 on 23 December on run 26's synthesized netlist, it failed the same way.
+  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run alone
+  three more times with 1.6d, the last at 15:24 on 23 December on run 26's synthesized netlist, and in
+  run 26's sign-offs of both revisions, it failed the same way.
   In each transform pass it leaves the netlist's operand 1 and the RTL's second multiplier operand
   register unpaired, two registers that hold the same value while the pass is idle
   ([runs/run24.rst](runs/run24.rst)). `signoff/pending` lists it as a 'tool:' row for
