@@ -6,7 +6,7 @@ four-state reset, scan shift and IEEE 1180 scripts, the reciprocal proof, the ch
 stages, the pin step and guide check of the late I/O change, the hand-off check and the count that
 closes CI. Each of them must have been seen to fail on a bad input. ``scripts/check_failures.py`` makes
 one bad input for each check, runs the check on it and requires the failure. This note records one full
-run of it.
+run of it on release 1.0 and, at the end, one on release 1.1.
 
 How the cases are made
 ----------------------
@@ -545,6 +545,41 @@ well but prints no check line, and the run must close on ``0 passed, 1 failed``)
 cases were run again with ``--only ci_count_fail,ci_count_crash,ci_count_none,ci_tools``, and all four
 failed as they should (0 s). The case list now holds 67 cases; the other 63 were not run again for this
 change.
+
+Full run on run 26
+------------------
+
+``make check_failures`` ran again, whole, on run 26's databases (release 1.1, ``runs/run26.rst``) with the
+scripts of a9d586f, from 18:43 to 19:04 on 23 December (1,266 s in the script), with OpenROAD 26Q2. 66 of the 68
+cases failed as they should. The longest were the bench on the synthesized netlist (228 s), the scan
+shift simulation (102 s) and the power grid check (86 s). Two did not, and both stay in the list as
+misses:
+
+- ``clock_pin_count`` deletes 400 registers and wants the guard in ``clock_pin_slews`` to stop on too
+  few clock pins. Its floor of 17,000 was set below release 1.0's 17,162 registers. Release 1.1 has
+  18,429 clock pins (18,244 chained registers, 177 spare flops, 8 macros), so 18,029 are left and the
+  guard passes. The guard would let release 1.1 lose up to 1,429 clock pins unseen.
+- ``clock_pin_slew`` moves a register 1 mm from its leaf buffer after the repair and the placement
+  estimate, in the same session. In this run the check then still read the register's old clock pin
+  slew (46.8 ps) and passed with a worst of 151.4 ps. By hand, the same pin read 189.9 ps after the move
+  when its net had been reported (``report_net``) before the move, so the estimate after an odb move
+  depends on what the session did before it. The flow's own check runs after a fresh global-route
+  estimate in the global route stage, and no stage moves a cell between an estimate and the check.
+
+Two cases were added, so that both checks are seen to fail on release 1.1's databases:
+
+- ``clock_pin_count_1_1`` deletes 1,500 registers: ``clock_pin_slews: only 16929 clock pins found``
+  (51 s).
+- ``clock_pin_slew_saved`` repairs and checks the tree (0 pins over), moves the same register, writes
+  the database and runs the global route stage's check on it in a fresh session: ``clock pins over
+  160.0 ps at the slow corner after repair``, with 8 pins over and the moved register first at
+  189.9 ps (101 s).
+
+Both failed as they should (``--only clock_pin_count_1_1,clock_pin_slew_saved``, 153 s). The old and
+the new cases then took their common steps from shared helpers in the script, and the four were run again
+(``--only clock_pin_count,clock_pin_slew,clock_pin_count_1_1,clock_pin_slew_saved``, 245 s): the two
+old ones missed as before and the two new ones failed as they should. The case list now holds 70
+cases. The other 66 were not run again after the two were added.
 
 Not shown
 ---------

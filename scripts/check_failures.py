@@ -837,27 +837,28 @@ write_corner_spefs {folder / 'final.spef'}
                    r"write_corner_spefs: .*final\.slow\.spef has no capacitance unit of 1\.12 PF")
 
 
-@case("clock_pin_count", "flow/clock_slew.tcl", "clock pins found")
-def clock_pin_count(work, folder):
-    code, text, broken = timing_run(work, folder, "count", """
+def delete_registers(work, folder, count):
+    code, text, broken = timing_run(work, folder, "count", f"""
 set removed 0
-foreach inst [$block getInsts] {
-  if {$removed < 400 && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+foreach inst [$block getInsts] {{
+  if {{$removed < {count} && [string match sg13g2_sdf* [[$inst getMaster] getName]]}} {{
     odb::dbInst_destroy $inst
     incr removed
-  }
-}
+  }}
+}}
 puts "BROKEN $removed registers deleted"
 """, "clock_pin_slews")
     return Outcome(code, text, broken, r"clock_pin_slews: only 1[0-6]\d{3} clock pins found")
 
 
-# The built run's tree may have pins over the limit at placement parasitics, so the flow's repair runs first and the check must pass on its
-# result before one register is moved away from its leaf buffer.
-@case("clock_pin_slew", "flow/clock_slew.tcl, flow/global_route.tcl", "clock pin slew")
-def clock_pin_slew(work, folder):
-    (folder / "reports").mkdir()
-    code, text = work.tcl(folder, "slew", with_section(folder, "flow/global_route.tcl", "TIMING", include="check_clock_pin_slew") + f"""
+@case("clock_pin_count", "flow/clock_slew.tcl", "clock pins found")
+def clock_pin_count(work, folder):
+    return delete_registers(work, folder, 400)
+
+
+# The built run's clock tree, repaired and checked (BASELINE), then one register moved 1 mm from its leaf buffer.
+def repaired_then_moved(work):
+    return f"""
 source flow/corners.tcl
 source flow/parasitics.tcl
 source flow/clock_slew.tcl
@@ -876,6 +877,16 @@ set register [[ord::get_db_block] findInst {{{REGISTER}}}]
 lassign [$register getLocation] x y
 $register setLocation [expr {{$x > 1500000 ? $x - 1000000 : $x + 1000000}}] $y
 puts "BROKEN [$register getName] moved 1 mm away from its clock buffer"
+"""
+
+
+# The built run's tree may have pins over the limit at placement parasitics, so the flow's repair runs first and the check must pass on its
+# result before one register is moved away from its leaf buffer.
+@case("clock_pin_slew", "flow/clock_slew.tcl, flow/global_route.tcl", "clock pin slew")
+def clock_pin_slew(work, folder):
+    (folder / "reports").mkdir()
+    code, text = work.tcl(folder, "slew", with_section(folder, "flow/global_route.tcl", "TIMING", include="check_clock_pin_slew")
+                          + repaired_then_moved(work) + """
 estimate_parasitics -placement
 check_section
 """)
@@ -885,6 +896,46 @@ check_section
     if report.is_file():
         text += report.read_text()
     return Outcome(code, text, broken_in(text, folder / "slew.log"),
+                   r"(?P<message>clock pins over 160(\.0)? ps at the slow corner after repair)(.*\n)*"
+                   r"CLOCK PIN SLEW slow: \d+ pins, [1-9]\d* over 160 ps, worst [\d.]+ ps\n\s+[\d.]+ ps\s+output_link\.out_ready_port")
+
+
+# Release 1.1 has 18,429 clock pins (18,244 chained registers, 177 spare flops, 8 macros), so the 400
+# registers that clock_pin_count deletes leave 18,029, above the guard's floor of 17,000, and that case no
+# longer fails. It stays as it is, and this one deletes 1,500.
+@case("clock_pin_count_1_1", "flow/clock_slew.tcl", "clock pins found")
+def clock_pin_count_1_1(work, folder):
+    return delete_registers(work, folder, 1500)
+
+
+# In OpenROAD 26Q2 a register moved in the session after the placement estimate keeps its old clock pin
+# slew through the next estimate_parasitics -placement, so clock_pin_slew no longer fails. It stays as it
+# is. This case moves the register after the repair in one session, writes the database, and runs the
+# stage's check on it in a fresh session.
+@case("clock_pin_slew_saved", "flow/clock_slew.tcl, flow/global_route.tcl", "clock pin slew")
+def clock_pin_slew_saved(work, folder):
+    (folder / "reports").mkdir()
+    moved = folder / "moved.odb"
+    code, text = work.tcl(folder, "move", repaired_then_moved(work) + f"""
+write_db {moved}
+""")
+    if code or not re.search(r"^BASELINE 0 ", text, re.MULTILINE) or not moved.is_file():
+        raise Cannot(f"the repaired clock tree did not pass the check before the fault, or the moved database was not written, see {folder / 'move.log'}")
+    broken = broken_in(text, folder / "move.log")
+    code, text = work.tcl(folder, "slew", with_section(folder, "flow/global_route.tcl", "TIMING", include="check_clock_pin_slew") + f"""
+source flow/corners.tcl
+source flow/parasitics.tcl
+source flow/clock_slew.tcl
+load_corners {moved}
+set_corner_rc
+read_built_constraints
+estimate_parasitics -placement
+check_section
+""")
+    report = folder / "reports" / "8_global_route_clock_slew.rpt"
+    if report.is_file():
+        text += report.read_text()
+    return Outcome(code, text, broken,
                    r"(?P<message>clock pins over 160(\.0)? ps at the slow corner after repair)(.*\n)*"
                    r"CLOCK PIN SLEW slow: \d+ pins, [1-9]\d* over 160 ps, worst [\d.]+ ps\n\s+[\d.]+ ps\s+output_link\.out_ready_port")
 

@@ -93,6 +93,9 @@ Closed for release 1.1:
   release 1.0's (setup +0.287 and +0.143 ns at slow, hold +0.052 ns at fast in both).
 - Hand-off views of both revisions (`make handoff`) and the integration notes for release 1.1
   ([doc/integration.rst](doc/integration.rst)).
+- `make check_failures` on run 26's databases: 66 of 68 cases failed as they should. The two that did
+  not stay in as listed misses, and two added cases show the same checks failing on release 1.1
+  ([runs/check_failures.rst](runs/check_failures.rst)).
 
 Open for release 1.1:
 
@@ -204,6 +207,8 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
 - Utilization is 54.8%, inside the floorplan check's 3 points but near its edge, since the outline is
   fixed and release 1.1 added a matrix set and spare cells.
 - The constraint check passes a clock pin tied low only on the spare flops, by name.
+- The flow's clock pin count guard stops below 17,000 pins, a floor set for release 1.0, so release 1.1
+  could lose up to 1,429 of its 18,429 clock pins unseen by it.
 - The global-route estimate gives about 0.9 times sign-off's capacitance on long nets, so the ECO stage
   is left a few repairs (run 11, [runs/correlation.rst](runs/correlation.rst)).
 - The ECO stage estimates the nets it builds from their placement, a third of the extracted capacitance
