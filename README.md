@@ -118,7 +118,7 @@ Open since release 1.0:
   rewrites the data a macro holds).
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
-  20 minutes aimed at, and 812 to 877 s on the one that replaced it. Global placement is its longest stage, at
+  20 minutes aimed at, and 784 to 877 s on the one that replaced it. Global placement is its longest stage, at
   four threads and at eight alike.
 
 `signoff/pending` holds one row, `helvetios_rq*:rtl:registers`, whose reason starts with 'tool:'.
@@ -165,7 +165,8 @@ the RTL inverse DCT, synthesis and the flow through scan stitching (which fail o
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
 a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on 23 December, clean clones ran it with 17 checks passed
-in 812 s (5bf10a6, beside run 26's routing) and 877 s (a9d586f, alone); on the earlier machine a clean
+in 812 s (5bf10a6, beside run 26's routing), 877 s (a9d586f, alone) and 784 s (37d9de5, alone); on the
+earlier machine a clean
 clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
