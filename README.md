@@ -164,10 +164,10 @@ This runs `make ci`: the bench, coverage and the mutant check through `signoff`,
 the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
-a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on 23 December, clean clones ran it with 17 checks passed
-in 812 s (5bf10a6, beside run 26's routing), 877 s (a9d586f, alone) and 784 s (37d9de5, alone); on the
-earlier machine a clean
-clone of bc9ebe9 had taken 1,545 s.
+a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on
+23 December, clean clones ran it with 17 checks passed in 812 s (5bf10a6, beside run 26's routing),
+877 s (a9d586f, alone) and 784 s (37d9de5, alone); on the earlier machine a clean clone of bc9ebe9 had
+taken 1,545 s.
 
 ## Limits of the function
 
