@@ -11,7 +11,8 @@ proc clock_pin_slews {} {
     set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
     lappend rows [list $slew $pin [get_full_name [get_nets -of_objects $pin]]]
   }
-  if {[llength $rows] < 17000} {
+  # Release 1.1 has 18,429 register and macro clock pins (18,244 chained registers, 177 spare flops, 8 macros). The floor sits below that, so that a netlist or a query that loses more than 129 of them stops the stage.
+  if {[llength $rows] < 18300} {
     error "clock_pin_slews: only [llength $rows] clock pins found"
   }
   return [lsort -real -decreasing -index 0 $rows]

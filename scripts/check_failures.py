@@ -900,9 +900,10 @@ check_section
                    r"CLOCK PIN SLEW slow: \d+ pins, [1-9]\d* over 160 ps, worst [\d.]+ ps\n\s+[\d.]+ ps\s+output_link\.out_ready_port")
 
 
-# Release 1.1 has 18,429 clock pins (18,244 chained registers, 177 spare flops, 8 macros), so the 400
-# registers that clock_pin_count deletes leave 18,029, above the guard's floor of 17,000, and that case no
-# longer fails. It stays as it is, and this one deletes 1,500.
+# Release 1.1 has 18,429 clock pins (18,244 chained registers, 177 spare flops, 8 macros). With the guard's
+# floor of 17,000 of release 1.0, the 400 registers that clock_pin_count deletes left 18,029 and that case
+# did not fail (run 26), so this one, which deletes 1,500, was added. The floor is now 18,300, and both
+# cases want the guard to stop.
 @case("clock_pin_count_1_1", "flow/clock_slew.tcl", "clock pins found")
 def clock_pin_count_1_1(work, folder):
     return delete_registers(work, folder, 1500)
