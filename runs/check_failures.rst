@@ -581,6 +581,29 @@ the new cases then took their common steps from shared helpers in the script, an
 old ones missed as before and the two new ones failed as they should. The case list now holds 70
 cases. The other 66 were not run again after the two were added.
 
+Full runs on run 27
+-------------------
+
+Run 27 (``runs/run27.rst``) rebuilt both revisions with the floor of the clock pin count guard in
+``flow/clock_slew.tcl`` raised from 17,000 to 18,300, below release 1.1's 18,429 clock pins.
+``make check_failures`` ran whole on its databases with OpenROAD 26Q2, twice:
+
+- With the scripts of e354a1c, from 22:47 to 23:20 on 23 December (1,956 s), beside the ECO revision's
+  build: 68 of 70 cases failed as they should. ``clock_pin_count`` now made the guard stop, with
+  ``clock_pin_slews: only 18029 clock pins found``, but the case wanted a count below 17,000 in that
+  message (its pattern was written for the old floor) and reported ``failed without the expected
+  message``. ``clock_pin_slew`` missed as in run 26.
+- The pattern of both count cases was widened to any count, and ``--only
+  clock_pin_count,clock_pin_count_1_1`` failed both as they should (121 s). The whole list then ran
+  again from 23:33 to 00:07 (2,047 s), beside the ECO revision's sign-off: 69 of 70 cases failed as they
+  should. ``clock_pin_slew`` is the one listed miss left; ``clock_pin_slew_saved`` shows the same check
+  failing on a database written after the move.
+
+``scripts/clock_slew_typical.tcl``, the typical-corner reading of clock pin slew that no stage runs, had
+the same floor of 17,000 and now has 18,300 too. On run 27's global route database it counted 18,429
+clock pins (worst 100.8 ps, none over 150 ps), and on a copy of it with 400 registers deleted it stopped
+with ``only 18029 clock pins found``, by hand and not as a case of ``make check_failures``.
+
 Not shown
 ---------
 

@@ -418,6 +418,21 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run26
+   * - 27
+     - e354a1c, from an empty build folder, with the clock pin floor raised to 18,300
+     - 2,890 x 1,930
+     - sign-off of both revisions, SIGNOFF OPEN (rtl under the pending row), every figure as in run 26
+     - 91,235
+     - 2.10
+     - -0.354
+     - -1.602
+     - +0.147
+     - -0.033 routed, +0.287 after the ECO rounds
+     - +0.287
+     - +0.052 (fast)
+     - none
+     - 0
+     - run27
 
 Notes that span several runs:
 
@@ -430,3 +445,4 @@ Notes that span several runs:
 - `Run 24, the release 1.1 base with read data buffers <run24.rst>`__
 - `Run 25, the late I/O change on the release 1.1 base <run25.rst>`__
 - `Run 26, both release 1.1 revisions rebuilt from an empty build folder <run26.rst>`__
+- `Run 27, both release 1.1 revisions rebuilt with the raised clock pin floor <run27.rst>`__

@@ -848,7 +848,9 @@ foreach inst [$block getInsts] {{
 }}
 puts "BROKEN $removed registers deleted"
 """, "clock_pin_slews")
-    return Outcome(code, text, broken, r"clock_pin_slews: only 1[0-6]\d{3} clock pins found")
+    # Any count: the pattern named counts below 17,000 while the floor was 17,000, and run 27's whole run
+    # saw the raised floor stop on 18,029 pins as a mismatch of that pattern.
+    return Outcome(code, text, broken, r"clock_pin_slews: only \d+ clock pins found")
 
 
 @case("clock_pin_count", "flow/clock_slew.tcl", "clock pins found")

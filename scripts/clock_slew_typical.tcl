@@ -41,7 +41,8 @@ foreach pin [all_registers -clock_pins] {
   set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
   lappend rows [list $slew [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
 }
-if {[llength $rows] < 17000} {
+# The floor of flow/clock_slew.tcl: below release 1.1's 18,429 register and macro clock pins.
+if {[llength $rows] < 18300} {
   error "only [llength $rows] clock pins found"
 }
 set rows [lsort -real -decreasing -index 0 $rows]

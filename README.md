@@ -28,7 +28,9 @@ at 8b45d74, signed off at 29c3be1), and the release runs at 4d26d37 measured the
 [runs/run25.rst](runs/run25.rst)). Both sign-offs ran again at 91fa1ec and at bc9ebe9, after bench
 changes, and measured the same. After the build machine was replaced, run 26 rebuilt the base from an
 empty build folder at 5bf10a6, and then the ECO revision on it; both gave every figure of runs 23 to 25
-again, in the stages and in sign-off ([runs/run26.rst](runs/run26.rst)).
+again, in the stages and in sign-off ([runs/run26.rst](runs/run26.rst)). Run 27 rebuilt both from an
+empty build folder again at e354a1c, with only the clock pin count guard's floor raised, and gave every
+figure of run 26 once more ([runs/run27.rst](runs/run27.rst)).
 
 | Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Measured by |
 |---|---|---|---|---|---|---|
@@ -93,17 +95,18 @@ Closed for release 1.1:
   release 1.0's (setup +0.287 and +0.143 ns at slow, hold +0.052 ns at fast in both).
 - Hand-off views of both revisions (`make handoff`) and the integration notes for release 1.1
   ([doc/integration.rst](doc/integration.rst)).
-- `make check_failures` on run 26's databases: 66 of 68 cases failed as they should. The two that did
-  not stay in as listed misses, and two added cases show the same checks failing on release 1.1
-  ([runs/check_failures.rst](runs/check_failures.rst)).
+- `make check_failures` on run 27's databases: 69 of 70 cases failed as they should. The one that did
+  not, `clock_pin_slew`, stays in as a listed miss, and an added case shows the same check failing on
+  release 1.1 ([runs/check_failures.rst](runs/check_failures.rst)). The clock pin count guard's floor
+  is 18,300 since run 27, below release 1.1's 18,429 clock pins, so 400 deleted registers now stop it.
 
 Open for release 1.1:
 
 - The RTL comparison. Sign-off 1.6d finds no partner for 54 transform registers that its RTL reading
   and the netlist hold under the same names, and fails the 332 registers they feed. It passes release
   1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run alone
-  three more times with 1.6d, the last at 15:24 on 23 December on run 26's synthesized netlist, and in
-  run 26's sign-offs of both revisions, it failed the same way.
+  four more times with 1.6d, the last at 20:14 on 23 December on run 27's synthesized netlist, and in
+  the sign-offs of both revisions in runs 26 and 27, it failed the same way.
   In each transform pass it leaves the netlist's operand 1 and the RTL's second multiplier operand
   register unpaired, two registers that hold the same value while the pass is idle
   ([runs/run24.rst](runs/run24.rst)). `signoff/pending` lists it as a 'tool:' row for
@@ -118,7 +121,7 @@ Open since release 1.0:
   rewrites the data a macro holds).
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
-  20 minutes aimed at, and 784 to 877 s on the one that replaced it. Global placement is its longest stage, at
+  20 minutes aimed at, and 784 to 1,060 s since. Global placement is its longest stage, at
   four threads and at eight alike.
 
 `signoff/pending` holds one row, `helvetios_rq*:rtl:registers`, whose reason starts with 'tool:'.
@@ -166,8 +169,8 @@ constraint, an illegal macro, an unconnected supply or a tie cell over its fanou
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
 a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on
 23 December, clean clones ran it with 17 checks passed in 812 s (5bf10a6, beside run 26's routing),
-877 s (a9d586f, alone) and 784 s (37d9de5, alone); on the earlier machine a clean clone of bc9ebe9 had
-taken 1,545 s.
+877 s (a9d586f, alone), 784 s (37d9de5, alone) and 1,060 s (e354a1c, beside run 27's routing); on the
+earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
 
@@ -208,8 +211,6 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
 - Utilization is 54.8%, inside the floorplan check's 3 points but near its edge, since the outline is
   fixed and release 1.1 added a matrix set and spare cells.
 - The constraint check passes a clock pin tied low only on the spare flops, by name.
-- The flow's clock pin count guard stops below 17,000 pins, a floor set for release 1.0, so release 1.1
-  could lose up to 1,429 of its 18,429 clock pins unseen by it.
 - The global-route estimate gives about 0.9 times sign-off's capacitance on long nets, so the ECO stage
   is left a few repairs (run 11, [runs/correlation.rst](runs/correlation.rst)).
 - The ECO stage estimates the nets it builds from their placement, a third of the extracted capacitance
