@@ -169,8 +169,8 @@ constraint, an illegal macro, an unconnected supply or a tie cell over its fanou
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
 a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on
 23 December, clean clones ran it with 17 checks passed in 812 s (5bf10a6, beside run 26's routing),
-877 s (a9d586f, alone), 784 s (37d9de5, alone) and 1,060 s (e354a1c, beside run 27's routing); on the
-earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
+877 s (a9d586f, alone), 784 s (37d9de5, alone), 1,060 s (e354a1c, beside run 27's routing) and
+1,029 s (ffc9e1f, alone); on the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
 
