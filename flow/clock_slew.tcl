@@ -4,6 +4,9 @@ set ::clock_pin_slew_limit 0.160
 
 # Slew at the slow corner of every register and macro clock pin, worst first: {slew pin net}.
 proc clock_pin_slews {} {
+  # In OpenROAD 26Q2 a slew read pin by pin after a change in the same session can be the one from before the change: a register moved 1 mm from its leaf buffer after the placement estimate read 46.8 ps through this list after the next estimate, and 189.9 ps once every delay had been invalidated and found again. So every delay is found again before the pins are read.
+  sta::delays_invalid
+  sta::find_delays
   set scene [list [sta::find_scene slow]]
   set rows {}
   foreach pin [all_registers -clock_pins] {

@@ -25,6 +25,9 @@ proc pin_slew {pin corner} {
 
 # Rows of slew, pin and driver for the SRAM inputs at the slow corner, worst first.
 proc sram_input_slews {} {
+  # Every delay is found again first, as for the clock pins (flow/clock_slew.tcl), since a slew read pin by pin after a change in the same session can be the one from before it.
+  sta::delays_invalid
+  sta::find_delays
   set rows {}
   foreach pin [sram_input_pins] {
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]

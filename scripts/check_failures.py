@@ -911,10 +911,10 @@ def clock_pin_count_1_1(work, folder):
     return delete_registers(work, folder, 1500)
 
 
-# In OpenROAD 26Q2 a register moved in the session after the placement estimate keeps its old clock pin
-# slew through the next estimate_parasitics -placement, so clock_pin_slew no longer fails. It stays as it
-# is. This case moves the register after the repair in one session, writes the database, and runs the
-# stage's check on it in a fresh session.
+# In OpenROAD 26Q2 a register moved in the session after the placement estimate kept its old clock pin
+# slew through the next estimate_parasitics -placement, and clock_pin_slew missed (runs 26 and 27) until
+# flow/clock_slew.tcl found every delay again before reading the pins. This case moves the register after
+# the repair in one session, writes the database, and runs the stage's check on it in a fresh session.
 @case("clock_pin_slew_saved", "flow/clock_slew.tcl, flow/global_route.tcl", "clock pin slew")
 def clock_pin_slew_saved(work, folder):
     (folder / "reports").mkdir()
