@@ -6,7 +6,7 @@ four-state reset, scan shift and IEEE 1180 scripts, the reciprocal proof, the ch
 stages, the pin step and guide check of the late I/O change, the hand-off check and the count that
 closes CI. Each of them must have been seen to fail on a bad input. ``scripts/check_failures.py`` makes
 one bad input for each check, runs the check on it and requires the failure. This note records one full
-run of it on release 1.0 and, at the end, one on release 1.1.
+run of it on release 1.0 and, at the end, the full runs on release 1.1.
 
 How the cases are made
 ----------------------
@@ -603,6 +603,26 @@ Run 27 (``runs/run27.rst``) rebuilt both revisions with the floor of the clock p
 the same floor of 17,000 and now has 18,300 too. On run 27's global route database it counted 18,429
 clock pins (worst 100.8 ps, none over 150 ps), and on a copy of it with 400 registers deleted it stopped
 with ``only 18029 clock pins found``, by hand and not as a case of ``make check_failures``.
+
+Full run on run 28
+------------------
+
+Three sessions by hand on run 27's clock tree database took the steps of ``clock_pin_slew`` up to the
+move and read the moved register's clock pin at the slow corner. Read on its own after the estimate it
+gave 189.9 ps. Read through ``clock_pin_slews``, which reads every clock pin, it gave 46.8 ps, its slew
+from before the move, and 46.8 ps again on its own after that. With ``sta::delays_invalid`` and
+``sta::find_delays`` before the list, it gave 189.9 ps and 8 pins over 160 ps. So the miss was in the
+check, which could read a stale slew after a change in its own session, and not in the case.
+``clock_pin_slews`` in ``flow/clock_slew.tcl``, and ``sram_input_slews`` in ``flow/sram_slew.tcl`` by
+the same reasoning, now find every delay again before reading (cc522bf). ``--only
+clock_pin_slew,clock_pin_slew_saved,clock_pin_count`` then failed all three as they should (307 s).
+
+Run 28 (``runs/run28.rst``) rebuilt the base from global route with that change, and every database came
+out identical to run 27's. ``make check_failures`` ran whole on its databases with the scripts of
+cc522bf, from 03:15 to 03:47 on 24 December (1,883 s, beside the ECO revision's build and the base's
+hand-off views): 70 of 70 cases failed as they should. ``clock_pin_slew`` stopped the global route
+stage's check with ``clock pins over 160.0 ps at the slow corner after repair`` (95 s). No case is a
+listed miss any more.
 
 Not shown
 ---------

@@ -433,6 +433,21 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run27
+   * - 28
+     - cc522bf, from run 27's clock tree, with the slew lists read after a full delay update
+     - 2,890 x 1,930
+     - sign-off of both revisions, SIGNOFF OPEN (rtl under the pending row); every database from global route on identical to run 27's
+     - 91,235
+     - 2.10
+     - -0.354
+     - -1.602
+     - +0.147
+     - -0.033 routed, +0.287 after the ECO rounds
+     - +0.287
+     - +0.052 (fast)
+     - none
+     - 0
+     - run28
 
 Notes that span several runs:
 
@@ -446,3 +461,4 @@ Notes that span several runs:
 - `Run 25, the late I/O change on the release 1.1 base <run25.rst>`__
 - `Run 26, both release 1.1 revisions rebuilt from an empty build folder <run26.rst>`__
 - `Run 27, both release 1.1 revisions rebuilt with the raised clock pin floor <run27.rst>`__
+- `Run 28, both release 1.1 revisions rebuilt with slews read after a full delay update <run28.rst>`__

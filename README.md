@@ -30,7 +30,9 @@ changes, and measured the same. After the build machine was replaced, run 26 reb
 empty build folder at 5bf10a6, and then the ECO revision on it; both gave every figure of runs 23 to 25
 again, in the stages and in sign-off ([runs/run26.rst](runs/run26.rst)). Run 27 rebuilt both from an
 empty build folder again at e354a1c, with only the clock pin count guard's floor raised, and gave every
-figure of run 26 once more ([runs/run27.rst](runs/run27.rst)).
+figure of run 26 once more ([runs/run27.rst](runs/run27.rst)). Run 28 rebuilt both from global route
+at cc522bf, with the flow's slew lists read after a full delay update; every database came out identical
+to run 27's, with the same sign-off figures ([runs/run28.rst](runs/run28.rst)).
 
 | Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Measured by |
 |---|---|---|---|---|---|---|
@@ -95,9 +97,10 @@ Closed for release 1.1:
   release 1.0's (setup +0.287 and +0.143 ns at slow, hold +0.052 ns at fast in both).
 - Hand-off views of both revisions (`make handoff`) and the integration notes for release 1.1
   ([doc/integration.rst](doc/integration.rst)).
-- `make check_failures` on run 27's databases: 69 of 70 cases failed as they should. The one that did
-  not, `clock_pin_slew`, stays in as a listed miss, and an added case shows the same check failing on
-  release 1.1 ([runs/check_failures.rst](runs/check_failures.rst)). The clock pin count guard's floor
+- `make check_failures` on run 28's databases: 70 of 70 cases failed as they should
+  ([runs/check_failures.rst](runs/check_failures.rst)). `clock_pin_slew`, a miss in runs 26 and 27,
+  showed that a slew read pin by pin after a change in the same session could be stale, so the clock
+  pin and SRAM input slew lists now find every delay again first. The clock pin count guard's floor
   is 18,300 since run 27, below release 1.1's 18,429 clock pins, so 400 deleted registers now stop it.
 
 Open for release 1.1:
@@ -105,8 +108,8 @@ Open for release 1.1:
 - The RTL comparison. Sign-off 1.6d finds no partner for 54 transform registers that its RTL reading
   and the netlist hold under the same names, and fails the 332 registers they feed. It passes release
   1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run alone
-  four more times with 1.6d, the last at 20:14 on 23 December on run 27's synthesized netlist, and in
-  the sign-offs of both revisions in runs 26 and 27, it failed the same way.
+  five more times with 1.6d, the last at 00:47 on 24 December on run 27's synthesized netlist, and in
+  the sign-offs of both revisions in runs 26 to 28, it failed the same way.
   In each transform pass it leaves the netlist's operand 1 and the RTL's second multiplier operand
   register unpaired, two registers that hold the same value while the pass is idle
   ([runs/run24.rst](runs/run24.rst)). `signoff/pending` lists it as a 'tool:' row for
@@ -169,8 +172,9 @@ constraint, an illegal macro, an unconnected supply or a tie cell over its fanou
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
 a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on
 23 December, clean clones ran it with 17 checks passed in 812 s (5bf10a6, beside run 26's routing),
-877 s (a9d586f, alone), 784 s (37d9de5, alone), 1,060 s (e354a1c, beside run 27's routing) and
-1,029 s (ffc9e1f, alone); on the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
+877 s (a9d586f, alone), 784 s (37d9de5, alone), 1,060 s (e354a1c, beside run 27's routing),
+1,029 s (ffc9e1f, alone) and 931 s (cc522bf, beside run 28's routing); on the earlier machine a clean
+clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
 
@@ -215,6 +219,9 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
   is left a few repairs (run 11, [runs/correlation.rst](runs/correlation.rst)).
 - The ECO stage estimates the nets it builds from their placement, a third of the extracted capacitance
   on nets that detour round the macros.
+- Only the clock pin and SRAM input slew lists find every delay again before reading pins one by one.
+  The flow's other such reads, the clock arrivals of the corner report among them, have no such update
+  and no case that changes a cell just before them.
 - Clock pin slew is repaired at global routing against 160 ps at slow, which bounds sign-off's 150 ps at
   typical only through the ratio of the corners ([runs/clock_pin_slew.rst](runs/clock_pin_slew.rst)).
 - The floorplan check's utilization rule judges a placed database, so `make signoff` runs it on the
