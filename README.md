@@ -124,7 +124,7 @@ Open since release 1.0:
   rewrites the data a macro holds).
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
-  20 minutes aimed at, and 784 to 1,060 s since. Global placement is its longest stage, at
+  20 minutes aimed at, and 784 to 1,189 s since. Global placement is its longest stage, at
   four threads and at eight alike.
 
 `signoff/pending` holds one row, `helvetios_rq*:rtl:registers`, whose reason starts with 'tool:'.
@@ -173,8 +173,8 @@ constraint, an illegal macro, an unconnected supply or a tie cell over its fanou
 a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on
 23 December, clean clones ran it with 17 checks passed in 812 s (5bf10a6, beside run 26's routing),
 877 s (a9d586f, alone), 784 s (37d9de5, alone), 1,060 s (e354a1c, beside run 27's routing),
-1,029 s (ffc9e1f, alone) and 931 s (cc522bf, beside run 28's routing); on the earlier machine a clean
-clone of bc9ebe9 had taken 1,545 s.
+1,029 s (ffc9e1f, alone), 931 s (cc522bf, beside run 28's routing) and 1,189 s (2e9cd39, alone); on
+the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
 
