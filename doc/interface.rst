@@ -235,8 +235,10 @@ Reserved bits are ignored. A picture header that arrives early is counted once a
 picture. A set cut short by an error or by an early picture header is discarded, and the matrices stay
 as they were before it. While input is dropped, only a malformed picture header is counted. A macroblock cut short by
 an error is completed with zero input levels, so it is requantized with its drift and written back as
-any other macroblock, and a header group cut short is not sent. The block also drops input while ``CONTROL.enable`` is 0 and after a core reset,
-each time up to the next picture header. Dropped words are accepted and discarded.
+any other macroblock, and a header group cut short (a picture header with its set and address words, or a
+macroblock header with its vector words) is not sent. The block also drops input while ``CONTROL.enable``
+is 0 and after a core reset, each time up to the next picture header. While ``CONTROL.enable`` is 0
+nothing is counted. Dropped words are accepted and discarded.
 
 Vectors and prediction
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -389,11 +391,12 @@ The ring carries frames of four bytes, on four cycles of ``ring_clk`` in a row w
 
 Every node forwards every byte one ``ring_clk`` cycle later. A node whose ``ring_node`` equals the
 frame's node answers a request: a read turns into a read response with the register's value in
-bytes 2 and 3, and a write turns into a write acknowledge once the node has taken it. A write that
+bytes 2 and 3, and a write turns into a write acknowledge with bytes 1 to 3 unchanged once the node has
+taken it. A write that
 arrives while the node still passes an earlier write to the core is forwarded unchanged, so the
-controller sees no acknowledge and sends it again. Responses and frames for other nodes pass unchanged,
-and so does a frame cut short. The controller waits for a frame's answer before it sends the next
-frame to the same node.
+controller sees no acknowledge and sends it again. Responses and frames for other nodes pass unchanged.
+A request to this node that is cut short leaves with byte 0 turned into its answer's command and is not
+carried out. The controller waits for a frame's answer before it sends the next frame to the same node.
 
 Registers
 ~~~~~~~~~
@@ -413,7 +416,7 @@ Registers are 16 bits wide. Writes reach the core within 12 ``ring_clk`` cycles 
      - read, write
      - 0
      - bit 0 enable. While 0 the block drops input and issues no AXI request. Processing starts at the
-       first picture header after it is set.
+       first picture header after it is set. Bits 15 to 1 read as 0 and are ignored on write.
    * - ``0x004``
      - ``OUT_OF_WINDOW``
      - read, write clears
@@ -448,8 +451,11 @@ Where requests meet
    * - Requests
      - Outcome
    * - a ring write and the core's use of the same register
-     - clearing ``CONTROL.enable`` takes effect at once, from the word at the head of the input, and
-       setting it takes effect at the next picture header
+     - clearing ``CONTROL.enable`` acts from the oldest word that the parser has not taken, so the cut
+       can fall up to three accepted words early, and a header group that it leaves incomplete is not
+       sent. A macroblock whose level words it cuts is completed with zero levels, as for an error, and
+       written back once ``enable`` is set again, since no AXI request is issued while it is 0. Setting
+       ``enable`` takes effect at the next picture header.
    * - a matrix set while macroblocks of the picture before are still in the pipeline
      - those macroblocks finish with their own set. The new set goes into the other set, and its words
        wait at the input while that set is still read for a macroblock of an earlier picture.
@@ -479,8 +485,8 @@ Where requests meet
      - the read goes first and the fill write waits. A fill never writes a slot that the current
        macroblock reads, so the data seen does not depend on the order.
    * - the coefficient buffer's write and read slots
-     - writes and reads take alternate cycles and never meet. A macroblock is read only after its 192
-       words are written, and the input waits while the half it would write is still being read.
+     - writes and reads take alternate cycles and never meet. A block is read once its 32 words are
+       written, and the input waits while the half it would write is still being read.
    * - write-back and window fill on AXI
      - they use separate channels, and their order within a picture is free because a picture never
        reads what it writes. The first read of a picture waits for every write response of the picture
@@ -508,5 +514,8 @@ Resets
      - Each reset passes through a two-stage synchronizer in each domain that it clears, for its
        assertion as well as its release, so it takes effect at the second clock edge after the pin
        changes. ``rst_n`` must stay low for at least three ``ring_clk`` cycles and ``ring_rst_n`` for
-       three ``ring_clk`` cycles. A transfer is accepted from the first cycle after the release reaches
-       the port's logic.
+       three ``ring_clk`` cycles. Counting the first clock edge after a release as edge 1, the input
+       link raises ``in_ready`` at ``clk`` edge 3 after ``rst_n`` rises, so the first word moves at edge
+       4. The ring node takes its first byte at ``ring_clk`` edge 3 after ``ring_rst_n`` rises and drops
+       the bytes before it. After ``rst_n`` rises it answers a request whose byte 0 arrives at
+       ``ring_clk`` edge 3 or later, and earlier frames pass unanswered.

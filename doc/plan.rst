@@ -163,7 +163,9 @@ shared resource.
 
 Picture starts cost more. The window of the first row is fetched before its first macroblock, and the
 first compensation of a picture waits for the previous picture's write responses. Throughput is therefore
-measured from the first to the last macroblock of a picture on the output link, row starts included.
+measured from the first to the last macroblock of a picture on the output link, at each macroblock's first
+level word, row starts included. The budget holds for AXI reads whose first beat comes up to 30 cycles
+after the AR handshake and for write responses up to 10 cycles after the last W beat.
 At the right edge the free slots take the next row's first columns, so a row start costs no stall.
 
 Coefficient-buffer read to output port
@@ -266,7 +268,7 @@ forwarding frames and answers none for this node until the reset ends. Both edge
 domain two clock edges late, so no register or partner that stays live sees a reset edge between clock
 edges.
 
-Clock gates sit on the transform stores, the window read registers and the configuration registers, with
+Clock gates sit on the transform stores and the configuration registers, with
 ``scan_en`` as their test enable. Full scan uses eight chains, stitched by placement: seven hold the core's
 registers and one the ring's, so no chain crosses a domain, and no chain ends on the first stage of a
 synchronizer. ``scan_mode`` bypasses the reset synchronizers. In the ``shift`` mode both clocks run at 40 ns.
@@ -473,7 +475,7 @@ Transform arithmetic
 Both transforms are row-column with the even and odd halves of the butterfly, 32 products a
 one-dimensional pass, and 15-bit cosine constants ``round(2^15 cos(n pi / 16) / 2)`` (11585, 16069,
 15137, 13623, 9102, 6270, 3196). Each group of four products gets a bias of ``2^(s - 1)`` and is shifted
-right by ``s``. The forward DCT takes rows first with ``s`` = 9, which keeps 6 fraction bits in its
+right by ``s``. In the inverse DCT the even and odd groups of an output share one bias. The forward DCT takes rows first with ``s`` = 9, which keeps 6 fraction bits in its
 16-bit intermediate, and columns second with ``s`` = 21, saturated to -2048 to 2047. The inverse DCT
 takes columns first with ``s`` = 11, keeping 4 fraction bits in 18 bits, and rows second with ``s`` = 19,
 saturated to -256 to 255 in the model and to -128 to 127 at the write-back. The intermediates cannot
