@@ -67,6 +67,7 @@ class Case:
         self.ring_resets = []                         # input indices
         self.control_writes = []                      # input index, CONTROL value
         self.stalls = []                              # output index, delay, cycles of out_ready low
+        self.memory_timing = None                     # read latency, write response, in cycles
 
     # MEMORY
 
@@ -335,7 +336,10 @@ def limit_macroblock(side, inside, field_motion=None):
 def case_workload():
     case = Case("workload", 101, "I, P and B frame pictures, 22 x 2 macroblocks each, frame and field "
                 "motion, field DCT, bidirectional macroblocks, vectors spread over the window, row starts, "
-                "sustained rate")
+                "then a bidirectional B frame picture, 22 x 6, mostly field motion, whole and half-sample "
+                "vectors over the window, whose four inner rows give the sustained rate at a read latency "
+                "of 30 cycles and a write response of 10")
+    case.memory_timing = (30, 10)
     intra_frame = 0x010000
     predicted_frame = 0x018000
     case.stale_frame(intra_frame, 22, 2)
@@ -356,6 +360,16 @@ def case_workload():
     bidirectional = Profile(directions=(0.15, 0.15, 0.7), intra=0.04, field_motion=0.4, spread=True)
     case.picture(PICTURE_B, STRUCTURE_FRAME, 22, 2, (0x028000, intra_frame, predicted_frame),
                  bidirectional)
+
+    # SUSTAINED RATE
+    # Rows 1 to 4 fill full-height windows in both directions. Vectors stay inside the window, so that
+    # every macroblock is predicted from both.
+    forward_frame = 0x030000
+    backward_frame = 0x040000
+    case.reference_frame(forward_frame, 22, 6)
+    case.reference_frame(backward_frame, 22, 6)
+    sustained = Profile(directions=(0.0, 0.0, 1.0), intra=0.0, field_motion=0.85, outside=0.0, spread=True)
+    case.picture(PICTURE_B, STRUCTURE_FRAME, 22, 6, (0x028000, forward_frame, backward_frame), sustained)
     return case
 
 
@@ -815,7 +829,9 @@ def case_format_error():
                 "headers, a macroblock cut short in its level words and a picture without macroblocks, each "
                 "followed by recovery at the next picture header, for held-back write responses, then matrix "
                 "sets cut short, out of order, doubled and outside a set, a macroblock cut short in its vector "
-                "words by a picture with a set into the other set, and CONTROL.enable cleared at set word 40")
+                "words by a picture with a set into the other set, CONTROL.enable cleared at set word 40, then a "
+                "malformed picture header in place of an address word, a set word, a macroblock header, a "
+                "vector word and a level word, each counted once")
     rng = case.random
     case.reference_frame(0x110000, 6, 1)
     case.stale_frame(0x111000, 6, 1)
@@ -884,7 +900,38 @@ def case_format_error():
     case.word(level_word(3, -3))
     case.picture(PICTURE_P, STRUCTURE_FRAME, 10, 2, (0x126000, 0x120000, 0x128000), Profile())
     matrix_set_errors(case)
+    malformed_header_places(case)
     return case
+
+
+# A malformed picture header in place of each word that the parser can expect inside a picture. It is
+# counted once, and the input is dropped up to the next picture, which is complete.
+MALFORMED_HEADER_PLACES = [
+    (2, False),                                   # address word 1
+    (1 + 20, True),                               # set word 20
+    (4, False),                                   # macroblock header
+    (4 + 3, False),                               # vector word backward 0
+    (4 + 5 + 100, False),                         # level word 100
+]
+
+
+def malformed_header_places(case):
+    rng = case.random
+    profile = Profile(intra=0.3)
+    malformed = picture_word(PictureHeader(0, STRUCTURE_FRAME, 0, 0, 1, 1))
+    reference = 0x150000
+    case.reference_frame(reference, 1, 1)
+    error = 0x151000
+    for offset, with_set in MALFORMED_HEADER_PLACES:
+        case.stale_frame(error, 1, 1)
+        case.stale_frame(error + 0x1000, 1, 1)
+        first = len(case.words)
+        case.picture(PICTURE_P, STRUCTURE_FRAME, 1, 1, (error, reference, 0x15F000), profile,
+                     matrices=random_matrices(rng) if with_set else None)
+        case.words[first + offset] = (case.words[first + offset][0], malformed)
+        del case.words[first + offset + 1:]
+        case.picture(PICTURE_P, STRUCTURE_FRAME, 1, 1, (error + 0x1000, reference, 0x15F000), profile)
+        error += 0x2000
 
 
 def matrix_set_errors(case):
@@ -1050,6 +1097,8 @@ def write_case(case, folder):
     if case.stalls:
         write_list(folder / "stalls.hex",
                    [(index << 16) | (delay << 8) | cycles for index, delay, cycles in case.stalls], 12)
+    if case.memory_timing:
+        write_lines(folder / "memory_timing.hex", case.memory_timing, 8)
     write_lines(folder / "counts.hex", counts, 4)
     write_list(folder / "faults.hex", [(kind << 28) | beat for kind, beat in case.faults], 8)
     return len(case.words), len(output), len(written), counts
@@ -1111,6 +1160,12 @@ Each case is a folder named after its bench run (``+test=NAME``). The files are 
      - output stalls as ``{{index[31:0], delay[7:0], cycles[7:0]}}``; ``out_ready`` is held low for that
        many cycles, starting the delay in cycles after the output word at the index is taken. Stalls are
        taken in the listed order, and the run fails when one has not held ``out_ready`` low by its end
+   * - ``memory_timing.hex``
+     - the memory's read latency and write response in cycles. The read latency runs from the AR
+       handshake to the handshake of the first R beat, and the write response from the handshake of the
+       last W beat, or of AW when that comes later, to the B handshake, with ``axi_rready`` and
+       ``axi_bready`` high. Without the file both are 21 cycles. A run with ``+seed`` gives the memory
+       random timing, so it fails on this file
 
 A case in parts has a core reset at the end of every part but the last. Each part is modelled on its
 own from a reset, and the output of a part that a reset cuts is compared as far as it arrives. The

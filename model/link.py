@@ -87,9 +87,13 @@ class LinkParser:
             self.format_errors += 1
             self.drop()
 
-            # An early picture header is counted, then taken as the next picture.
+            # An early picture header is counted, then taken as the next picture. A malformed one has
+            # been counted already, so its own fault only drops the input.
             if isinstance(error, EarlyPictureHeader):
-                self.push(in_scale, word)
+                try:
+                    self.accept(in_scale, word)
+                except FormatError:
+                    self.drop()
 
     # A macroblock cut short in its level words keeps zero levels for the rest, because its header
     # and vectors have already gone out.

@@ -65,7 +65,8 @@ module axi_memory_model (
   // MODES
   bit ready_drops;                  // single and long drops on AR, AW and W
   bit reorder;                      // bursts out of order and interleaved
-  int latency;                      // fixed latency when not reordering
+  int read_latency;                 // AR handshake to the first R beat, when not reordering
+  int write_response;               // last W beat to the B handshake, when not reordering
   int write_response_delay;         // cycles added to every write response
   bit trace;                        // print every burst
 
@@ -115,7 +116,8 @@ module axi_memory_model (
     fault_count = 0;
     ready_drops = 1'b0;
     reorder = 1'b0;
-    latency = 20;
+    read_latency = 21;
+    write_response = 21;
     if (!$value$plusargs("write_response_delay=%d", write_response_delay)) write_response_delay = 0;
     trace = $test$plusargs("axi_trace");
     read_current = -1;
@@ -305,9 +307,11 @@ module axi_memory_model (
     return $urandom_range(4) != 0;
   endfunction
 
-  function automatic longint due_time();
+  // A beat or response goes on the bus at the edge where it is due and is taken at the next one, so
+  // fixed timing makes it due one cycle before the figure.
+  function automatic longint due_time(input int fixed_cycles);
     if (reorder) return cycle + longint'($urandom_range(40, 2));
-    return cycle + longint'(latency);
+    return cycle + longint'(fixed_cycles) - 1;
   endfunction
 
   // Bursts are INCR of 16-byte beats, at most 24 beats, within one 4 KB page and the memory.
@@ -431,7 +435,7 @@ module axi_memory_model (
           read_left[id] = int'(axi_arlen) + 1;
           read_length[id] = int'(axi_arlen) + 1;
           read_error[id] = fault_in(FAULT_READ, 32'(axi_araddr[31:4]), int'(axi_arlen) + 1);
-          read_due[id] = due_time();
+          read_due[id] = due_time(read_latency);
           read_order.push_back(id);
           if (read_error[id]) read_faults++;
         end
@@ -526,7 +530,7 @@ module axi_memory_model (
 
           response.id = write_addresses[0].id;
           response.response = write_addresses[0].error ? SLVERR : OKAY;
-          response.due = due_time() + longint'(write_response_delay);
+          response.due = due_time(write_response) + longint'(write_response_delay);
           responses.push_back(response);
           void'(write_addresses.pop_front());
         end

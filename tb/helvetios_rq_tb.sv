@@ -19,6 +19,7 @@ module helvetios_rq_tb;
   localparam int MARKS_PER_RESET = 6;
   localparam logic [31:0] NO_MARK = 32'hffffffff;
   localparam int SETTLE_CYCLES = 8;         // input stopped to the core reset
+  localparam int LONGEST_MEMORY_TIMING = 1000;
 
   // REGISTER ADDRESSES
   localparam logic [11:0] CONTROL = 12'h000;
@@ -99,6 +100,7 @@ module helvetios_rq_tb;
   logic [31:0] ring_writes [0:RING_WRITES];   // entry 0 is the count
   logic [31:0] ring_writes_second [0:RING_WRITES];
   logic [15:0] expected_counts [0:3];
+  logic [31:0] memory_timing [0:1];         // read latency, write response
   logic [31:0] marks [0:CORE_RESETS * MARKS_PER_RESET];   // entry 0 is the count
   int core_resets;
   bit two_parts;
@@ -437,6 +439,23 @@ module helvetios_rq_tb;
     for (int i = 0; i < 4; i++) expected_counts[i] = '0;
     if (!exists({folder, "counts.hex"})) report({"cannot open ", folder, "counts.hex"});
     else $readmemh({folder, "counts.hex"}, expected_counts);
+
+    // A run with +seed reorders bursts at random times, so it cannot keep the case's fixed timing.
+    if (exists({folder, "memory_timing.hex"})) begin
+      memory_timing[0] = '0;
+      memory_timing[1] = '0;
+      $readmemh({folder, "memory_timing.hex"}, memory_timing);
+      if (seeded) begin
+        report("memory_timing.hex asks for fixed memory timing, which +seed replaces with random timing");
+      end else if (memory_timing[0] < 1 || memory_timing[0] > LONGEST_MEMORY_TIMING || memory_timing[1] < 1
+                   || memory_timing[1] > LONGEST_MEMORY_TIMING) begin
+        report($sformatf("memory_timing.hex holds %0d and %0d cycles, not 1 to %0d each", memory_timing[0],
+                         memory_timing[1], LONGEST_MEMORY_TIMING));
+      end else begin
+        axi_memory.read_latency = int'(memory_timing[0]);
+        axi_memory.write_response = int'(memory_timing[1]);
+      end
+    end
 
     if (!exists({folder, "expected.hex"})) report({"cannot open ", folder, "expected.hex"});
     else axi_memory.allow_writes({folder, "expected.hex"});
@@ -829,6 +848,10 @@ module helvetios_rq_tb;
     $display("run %s, seed %0d, %0d input words, %0d output words, %0d ring writes", test, seeded ? seed : 0,
              link_driver.count, link_monitor.count, ring_writes[0]);
     if (two_parts) $display("%0d parts, %0d core resets", core_resets + 1, core_resets);
+    if (!seeded) begin
+      $display("memory read latency %0d cycles, write response %0d cycles", axi_memory.read_latency,
+               axi_memory.write_response);
+    end
 
     // PATTERNS
     link_driver.gaps = seeded;
@@ -894,9 +917,21 @@ module helvetios_rq_tb;
         else $display("FIGURE mb_cycles_%s %0d", names[type_index], figure);
         if (figure > largest) largest = figure;
       end
+
+      // INNER ROWS
+      if (link_monitor.inner_span < 0) begin
+        report("no picture with inner rows, no sustained throughput figure");
+      end else begin
+        $display("inner rows 1 to %0d of picture %0d, %0d x %0d macroblocks, %0d.%0d cycles a macroblock",
+                 link_monitor.inner_rows - 2, link_monitor.inner_picture, link_monitor.inner_width,
+                 link_monitor.inner_rows, link_monitor.inner_tenths / 10, link_monitor.inner_tenths % 10);
+        $display("FIGURE mb_cycles_inner %0d", link_monitor.inner_span);
+      end
+      if (link_monitor.inner_span > largest) largest = link_monitor.inner_span;
       $display("FIGURE mb_cycles %0d", largest);
+      macroblock_cycles = largest;
     end
-    if (test == "alternate_scan" && macroblock_cycles > MACROBLOCK_BUDGET) begin
+    if ((test == "alternate_scan" || test == "workload") && macroblock_cycles > MACROBLOCK_BUDGET) begin
       report($sformatf("%0d cycles a macroblock, more than %0d", macroblock_cycles, MACROBLOCK_BUDGET));
     end
 

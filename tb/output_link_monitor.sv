@@ -14,6 +14,7 @@ module output_link_monitor (
   localparam logic [2:0] KIND_LEVEL = 3'b000;
   localparam logic [2:0] KIND_MACROBLOCK = 3'b001;
   localparam logic [2:0] KIND_PICTURE = 3'b100;
+  localparam logic [1:0] STRUCTURE_FRAME = 2'd3;
 
   // READY PATTERNS
   localparam int READY_HIGH = 0;
@@ -52,6 +53,17 @@ module output_link_monitor (
   longint type_span [4];
   longint type_intervals [4];
 
+  // THROUGHPUT OF INNER ROWS
+  int pictures;
+  int picture_width;
+  int picture_rows;
+  longint inner_first_cycle;
+  longint inner_span;               // cycles a macroblock of the worst picture, rounded up
+  longint inner_tenths;             // the same in tenths of a cycle
+  int inner_picture;
+  int inner_width;
+  int inner_rows;
+
   int errors;
   string first_error;
   realtime first_error_time;
@@ -82,6 +94,15 @@ module output_link_monitor (
       type_span[i] = 0;
       type_intervals[i] = 0;
     end
+    pictures = 0;
+    picture_width = 0;
+    picture_rows = 0;
+    inner_first_cycle = 0;
+    inner_span = -1;
+    inner_tenths = -1;
+    inner_picture = 0;
+    inner_width = 0;
+    inner_rows = 0;
     errors = 0;
     first_error = "";
     first_error_time = 0.0;
@@ -189,6 +210,22 @@ module output_link_monitor (
     type_intervals[picture_type] += longint'(picture_macroblocks) - 1;
   endfunction
 
+  // Rows 1 to rows - 2 of a picture fetch full-height windows, so they give the sustained figure. It
+  // runs from the first level word of row 1 to that of the last row.
+  function automatic void close_inner_rows();
+    longint span;
+    longint count;
+
+    span = cycle - inner_first_cycle;
+    count = longint'(picture_width) * longint'(picture_rows - 2);
+    if ((10 * span + count - 1) / count <= inner_tenths) return;
+    inner_span = (span + count - 1) / count;
+    inner_tenths = (10 * span + count - 1) / count;
+    inner_picture = pictures;
+    inner_width = picture_width;
+    inner_rows = picture_rows;
+  endfunction
+
   function automatic bit next_ready();
     if (stall > 0) begin
       stall--;
@@ -242,7 +279,11 @@ module output_link_monitor (
 
       if (out_data[31:29] == KIND_PICTURE) begin
         close_picture();
+        pictures++;
         picture_type = int'(out_data[28:27]);
+        picture_width = int'(out_data[20:14]);
+        picture_rows = int'(out_data[13:7]);
+        if (out_data[26:25] != STRUCTURE_FRAME) picture_rows = picture_rows / 2;
         picture_macroblocks = 0;
       end else if (out_data[31:29] == KIND_MACROBLOCK) begin
         level_awaited = 1'b1;
@@ -252,6 +293,8 @@ module output_link_monitor (
         macroblocks++;
         if (picture_macroblocks == 0) picture_first_cycle = cycle;
         picture_last_cycle = cycle;
+        if (picture_rows >= 3 && picture_macroblocks == picture_width) inner_first_cycle = cycle;
+        if (picture_rows >= 3 && picture_macroblocks == picture_width * (picture_rows - 1)) close_inner_rows();
         picture_macroblocks++;
         level_awaited = 1'b0;
       end
