@@ -29,9 +29,9 @@ First review
    * - A field picture may use either reference field, and one field of the window needs 7,680 bytes
        against 4,096 in one macro.
      - high
-     - Frame pictures are compensated in the full window. In field pictures each parity macro holds one
-       reference field of 24 field lines, so vectors reach 4 field lines, and those beyond read zero and
-       are counted.
+     - Frame pictures are compensated in the full window. In field pictures the luma macros hold 24
+       lines of each reference field, so vectors reach 4 field lines, and those beyond read zero and are
+       counted.
      - bench run ``field_picture`` (vectors inside and beyond 4 field lines, data and count checked)
    * - A core reset after 6 of 16 W beats and 18 of 48 R beats leaves the interconnect and the parser out
        of step.
@@ -197,12 +197,14 @@ Third review
        400 fails the locked goal ``bench_mb_cycles``. The run's height is no longer given (release 1.0
        used 3 rows), and a picture of one row measures no row start.
      - medium
-     - The new ``workload`` (I, P and B pictures of 22 x 2 macroblocks, so that every picture has a row
-       start) ran on the release 1.0 RTL before the change and on the release 1.1 RTL, at 388 cycles a
-       macroblock for each type on both, so the write stream needs no split. The write acceptance is not
-       printed, since the cycles a macroblock are what the goal judges.
-     - bench runs ``workload`` (cycles a B macroblock at 400 or less, write acceptance printed) and
-       ``alternate_scan``
+     - ``workload`` has I, P and B pictures of 22 x 2 macroblocks, where every window fetch is clipped,
+       and a 22 x 6 B picture of bidirectional macroblocks, mostly with field motion, at 30 cycles of read
+       latency. The luma macros split every line by halves (macro ``p xor h``), so a beat's two halves go
+       to both macros in one cycle when neither is read, and no motion type reads one luma macro for long
+       enough to hold the single write stream. The write acceptance is not printed, since the cycles a
+       macroblock are what the goal judges.
+     - bench runs ``workload`` (inner rows of the tall B picture and each picture type at 400 cycles
+       a macroblock or less) and ``alternate_scan``
    * - No run sends a set cut short by an early picture header, a level word or an address word, two sets
        after one header, a set word out of order, ``CONTROL.enable`` cleared inside a set, or a reset
        during a set, although the requirements ask for each reset alone in mid-traffic and an access in

@@ -215,8 +215,8 @@ Memories
      - Organization
    * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 4
-     - luma, even and odd lines, forward and backward window
-     - 10 column slots of 16 samples x 24 lines, 480 words
+     - luma, forward and backward window, two macros a window
+     - 10 column slots of 48 lines x one 8-sample half of each line, 480 words
    * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 2
      - chroma, forward and backward window
@@ -243,14 +243,22 @@ Windows and picture structures
 
 A window spans 144 samples (``16 x - 64`` to ``16 x + 79``) and 48 lines (``16 y - 16`` to ``16 y + 31``)
 around the macroblock at (x, y). Nine slots are in use and the tenth is being filled. One window column is
-one burst for each macro and field, because the error frame stores 16-sample columns field by field.
-Bursts are clipped to the picture and split at 4 KB boundaries. Each slot carries the column and the
-macroblock row that it was fetched for, and a valid bit for each macro.
+one burst for each field of luma and of chroma, because the error frame stores 16-sample columns field
+by field. Bursts are clipped to the picture and split at 4 KB boundaries. Each slot carries the column and
+the macroblock row that it was fetched for, and a valid bit for each field of luma and for chroma.
+
+The two luma macros of a window share every line. The 8-sample half ``h`` of a line of parity ``p`` lies
+in macro ``p xor h``, at the line's address with ``p`` as its low bit. A fill write of a luma beat then
+goes to both macros in one cycle when neither is read, and the four reads of a row (two halves of two
+lines) alternate between the macros whatever the motion type, so a write always finds a free macro
+within a cycle. With one macro for each parity, field motion read one macro in four cycles of six, and
+the fill's single write register fell behind on B pictures. A chroma beat (Cb and Cr of one line) is
+written to its macro a half at a time, the reads going first.
 
 Frame pictures, with frame and field motion and with frame and field DCT, are compensated within the
-full window. Field pictures cannot be, because one reference field of 48 field lines by 160 samples
-needs 7,680 bytes and a 512x64 holds 4,096. In a field picture each parity macro holds one reference
-field of 24 field lines, so vectors reach 4 field lines up or down, and those beyond read zero and are
+full window. Field pictures cannot be, because two reference fields of 48 field lines by 160 samples
+need 15,360 bytes and the two luma macros of a window hold 8,192. In a field picture the luma macros hold 24 lines of each
+reference field, so vectors reach 4 field lines up or down, and those beyond read zero and are
 counted. Dual-prime prediction is not accepted. Both limits are stated in the README.
 
 Clocks, resets and test
@@ -319,9 +327,14 @@ Throughput on B pictures
 ------------------------
 
 A B picture fills two windows, 144 read beats a macroblock against 72 for a P picture, and computes
-two predictions. The ``workload`` run is a sequence of an I, a P and a B frame picture, 22 macroblocks
-wide, with frame and field motion, bidirectional macroblocks and vectors spread over the window, and it
-prints the cycles a macroblock of each picture type. ``FIGURE mb_cycles`` is the largest of the three.
+two predictions. The ``workload`` run is a sequence of an I, a P and a B frame picture of 22 x 2
+macroblocks, with frame and field motion, bidirectional macroblocks and vectors spread over the window,
+and then a B frame picture of 22 x 6 whose macroblocks are all bidirectional, mostly with field motion,
+with whole and half-sample vectors over the window. Its memory answers reads 30 cycles after the AR
+handshake and writes 10 cycles after the last W beat. Only rows 1 to 4 of the tall picture fetch
+full-height windows, as nearly every row of a 576i or 1080i picture does, so they give the sustained
+figure. The run prints the cycles a macroblock of each picture type and of those inner rows, and
+``FIGURE mb_cycles`` is the largest.
 
 Spare cells
 -----------
@@ -415,8 +428,8 @@ of 0.68 mm2 of cells and gave 89.6% utilization (see runs/).
   the columns. The first row sits at the north edge facing south (R0), the second is mirrored (MX) to
   face it across a 160 um band, which holds the read capture registers, the alignment shifters and the
   half-sample filters. Each lane's luma macros face each other in an outer column, and the two chroma
-  macros share the middle one. Every window macro has its pins in the band, so neither the write data,
-  which goes to all six, nor the chroma read data has to cross the stack. The stack is 2,433 um wide and
+  macros share the middle one. Every window macro has its pins in the band, so neither the write words,
+  which go to all six, nor the chroma read data has to cross the stack. The stack is 2,433 um wide and
   543 um tall. Runs 11 to 13 had three rows of two, the third back to back with the second and facing
   the logic below. Its write and read data went round the east end of the stack through the band's
   east mouth, at about three times their Steiner length, and that mouth was where global routing

@@ -180,7 +180,8 @@ module level_input
   assign write_turn = !write_slot;
 
   // A wrong word ends the picture. An early picture header is counted, left in the queue and then
-  // taken as the next picture from the drop state.
+  // taken as the next picture from the drop state. A malformed one is popped at once, since the drop
+  // state would count it again.
   always_comb begin
     pop = 1'b0;
     format_error = 1'b0;
@@ -205,7 +206,7 @@ module level_input
             pop = passthrough_free;
             take_address = passthrough_free;
           end else begin
-            pop = kind != KIND_PICTURE;
+            pop = kind != KIND_PICTURE || !picture_ok;
             format_error = 1'b1;
             abandon = 1'b1;
           end
@@ -215,7 +216,7 @@ module level_input
             pop = passthrough_free && !macroblock_valid;
             take_macroblock = passthrough_free && !macroblock_valid;
           end else begin
-            pop = kind != KIND_PICTURE;
+            pop = kind != KIND_PICTURE || !picture_ok;
             format_error = 1'b1;
             abandon = 1'b1;
           end
@@ -225,7 +226,7 @@ module level_input
             pop = passthrough_free;
             take_vector = passthrough_free;
           end else begin
-            pop = kind != KIND_PICTURE;
+            pop = kind != KIND_PICTURE || !picture_ok;
             format_error = 1'b1;
             abandon = 1'b1;
           end
@@ -235,7 +236,7 @@ module level_input
             pop = write_turn && !pad_active && !buffer_full[write_half];
             take_level = write_turn && !pad_active && !buffer_full[write_half];
           end else begin
-            pop = kind != KIND_PICTURE;
+            pop = kind != KIND_PICTURE || !picture_ok;
             format_error = 1'b1;
             abandon = 1'b1;
           end

@@ -17,12 +17,13 @@ module motion_compensation
   input  logic [19:0][16:0] slot_tags,  // {valid[2:0], row, column}, direction x 10 + slot
 
   // WINDOW WRITES
-  input  logic window_write_valid,
-  output logic window_write_ready,
+  input  logic [1:0] window_write_pending,
+  output logic [1:0] window_write_done,
   input  logic window_write_direction,
   input  logic [1:0] window_write_macro,
-  input  logic [63:0] window_write_data,
-  input  logic [2:0] window_column_valid,       // copies for the west, middle and east columns
+  input  logic [63:0] window_write_first,
+  input  logic [63:0] window_write_second,
+  input  logic [2:0][1:0] window_column_pending, // copies for the west, middle and east columns
   input  logic [2:0] window_column_direction,
   input  logic [2:0][1:0] window_column_macro,
   input  logic [2:0][8:0] window_column_address,
@@ -542,17 +543,20 @@ module motion_compensation
   logic [1:0][8:0] issue_address;
   logic [1:0][1:0] issue_macro;
 
+  // A luma word of line parity p and half h lies in macro p ^ h at the line's address with p as its low
+  // bit, so that the four reads of a row alternate between the two luma macros.
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       logic [3:0] column;
       logic half;
       logic [4:0] index;
       logic [3:0] slot;
+      logic [1:0] line_macro;
 
       column = step[0] ? word_column_second[d] : word_column_first[d];
       half = step[0] ? word_half_second[d] : word_half_first[d];
       index = step[1] ? line_index_second[d] : line_index_first[d];
-      issue_macro[d] = step[1] ? line_macro_second[d] : line_macro_first[d];
+      line_macro = step[1] ? line_macro_second[d] : line_macro_first[d];
 
       slot = 4'd0;
       for (int r = 0; r < 9; r++) begin
@@ -561,7 +565,13 @@ module motion_compensation
         end
       end
 
-      issue_address[d] = {slot, 5'd0} + {1'b0, slot, 4'd0} + {3'd0, index, half};
+      if (line_macro[1]) begin
+        issue_macro[d] = 2'd2;
+        issue_address[d] = {slot, 5'd0} + {1'b0, slot, 4'd0} + {3'd0, index, half};
+      end else begin
+        issue_macro[d] = {1'b0, line_macro[0] ^ half};
+        issue_address[d] = {slot, 5'd0} + {1'b0, slot, 4'd0} + {3'd0, index, line_macro[0]};
+      end
     end
   end
 
@@ -619,18 +629,14 @@ module motion_compensation
   end
 
   // WINDOW MACROS
+  // Reads go first. A pending write goes to each of its macros that is not read in that cycle.
   logic [1:0][2:0][63:0] window_data;
-  logic write_target_busy;
+  logic [2:0] write_free;
 
-  always_comb begin
-    case (window_write_macro)
-      2'd0: write_target_busy = read_select[window_write_direction][0];
-      2'd1: write_target_busy = read_select[window_write_direction][1];
-      2'd2: write_target_busy = read_select[window_write_direction][2];
-      default: write_target_busy = 1'b0;
-    endcase
-  end
-  assign window_write_ready = alive & ~write_target_busy;
+  assign write_free = ~read_select[window_write_direction];
+  assign window_write_done[0] = alive & window_write_pending[0]
+                              & (window_write_macro[1] ? write_free[2] : write_free[0]);
+  assign window_write_done[1] = alive & window_write_pending[1] & ~window_write_macro[1] & write_free[1];
 
   // Forward luma is the west column, chroma the middle one and backward luma the east one.
   for (genvar d = 0; d < 2; d++) begin : direction
@@ -638,9 +644,9 @@ module motion_compensation
       localparam int COLUMN = (m == 2) ? 1 : 2 * d;
       logic write_hit;
 
-      assign write_hit = window_column_valid[COLUMN]
+      assign write_hit = window_column_pending[COLUMN][m % 2]
                        & (window_column_direction[COLUMN] == 1'(d))
-                       & (window_column_macro[COLUMN] == 2'(m))
+                       & (window_column_macro[COLUMN][1] == (m == 2))
                        & ~read_select[d][m];
 
       sram_512x64 window (
@@ -649,7 +655,7 @@ module motion_compensation
         .select(read_select[d][m] | write_hit),
         .write(~read_select[d][m]),
         .address(read_select[d][m] ? read_address[d] : window_column_address[COLUMN]),
-        .write_data(window_write_data),
+        .write_data((m == 1) ? window_write_second : window_write_first),
         .read_data(window_data[d][m])
       );
     end

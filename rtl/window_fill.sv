@@ -17,12 +17,13 @@ module window_fill
   output logic [19:0][16:0] slot_tags,
 
   // WINDOW WRITES
-  output logic window_write_valid,
-  input  logic window_write_ready,
+  output logic [1:0] window_write_pending,        // luma: even and odd macro, chroma: first word
+  input  logic [1:0] window_write_done,
   output logic window_write_direction,
   output logic [1:0] window_write_macro,
-  output logic [63:0] window_write_data,
-  output logic [2:0] window_column_valid,          // west, middle, east column of window macros
+  output logic [63:0] window_write_first,
+  output logic [63:0] window_write_second,
+  output logic [2:0][1:0] window_column_pending,   // west, middle, east column of window macros
   output logic [2:0] window_column_direction,
   output logic [2:0][1:0] window_column_macro,
   output logic [2:0][8:0] window_column_address,
@@ -545,27 +546,45 @@ module window_fill
   end
 
   // WINDOW WRITE REGISTER
-  logic write_load;
+  // A luma beat is held whole and its halves go to the even and odd macros, which take them in the same
+  // cycle when neither is being read. A chroma beat goes to its one macro a half at a time, the second
+  // half moving into the first word once that is written.
   logic beat_take;
-  logic half;
+  logic beat_done;
+  logic chroma_shift;
+  logic write_load;
   logic write_burst_end;
   logic [2:0] write_id;
   logic write_answered;
+  logic [1:0] pending_next;
+  logic [63:0] first_half;
+  logic [63:0] second_half;
+  logic write_chroma_second;
 
-  assign write_load = ~window_write_valid | window_write_ready;
+  assign chroma_shift = write_chroma_second & window_write_done[0];
+  assign pending_next = chroma_shift ? 2'b01 : window_write_pending & ~window_write_done;
+  assign beat_done = (window_write_pending != 2'b00) & (pending_next == 2'b00);
+  assign write_load = (window_write_pending == 2'b00) | beat_done;
   assign beat_take = read_beat_valid & write_load;
-  assign read_beat_ready = write_load & half;
-  assign write_answered = window_write_valid & window_write_ready & write_burst_end;
+  assign read_beat_ready = write_load;
+  assign write_answered = beat_done & write_burst_end;
+
+  // The even macro takes the half of the beat's own parity.
+  assign first_half = read_beat_id[0] ? read_beat_data[127:64] : read_beat_data[63:0];
+  assign second_half = read_beat_id[0] ? read_beat_data[63:0] : read_beat_data[127:64];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      window_write_valid <= 1'b0;
-      half <= 1'b0;
+      window_write_pending <= '0;
+      write_chroma_second <= 1'b0;
     end else if (beat_take) begin
-      window_write_valid <= 1'b1;
-      half <= ~half;
-    end else if (write_load) begin
-      window_write_valid <= 1'b0;
+      window_write_pending <= read_beat_id[1] ? 2'b01 : 2'b11;
+      write_chroma_second <= read_beat_id[1];
+    end else begin
+      window_write_pending <= pending_next;
+      if (chroma_shift) begin
+        write_chroma_second <= 1'b0;
+      end
     end
   end
 
@@ -573,43 +592,48 @@ module window_fill
     if (!reset_n) begin
       window_write_direction <= 1'b0;
       window_write_macro <= '0;
-      window_write_data <= '0;
+      window_write_first <= '0;
+      window_write_second <= '0;
       write_burst_end <= 1'b0;
       write_id <= '0;
     end else if (beat_take) begin
       window_write_direction <= read_beat_id[2];
       window_write_macro <= read_beat_id[1:0];
-      write_burst_end <= half & read_beat_last;
+      window_write_first <= first_half;
+      window_write_second <= second_half;
+      write_burst_end <= read_beat_last;
       write_id <= read_beat_id;
-
-      if (half) begin
-        window_write_data <= read_beat_data[127:64];
-      end else begin
-        window_write_data <= read_beat_data[63:0];
-      end
+    end else if (chroma_shift) begin
+      window_write_first <= window_write_second;
     end
   end
 
   // WINDOW WRITE COPIES
-  // Each column of two window macros gets its own copy of the write valid, target and address, kept
-  // through synthesis and placed beside its macros, so that no register drives all six. One copy for
-  // all six had 1.2 to 1.5 ns slews at the slow corner. The originals keep the handshake.
+  // Each column of two window macros gets its own copy of the write target, pending halves and address,
+  // kept through synthesis and placed beside its macros, so that no register drives all six. One copy
+  // for all six had 1.2 to 1.5 ns slews at the slow corner. The originals keep the handshake.
   for (genvar c = 0; c < 3; c++) begin : column
-    (* keep *) logic valid;
+    (* keep *) logic [1:0] pending;
+    (* keep *) logic chroma_second;
     (* keep *) logic direction;
     (* keep *) logic [1:0] macro;
     (* keep *) logic [8:0] address;
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
-        valid <= 1'b0;
+        pending <= '0;
+        chroma_second <= 1'b0;
       end else if (beat_take) begin
-        valid <= 1'b1;
-      end else if (write_load) begin
-        valid <= 1'b0;
+        pending <= read_beat_id[1] ? 2'b01 : 2'b11;
+        chroma_second <= read_beat_id[1];
+      end else if (chroma_second & window_write_done[0]) begin
+        chroma_second <= 1'b0;
+      end else begin
+        pending <= pending & ~window_write_done;
       end
     end
 
+    // Both halves of a luma beat share one address, whose low bit is the beat's parity.
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         direction <= 1'b0;
@@ -618,11 +642,13 @@ module window_fill
       end else if (beat_take) begin
         direction <= read_beat_id[2];
         macro <= read_beat_id[1:0];
-        address <= context_word[read_beat_id] | {8'd0, half};
+        address <= context_word[read_beat_id] | {8'd0, read_beat_id[0]};
+      end else if (chroma_second & window_write_done[0]) begin
+        address <= address | 9'd1;
       end
     end
 
-    assign window_column_valid[c] = valid;
+    assign window_column_pending[c] = pending;
     assign window_column_direction[c] = direction;
     assign window_column_macro[c] = macro;
     assign window_column_address[c] = address;
@@ -652,7 +678,7 @@ module window_fill
         end
       end
 
-      if (beat_take && half) begin
+      if (beat_take) begin
         if (context_step4[read_beat_id]) begin
           context_word[read_beat_id] <= context_word[read_beat_id] + 9'd4;
         end else begin
