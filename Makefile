@@ -35,9 +35,9 @@ ECO_PIN_TRACKS ?= 3
 ECO_LOGS = $(ECO_DIR)/logs
 .PHONY: eco_io
 
-eco_io: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+eco_io: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/reports/scan_chains.rpt
 
-$(ECO_DIR)/1_pins.stamp $(ECO_DIR)/2_eco.stamp $(ECO_DIR)/3_gds.stamp: private RUN_DIR = $(ECO_DIR)
+$(ECO_DIR)/1_pins.stamp $(ECO_DIR)/2_eco.stamp $(ECO_DIR)/3_gds.stamp $(ECO_DIR)/4_chains.stamp: private RUN_DIR = $(ECO_DIR)
 
 $(ECO_DIR)/1_pins.stamp: $(ECO_BASE) FORCE
 	$(call stamp,$< $(ECO_BASE:.odb=.spef) eco/axi_pins.txt eco/move_pins.py,$(ECO_PIN_TRACKS))
@@ -60,6 +60,14 @@ $(ECO_DIR)/3_gds.stamp: $(ECO_DIR)/final.odb FORCE
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/3_gds.stamp
 	RUN_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/stream.py > $(ECO_LOGS)/3_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/3_gds.log; exit 1; }
+
+# The chain report of the scan shift check is traced from the ECO's own final database, in the format of the stitching stage.
+$(ECO_DIR)/4_chains.stamp: $(ECO_DIR)/final.odb FORCE
+	$(call stamp,$< eco/chain_report.py,)
+
+$(ECO_DIR)/reports/scan_chains.rpt: $(ECO_DIR)/4_chains.stamp
+	RUN_DIR=$(ECO_DIR) $(OPENROAD_PYTHON) eco/chain_report.py > $(ECO_LOGS)/4_chains.log 2>&1 || { tail -20 $(ECO_LOGS)/4_chains.log; exit 1; }
+	@grep '^CHAINS' $(ECO_LOGS)/4_chains.log
 
 # CI
 # The bench, the placement and the IEEE 1180 run on the RTL share two jobs under make -j2.
@@ -124,18 +132,39 @@ ieee1180_rtl:
 	python3 scripts/check_ieee1180_rtl.py --build build/ieee1180_rtl
 
 # SIGN-OFF
-# Rebuilds every result from the committed files to GDS, then runs the sign-off and the project's own checks. Every check runs, and the target fails at the end if any of them failed.
+# Rebuilds both revisions from the committed files to GDS, the late I/O change on the base that it has just built, and signs off each with the command and the project's own checks. Every check runs, and the target fails at the end unless both verdicts are SIGNOFF PASS and every own check passed.
+# Under make -j2 the base's sign-off and checks run while the ECO revision is built. Each sign-off writes its figures to runs/signoff.csv, which is committed.
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff own_checks latency ieee1180 floorplan_check scan_shift_final netlist_bench
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+.PHONY: signoff signoff_base signoff_eco signoff_verdict own_checks own_checks_eco latency ieee1180 floorplan_check floorplan_check_eco scan_shift_final scan_shift_eco netlist_bench
 
-# The project's checks run beside the sign-off, and their log is printed after it. The sign-off writes its figures to runs/signoff.csv, which is committed.
-signoff: $(RUN_DIR)/final.gds
+signoff:
+	$(MAKE) -k signoff_base signoff_eco
+
+# A revision's own checks run beside its sign-off, and both logs are printed after it.
+define signoff_revision
 	status=0; \
-	$(MAKE) -k own_checks > $(LOGS)/own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) -k $(3) > $(2)/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) --record > $(2)/signoff.log 2>&1 || status=1; \
 	wait $$checks || status=1; \
-	cat $(LOGS)/own_checks.log; \
+	cat $(2)/signoff.log $(2)/own_checks.log; \
+	$(MAKE) --no-print-directory signoff_verdict VERDICT_LOG=$(2)/signoff.log VERDICT_NAME=$(basename $(notdir $(1))) || status=1; \
 	exit $$status
+endef
+
+signoff_base: $(RUN_DIR)/final.gds
+	$(call signoff_revision,$(SIGNOFF_CONFIG),$(LOGS),own_checks)
+
+signoff_eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/scan_chains.rpt
+	$(call signoff_revision,$(ECO_CONFIG),$(ECO_LOGS),own_checks_eco)
+
+# The command exits 0 on SIGNOFF OPEN and SIGNOFF PARTIAL too, so only a last line of SIGNOFF PASS under the configuration's name passes.
+signoff_verdict:
+	@verdict="$$(tail -n 1 "$(VERDICT_LOG)")"; \
+	case "$$verdict" in \
+	  "SIGNOFF PASS $(VERDICT_NAME): "*) echo "signoff: $(VERDICT_NAME) signed off" ;; \
+	  *) echo "signoff: $(VERDICT_NAME) not signed off, $(VERDICT_LOG) ends with '$$verdict'"; exit 1 ;; \
+	esac
 
 own_checks: latency ieee1180 ieee1180_rtl reset_x netlist_bench scan_shift_final floorplan_check
 
@@ -150,6 +179,15 @@ floorplan_check: $(RUN_DIR)/6_detail_place.odb
 
 scan_shift_final: $(RUN_DIR)/final.odb
 	python3 scripts/check_scan_shift.py $< $(RUN_DIR)/scan_shift_final
+
+# The ECO changes no logic, so its own checks are the ones that read its layout. The scan shift check reads the chain report beside the database.
+own_checks_eco: floorplan_check_eco scan_shift_eco
+
+floorplan_check_eco: $(ECO_DIR)/final.odb
+	openroad -python -exit scripts/check_floorplan.py --revision $(TOP)_eco $<
+
+scan_shift_eco: $(ECO_DIR)/final.odb $(ECO_DIR)/reports/scan_chains.rpt
+	python3 scripts/check_scan_shift.py $< $(ECO_DIR)/scan_shift_final
 
 # HAND-OFF VIEWS
 # The views of one revision are taken from its final database, GDS and SPEF as they stand. The target does not rebuild them, because the ECO revision is made by rules of its own.

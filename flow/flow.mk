@@ -7,10 +7,10 @@ LOGS = $(RUN_DIR)/logs
 export TOP RUN_DIR THREADS SDC RTL_FILES
 
 # A stage's stamp holds the checksums of its inputs and settings, and is rewritten only when they change, so that a stage reruns on content and not on dates.
+# The new stamp is named after the shell that writes it, because under make -j2 signoff the own checks of both revisions may check the base's stamps at once.
 define stamp
 	@mkdir -p $(LOGS) $(RUN_DIR)/reports
-	@{ md5sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ md5sum $(1); echo '$(2)'; } > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 COMMON = flow/kit.tcl flow/common.tcl $(SDC) constraints/func.sdc

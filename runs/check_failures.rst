@@ -3,17 +3,19 @@ Checks seen to fail
 
 Besides the machine's sign-off, the block is judged by checks of its own: the floorplan, latency,
 four-state reset, scan shift and IEEE 1180 scripts, the reciprocal proof, the checks inside the flow
-stages, the pin step and guide check of the late I/O change, the hand-off check and the count that
-closes CI. Each of them must have been seen to fail on a bad input. ``scripts/check_failures.py`` makes
-one bad input for each check, runs the check on it and requires the failure. This note records one full
-run of it on release 1.0 and, at the end, the full runs on release 1.1.
+stages, the pin step, guide check and chain report of the late I/O change, the hand-off check, the
+verdict step of ``make signoff`` and the count that closes CI. Each of them must have been seen to fail
+on a bad input. ``scripts/check_failures.py`` makes one bad input for each check, runs the check on it
+and requires the failure. This note records one full run of it on release 1.0 and, at the end, the full
+runs on release 1.1.
 
 How the cases are made
 ----------------------
 
 - Every bad input is made in the scratch folder (``build/check_failures``), either from a committed file
   or from a copy of one of the files of the run in ``build/helvetios_rq`` (databases, synthesized
-  netlist, SPEF, DEF and chain report; run 13's for the table below). The originals are only read.
+  netlist, SPEF, DEF and chain report; run 13's for the table below), or in ``build/helvetios_rq_eco``
+  for the ECO revision's cases. The originals are only read.
 - A database is broken by a few lines of OpenROAD Python that read the copy and write a bad one.
   Netlists, SPEF, SDC, LEF, Liberty and RTL are broken as text.
 - Each check runs as the Makefile or the flow runs it, with the same script and arguments and the bad
@@ -624,6 +626,114 @@ hand-off views): 70 of 70 cases failed as they should. ``clock_pin_slew`` stoppe
 stage's check with ``clock pins over 160.0 ps at the slow corner after repair`` (95 s). No case is a
 listed miss any more.
 
+Cases for the ECO revision in make signoff
+------------------------------------------
+
+``make signoff`` now builds the ECO revision on the base that it has just built and signs off both,
+each with its own checks. The ECO revision's checks are the floorplan check under the ECO's pin rule
+(``--revision helvetios_rq_eco``), which wants the AXI pins on the northern two thirds of the east edge
+from north to south in the order of ``eco/axi_pins.txt``, and the scan shift on its final netlist, with
+a chain report that ``eco/chain_report.py`` traces from its final database. A revision counts as signed
+off only when the last line of its sign-off log is SIGNOFF PASS under its own name, since the command
+exits 0 on SIGNOFF OPEN as well. Nine cases were added for these checks:
+
+- ``floorplan_eco_north``, ``floorplan_eco_south`` and ``floorplan_eco_order`` break a copy of the ECO
+  revision's final database and run the check under the ECO's rule. ``floorplan_eco_base_rule`` runs it
+  under the base's rule on the unbroken copy, so that the base's rule is seen to hold the AXI pins to the
+  north edge still.
+- ``scan_shift_eco`` runs the scan shift on the ECO revision's final database with a copy of its own
+  chain report, in which two chains of different lengths trade them. The counts still agree, so only
+  the simulation can catch it.
+- ``eco_chain_report`` runs the tracing step on a copy of the ECO revision's final database with one
+  chain cut.
+- ``signoff_verdict_open``, ``signoff_verdict_missing`` and ``signoff_verdict_name`` run the Makefile's
+  verdict step (``make signoff_verdict``) on sign-off logs written by the case. The verdict lines are
+  those of runs 28 and 20.
+
+No routed ECO database was at hand, so the ECO cases ran on a stand-in made from the working tree of
+this change. The base was built to detailed placement with ``THREADS=4``, and ``eco/move_pins.py``
+moved its AXI pins on a copy, given a placement-estimate SPEF with a name map. The pin step put
+``axi_wdata[0]`` at 1,946.70 um and ``axi_awvalid`` at 1,451.52 um, as on the routed base. That
+database stood for the ECO revision's ``final.odb``. Unbroken, it passed the floorplan check under the
+ECO's rule, with utilization left out, and the scan shift on its traced chain report (eight chains, 0
+of 256 bits wrong in each). The traced report was identical to the stitching stage's.
+
+::
+
+    python3 scripts/check_failures.py --only floorplan_eco_north,floorplan_eco_south,floorplan_eco_order,
+        floorplan_eco_base_rule,eco_chain_report,scan_shift_eco,signoff_verdict_open,
+        signoff_verdict_missing,signoff_verdict_name,floorplan_pins,scan_shift_report
+
+All eleven failed as they should (262 s). ``floorplan_pins`` and ``scan_shift_report`` ran again because
+the script's copying of built files changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - File
+     - Bad input
+     - Message
+     - Result
+     - Time (s)
+   * - ``floorplan_eco_north``
+     - ``scripts/check_floorplan.py``
+     - pin ``axi_awvalid`` moved back to the north edge
+     - ``axi_awvalid at 2197.9 1969.9, not east``
+     - failed as it should
+     - 10
+   * - ``floorplan_eco_south``
+     - ``scripts/check_floorplan.py``
+     - pin ``axi_awvalid`` moved down the east edge into its southern third
+     - ``axi_awvalid at 2929.6 492.6, not east``
+     - failed as it should
+     - 14
+   * - ``floorplan_eco_order``
+     - ``scripts/check_floorplan.py``
+     - pins ``axi_wdata[0]`` and ``axi_wdata[1]`` swapped
+     - ``AXI pin 1 from the north is axi_wdata[1], where eco/axi_pins.txt has axi_wdata[0], and 2 pins are out of order``
+     - failed as it should
+     - 14
+   * - ``floorplan_eco_base_rule``
+     - ``scripts/check_floorplan.py``
+     - the ECO revision's database checked under the base's pin rule
+     - ``axi_araddr[27] at 2929.6 1554.8, not north``
+     - failed as it should
+     - 14
+   * - ``scan_shift_eco``
+     - ``scripts/check_scan_shift.py``
+     - lengths of chains 0 and 1 swapped in a copy of the ECO revision's chain report
+     - ``SCAN chain 0 length 2589 FAIL (114 of 256 bits wrong)``
+     - failed as it should
+     - 190
+   * - ``eco_chain_report``
+     - ``eco/chain_report.py``
+     - scan data input of ``axi_araddr[10]$_DFFE_PN0P_`` left open
+     - ``CHAINS chain 6 reaches no driver after 1786 flops, not scan_in[6]``
+     - failed as it should
+     - 6
+   * - ``signoff_verdict_open``
+     - ``Makefile``
+     - a sign-off log that ends SIGNOFF OPEN, on which the command exits 0
+     - ``signoff: helvetios_rq not signed off, signoff_verdict_open/signoff.log ends with 'SIGNOFF OPEN helvetios_rq (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record'``
+     - failed as it should
+     - 0
+   * - ``signoff_verdict_missing``
+     - ``Makefile``
+     - a sign-off log cut off before its verdict
+     - ``signoff: helvetios_rq not signed off, signoff_verdict_missing/signoff.log ends with 'PASS  lvs          12 of 12 items passed'``
+     - failed as it should
+     - 0
+   * - ``signoff_verdict_name``
+     - ``Makefile``
+     - the base's SIGNOFF PASS in the log judged for the ECO revision
+     - ``signoff: helvetios_rq_eco not signed off, signoff_verdict_name/signoff.log ends with 'SIGNOFF PASS helvetios_rq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record'``
+     - failed as it should
+     - 0
+
+The case list now holds 79 cases. The other 68 were not run again for this change, and the ECO cases
+have not yet run on a routed ECO database.
+
 Not shown
 ---------
 
@@ -660,8 +770,16 @@ script's own FAIL exit. The following were not shown:
   the script.
 - ``flow/stream.py``, "is not placed under" the top cell. The layout is copied from the top cell down,
   so every cell in it is placed.
-- The Makefile's ``signoff`` and ``own_checks`` targets, which collect the verdicts around the machine's
-  sign-off, since we do not run the sign-off here.
+- The Makefile's ``signoff``, ``signoff_base`` and ``signoff_eco`` targets, which run the machine's
+  sign-off and the own checks of each revision and collect their results, since the sign-off is not run
+  here. Only their verdict step is a case. The recipe that each revision runs was tried by hand with a
+  stand-in ``signoff`` command and a stand-in check: it failed on SIGNOFF OPEN with exit 0 and on a
+  failed check under SIGNOFF PASS, and passed only when both passed.
+- ``eco/chain_report.py``, a flop met twice, a chain with no flop and a missing scan output. No
+  database of the flow reaches them.
+- The floorplan check under the ECO's rule on a routed database. Its keys other than utilization and
+  spare cells passed on run 18's routed base, which had no spare cells, and the stand-in above is only
+  placed.
 - The testbench's own checks in ``tb/``, which the sign-off's bench, coverage and mutant steps run.
 - The argument guards of the reference model and of the case generator in ``model/``, which reject bad
   arguments to the model rather than judge the design.

@@ -12,6 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILT_RUN = ROOT / "build" / "helvetios_rq"
+BUILT_ECO_RUN = ROOT / "build" / "helvetios_rq_eco"
 TOP = "helvetios_rq"
 TIMEOUT = 3600
 HEADING = re.compile(r"^# [A-Z0-9][A-Z0-9 ,.'/()-]*$")
@@ -37,12 +38,12 @@ class Work:
                     self.env[match.group(1)] = match.group(2)
         self.env.update(TOP=TOP, THREADS="2", SDC="constraints/func.sdc", TMPDIR="/tmp")
 
-    def built(self, name):
+    def built(self, name, run=BUILT_RUN):
         """Scratch copy of one of the built run's files, taken again when its size differs."""
-        source = BUILT_RUN / name
+        source = run / name
         if not source.is_file():
             raise Cannot(f"no {source}")
-        target = self.build / "built_run" / name
+        target = self.build / ("built_run" if run == BUILT_RUN else "built_eco_run") / name
         if not target.is_file() or target.stat().st_size != source.stat().st_size:
             target.parent.mkdir(parents=True, exist_ok=True)
             part = target.with_name(target.name + ".part")
@@ -348,6 +349,53 @@ print(f"BROKEN scan data input of {inst.getName()} left open")
      r"(.*\n)*\s+\d+ scan flops are on no chain")
 
 
+# FLOORPLAN CHECK OF THE ECO REVISION
+# The bad copies are made from the built ECO revision's final database, and the check runs on them as make signoff runs it.
+def floorplan_eco(work, folder, body, pattern, revision="helvetios_rq_eco"):
+    bad = folder / "bad.odb"
+    broken, names = work.edit_db(folder, work.built("final.odb", BUILT_ECO_RUN), bad, body)
+    command = ["openroad", "-python", "-exit", ROOT / "scripts" / "check_floorplan.py", bad]
+    if revision:
+        command += ["--revision", revision]
+    code, text = work.run(command, folder / "check.log")
+    return Outcome(code, text, broken, pattern.format(*[re.escape(name) for name in names]))
+
+
+@case("floorplan_eco_north", "scripts/check_floorplan.py", "floorplan_pins of the ECO revision")
+def floorplan_eco_north(work, folder):
+    return floorplan_eco(work, folder, """
+height = list(list(block.findBTerm("axi_awvalid").getBPins())[0].getBoxes())[0].getDY()
+move_pin("axi_awvalid", x=die.xMin() + 3 * die.dx() // 4, y=die.yMax() - height)
+print("BROKEN pin axi_awvalid moved back to the north edge")
+""", r"^FAIL  floorplan_pins (.*\n)*\s+axi_awvalid at [\d.]+ [\d.]+, not east")
+
+
+@case("floorplan_eco_south", "scripts/check_floorplan.py", "floorplan_pins of the ECO revision")
+def floorplan_eco_south(work, folder):
+    return floorplan_eco(work, folder, """
+move_pin("axi_awvalid", y=die.yMin() + die.dy() // 4)
+print("BROKEN pin axi_awvalid moved down the east edge into its southern third")
+""", r"^FAIL  floorplan_pins (.*\n)*\s+axi_awvalid at [\d.]+ [\d.]+, not east")
+
+
+@case("floorplan_eco_order", "scripts/check_floorplan.py", "floorplan_pins of the ECO revision")
+def floorplan_eco_order(work, folder):
+    return floorplan_eco(work, folder, """
+first = list(list(block.findBTerm("axi_wdata[0]").getBPins())[0].getBoxes())[0].yMin()
+second = list(list(block.findBTerm("axi_wdata[1]").getBPins())[0].getBoxes())[0].yMin()
+move_pin("axi_wdata[0]", y=second)
+move_pin("axi_wdata[1]", y=first)
+print("BROKEN pins axi_wdata[0] and axi_wdata[1] swapped")
+""", r"^FAIL  floorplan_pins (.*\n)*\s+AXI pin 1 from the north is axi_wdata\[1\], where eco/axi_pins\.txt has axi_wdata\[0\]")
+
+
+@case("floorplan_eco_base_rule", "scripts/check_floorplan.py", "floorplan_pins of the base")
+def floorplan_eco_base_rule(work, folder):
+    return floorplan_eco(work, folder, """
+print("BROKEN the ECO revision's database checked under the base's pin rule")
+""", r"^FAIL  floorplan_pins (.*\n)*\s+axi_\w+(\[\d+\])? at [\d.]+ [\d.]+, not north", revision=None)
+
+
 # LATENCY
 def rtl_copy(folder, edit):
     rtl = folder / "rtl"
@@ -472,6 +520,38 @@ def scan_shift_count(work, folder):
     code, text = scan_shift_run(work, folder, report)
     return Outcome(code, text, "chain 0 one flop short in a copy of the chain report",
                    r"SCAN SHIFT FAIL: the netlist holds (\d+) scan flops and the chains (?!\1\b)\d+")
+
+
+# The ECO revision's final database with a copy of its own chain report, in which two chains of different lengths trade them.
+@case("scan_shift_eco", "scripts/check_scan_shift.py", "shift simulation of the ECO revision")
+def scan_shift_eco(work, folder):
+    lines = work.built("reports/scan_chains.rpt", BUILT_ECO_RUN).read_text().splitlines(keepends=True)
+    fields = [line.split() for line in lines]
+    rows = [index for index, row in enumerate(fields) if row and row[0].isdigit()]
+    pair = next(((one, other) for one in rows for other in rows if int(fields[one][2]) < int(fields[other][2])), None)
+    if pair is None:
+        raise Cannot("the built ECO revision's chain report has no two chains of different lengths")
+    one, other = pair
+    fields[one][2], fields[other][2] = fields[other][2], fields[one][2]
+    report = "".join(" ".join(row) + "\n" if index in pair else lines[index] for index, row in enumerate(fields))
+    database = work.link(work.built("final.odb", BUILT_ECO_RUN), folder / "final.odb")
+    code, text = scan_shift_run(work, folder, report, database)
+    chains = sorted(fields[index][0] for index in pair)
+    return Outcome(code, text, f"lengths of chains {chains[0]} and {chains[1]} swapped in a copy of the ECO revision's chain report",
+                   rf"^SCAN chain [{chains[0]}{chains[1]}] length \d+ FAIL \(\d+ of 256 bits wrong\)")
+
+
+# CHAIN REPORT OF THE ECO REVISION
+@case("eco_chain_report", "eco/chain_report.py", "chains traced to their scan inputs")
+def eco_chain_report(work, folder):
+    broken = work.edit_db(folder, work.built("final.odb", BUILT_ECO_RUN), folder / "final.odb", """
+inst = mid_chain_flop()
+inst.findITerm("SCD").disconnect()
+print(f"BROKEN scan data input of {inst.getName()} left open")
+""")[0]
+    code, text = work.run(["openroad", "-python", "-exit", ROOT / "eco" / "chain_report.py"], folder / "check.log",
+                          work.env_with(RUN_DIR=folder))
+    return Outcome(code, text, broken, r"CHAINS chain \d reaches no driver after \d+ flops, not scan_in\[\d\]")
 
 
 # IEEE 1180 AND THE RECIPROCAL
@@ -1238,6 +1318,42 @@ def handoff_model_pins(work, folder):
         r"\n(\s*)pin\s*\(\s*\"?ring_out_valid\"?\s*\)\s*\{.*?\n\1\}", "", "pin ring_out_valid", re.DOTALL))
     return Outcome(code, text, f"pin ring_out_valid taken out of a copy of {TOP}_shift_fast.lib",
                    rf"{TOP}_shift_fast\.lib: 513 pins, which differ from the 514 pins of {TOP}\.lef")
+
+
+# SIGN-OFF VERDICT
+# The Makefile's verdict step reads a sign-off log written here: a check line in the command's format and, but in one
+# case, the verdict line that the command printed in run 28 or run 20.
+SIGNOFF_LINES = "PASS  lvs          12 of 12 items passed\n"
+
+
+def signoff_verdict(work, folder, last, name):
+    log = folder / "signoff.log"
+    log.write_text(SIGNOFF_LINES + last)
+    return work.run(["make", "--no-print-directory", "signoff_verdict", f"VERDICT_LOG={log}", f"VERDICT_NAME={name}"],
+                    folder / "check.log")
+
+
+@case("signoff_verdict_open", "Makefile", "SIGNOFF PASS as the last line")
+def signoff_verdict_open(work, folder):
+    code, text = signoff_verdict(work, folder, "SIGNOFF OPEN helvetios_rq (not signed off): 28 passed; open: rtl; "
+                                 "not applicable: frozen, rebuilt, levels, faults, record\n", "helvetios_rq")
+    return Outcome(code, text, "a sign-off log that ends SIGNOFF OPEN, on which the command exits 0",
+                   r"signoff: helvetios_rq not signed off, .*signoff\.log ends with 'SIGNOFF OPEN helvetios_rq \(not signed off\)")
+
+
+@case("signoff_verdict_missing", "Makefile", "SIGNOFF PASS as the last line")
+def signoff_verdict_missing(work, folder):
+    code, text = signoff_verdict(work, folder, "", "helvetios_rq")
+    return Outcome(code, text, "a sign-off log cut off before its verdict",
+                   r"signoff: helvetios_rq not signed off, .*signoff\.log ends with 'PASS  lvs ")
+
+
+@case("signoff_verdict_name", "Makefile", "SIGNOFF PASS under the configuration's name")
+def signoff_verdict_name(work, folder):
+    code, text = signoff_verdict(work, folder, "SIGNOFF PASS helvetios_rq: 28 passed; not applicable: lock, frozen, rebuilt, "
+                                 "levels, faults, record\n", "helvetios_rq_eco")
+    return Outcome(code, text, "the base's SIGNOFF PASS in the log judged for the ECO revision",
+                   r"signoff: helvetios_rq_eco not signed off, .*signoff\.log ends with 'SIGNOFF PASS helvetios_rq: ")
 
 
 # GDS

@@ -1,3 +1,4 @@
+import argparse
 import os
 import re
 import sys
@@ -25,11 +26,15 @@ SPARE_GROUP = {
     "tie_flop": "sg13g2_tielo",
 }
 
-if len(sys.argv) != 2:
-    sys.exit("usage: openroad -python -exit scripts/check_floorplan.py DATABASE")
+parser = argparse.ArgumentParser(prog="openroad -python -exit scripts/check_floorplan.py")
+parser.add_argument("database")
+parser.add_argument("--revision", choices=["helvetios_rq", "helvetios_rq_eco"], default="helvetios_rq",
+                    help="the late I/O change moves the AXI pins to the east edge")
+arguments = parser.parse_args()
+eco = arguments.revision == "helvetios_rq_eco"
 tech = Tech()
 design = Design(tech)
-design.readDb(sys.argv[1])
+design.readDb(arguments.database)
 block = design.getBlock()
 micron = block.getDbUnitsPerMicron()
 grid = block.getTech().getManufacturingGrid()
@@ -104,17 +109,20 @@ macros = [inst for inst in insts if inst.getMaster().isBlock()]
 cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 
 # UTILIZATION
-# Cells and macros over the core less the keep-out.
+# Cells and macros over the core less the keep-out. The ECO revision's database is routed and filled, and it keeps the base's outline and placement, so its utilization is left to the base's check on the detailed placement.
 keepout = int(KEEPOUT_UM * micron)
-cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
-macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
-free_area = core.dx() * core.dy() - keepout * keepout
-utilization = 100.0 * (cell_area + macro_area) / free_area
-failures = []
-if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-    failures.append(f"{utilization:.1f}% against {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}%")
-report("floorplan_utilization", failures,
-       f"{utilization:.1f}% ({um(um(cell_area)):.0f} um2 cells, {um(um(macro_area)):.0f} um2 macros)")
+if eco:
+    print(f"SKIP  {'floorplan_utilization':24} routed database of the ECO revision, judged on the base's detailed placement")
+else:
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+    macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
+    free_area = core.dx() * core.dy() - keepout * keepout
+    utilization = 100.0 * (cell_area + macro_area) / free_area
+    failures = []
+    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+        failures.append(f"{utilization:.1f}% against {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}%")
+    report("floorplan_utilization", failures,
+           f"{utilization:.1f}% ({um(um(cell_area)):.0f} um2 cells, {um(um(macro_area)):.0f} um2 macros)")
 
 # KEEP-OUT
 # The corner from the core's south-east corner out to the die edge holds no cell, row, pin, wire or grid shape.
@@ -149,10 +157,15 @@ for layer in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]:
 report("floorplan_keepout", failures, f"{KEEPOUT_UM:.0f} x {KEEPOUT_UM:.0f} um at the south-east corner")
 
 # PIN SIDES
+# The late I/O change moves the AXI pins from the north edge to the northern two thirds of the east edge.
+if eco:
+    axi_side = (r"^axi_", "east", lambda x, y: x == die.xMax() and y >= die.yMin() + die.dy() / 3)
+else:
+    axi_side = (r"^axi_", "north", lambda x, y: y == die.yMax() and x >= die.xMin() + die.dx() / 2)
 sides = [
     (r"^in_", "west", lambda x, y: x == die.xMin() and die.dy() / 4 <= y - die.yMin() <= 3 * die.dy() / 4),
     (r"^out_", "east", lambda x, y: x == die.xMax() and core.yMin() + keepout <= y <= die.yMin() + die.dy() / 3),
-    (r"^axi_", "north", lambda x, y: y == die.yMax() and x >= die.xMin() + die.dx() / 2),
+    axi_side,
     (r"^(ring_|scan_|clk$|rst_n$)", "south", lambda x, y: y == die.yMin() and x <= core.xMax() - keepout),
 ]
 failures = []
@@ -181,7 +194,26 @@ for bterm in block.getBTerms():
                 failures.append(f"{bterm.getName()} at {um(center_x):.1f} {um(center_y):.1f}, not {side}")
             if layer not in PIN_LAYERS:
                 failures.append(f"{bterm.getName()} on {layer}")
-report("floorplan_pins", failures, f"{len(list(block.getBTerms()))} ports")
+
+# AXI PIN ORDER
+# In the ECO revision the AXI pins run from north to south in the order of eco/axi_pins.txt.
+if eco:
+    with open("eco/axi_pins.txt") as file:
+        order = [line.strip() for line in file if line.strip() and not line.startswith("#")]
+    heights = {}
+    for bterm in block.getBTerms():
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if bterm.getName().startswith("axi_") and boxes:
+            heights[bterm.getName()] = max(box.yMax() for box in boxes)
+    placed = sorted(heights, key=lambda name: -heights[name])
+    if len(placed) != len(order):
+        failures.append(f"{len(placed)} AXI pins against {len(order)} lines in eco/axi_pins.txt")
+    else:
+        wrong = [index for index, (name, wanted) in enumerate(zip(placed, order)) if name != wanted]
+        if wrong:
+            failures.append(f"AXI pin {wrong[0] + 1} from the north is {placed[wrong[0]]}, where eco/axi_pins.txt "
+                            f"has {order[wrong[0]]}, and {len(wrong)} pins are out of order")
+report("floorplan_pins", failures, f"{len(list(block.getBTerms()))} ports" + (", AXI on the east edge" if eco else ""))
 
 # MACROS
 # Each macro is placed, on the manufacturing grid, in R0 or MX, at least a halo from the next, and its signal pins face a channel of logic.

@@ -35,7 +35,7 @@ out = os.path.abspath(sys.argv[2] if len(sys.argv) == 3 else os.path.join(stage_
 os.makedirs(out, exist_ok=True)
 
 # CHAIN LENGTHS
-# The stitching stage reports its chains. The simulation proves them, and together they must hold every scan flop of the netlist.
+# The report lies beside the database. The base's stitching stage writes it, and the ECO revision traces it from its final database. The simulation proves the chains, and together they must hold every scan flop of the netlist.
 report = os.path.join(stage_dir, "reports/scan_chains.rpt")
 if not os.path.exists(report):
     fail(f"no chain report {report}")

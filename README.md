@@ -137,14 +137,18 @@ KLayout's Python module, GNU make, ImageMagick (for the layout pictures) and the
 `signoff` command, which is the project's sign-off and is not part of the repository. Only its SIGNOFF
 PASS counts as signed off.
 
-`make signoff THREADS=10` rebuilds every stage whose inputs changed, up to `final.gds`, runs
-`signoff run signoff/helvetios_rq.toml` and the project's own checks (`make own_checks`, which include
-the bench on the synthesized netlist, `make netlist_bench`), and fails at the end if any of them failed.
-A stage's stamp holds its thread count, so a later `make` at another count rebuilds from the clock
-tree. `make eco_io` builds the ECO revision from the base's final database (run 25 took
-`make eco_io THREADS=6 -o build/helvetios_rq/final.odb`, so that make left the base's stages alone), and
-`make handoff` (with `REVISION=helvetios_rq_eco` for the ECO revision) writes the views that chip
-integration takes ([doc/integration.rst](doc/integration.rst)).
+`make signoff THREADS=10` rebuilds every stage of the base whose inputs changed, up to `final.gds`, and
+then the ECO revision on that base as `make eco_io` does. It signs off each revision with `signoff run
+--record` beside its own checks. Those of the base are `make own_checks`, which include the bench on the
+synthesized netlist (`make netlist_bench`). Those of the ECO revision, `make own_checks_eco`, are the
+floorplan check under the ECO's pin rule on its final database and the scan shift on its final netlist,
+with the chain report that `make eco_io` traces from that database. The target fails at the end unless
+both verdicts are SIGNOFF PASS and every own check passed. Under `make -j2 signoff` the base's sign-off
+and checks run while the ECO revision is built. A stage's stamp holds its thread count, so a later
+`make` at another count rebuilds from the clock tree. `make eco_io` builds the ECO revision from the
+base's final database (run 25 took `make eco_io THREADS=6 -o build/helvetios_rq/final.odb`, so that make
+left the base's stages alone), and `make handoff` (with `REVISION=helvetios_rq_eco` for the ECO
+revision) writes the views that chip integration takes ([doc/integration.rst](doc/integration.rst)).
 
 | Folder | Content |
 |---|---|
@@ -225,6 +229,6 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
 - Clock pin slew is repaired at global routing against 160 ps at slow, which bounds sign-off's 150 ps at
   typical only through the ratio of the corners ([runs/clock_pin_slew.rst](runs/clock_pin_slew.rst)).
 - The floorplan check's utilization rule judges a placed database, so `make signoff` runs it on the
-  detailed placement ([runs/check_failures.rst](runs/check_failures.rst)).
-- The ECO's `eco_electrical.rpt` is empty when there is no violator, and its scan shift check reads the
-  base's chain report ([runs/run21.rst](runs/run21.rst)).
+  base's detailed placement, and the ECO revision's check on its routed database leaves that rule out
+  ([runs/check_failures.rst](runs/check_failures.rst)).
+- The ECO's `eco_electrical.rpt` is empty when there is no violator ([runs/run21.rst](runs/run21.rst)).
