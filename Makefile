@@ -63,7 +63,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/3_gds.stamp
 
 # The chain report of the scan shift check is traced from the ECO's own final database, in the format of the stitching stage.
 $(ECO_DIR)/4_chains.stamp: $(ECO_DIR)/final.odb FORCE
-	$(call stamp,$< eco/chain_report.py,)
+	$(call stamp,$< eco/chain_report.py scripts/scan_trace.py,)
 
 $(ECO_DIR)/reports/scan_chains.rpt: $(ECO_DIR)/4_chains.stamp
 	RUN_DIR=$(ECO_DIR) $(OPENROAD_PYTHON) eco/chain_report.py > $(ECO_LOGS)/4_chains.log 2>&1 || { tail -20 $(ECO_LOGS)/4_chains.log; exit 1; }

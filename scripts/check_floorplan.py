@@ -6,6 +6,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, "scripts")
+from scan_trace import driver  # noqa: E402
+
 # TARGETS
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 3.0
@@ -335,21 +338,6 @@ report("scan_flops", failures, f"{len(flops)} scan flops")
 
 # SCAN CHAINS
 # Each chain is traced back from scan_out[i] through buffers, hold delay cells, Q and SCD to scan_in[i]. Chain 7 holds the ring_clk registers and the others the clk registers, and no chain ends on a synchronizer's first stage.
-
-
-def driver(net):
-    while net is not None:
-        bterms = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-        if bterms:
-            return bterms[0]
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1:
-            return None
-        inst = drivers[0].getInst()
-        if not re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
-            return drivers[0]
-        net = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()][0].getNet()
-    return None
 
 
 def clock_root(net):
