@@ -10,7 +10,9 @@ output budgets. The chip takes one revision for all four copies, depending on th
 floorplan.
 
 Ports, formats and registers are in the interface note. Figures name the run that made them. This
-note describes release 1.1. Run 24 (commit 7623f27) is its base, rebuilt from the release 1.1 RTL with
+note describes release 1.1's first layout. Run 29 rebuilt the base from the RTL as mended for B-picture
+throughput and signed it off (``runs/run29.rst``), but its ECO revision and the views of both are not
+yet made, so the figures below remain those of runs 24 and 25. Run 24 (commit 7623f27) is its base, rebuilt from the release 1.1 RTL with
 the floorplan scripts of release 1.0 (``runs/run23.rst``, ``runs/run24.rst``). Run 25 is the ECO
 revision, made from run 24's final database (``runs/run25.rst``). Sign-off passes every check of both
 but one, the RTL comparison's register pairing in the transforms, which stands open as a limit of the

@@ -320,8 +320,8 @@ record, the two halves of the coefficient buffer and the reciprocal's macroblock
 Simulation assertions in ``matrix_store`` fail on an overflow or underflow of a count, and one in
 ``helvetios_rq`` fails when the reciprocal loads a weight from a set whose count is 0. Release 1.0 kept one set of 1,024 flops in ``register_ring``,
 so the second set adds 1,024 flops, 64 clock gates and a wider read multiplexer. The flow's synthesis
-of the release 1.1 RTL counts 91,235 logic cells (buffers and ties aside), 3,591 more than release
-1.0's 87,644 (run 18) and within the bar of 93,000.
+of the release 1.1 RTL counts 91,484 logic cells (buffers and ties aside, run 29), 3,840 more than
+release 1.0's 87,644 (run 18) and within the bar of 93,000.
 
 Throughput on B pictures
 ------------------------
@@ -623,8 +623,9 @@ listed output stall was never used. The project's own checks are the
 read-to-port latency on the workload (``scripts/check_latency.py``), the four-state reset simulation
 of the synthesized netlist in Icarus (``scripts/check_reset_x.py``), the workload and
 ``matrix_programs`` cases of the bench on the synthesized netlist in Verilator
-(``scripts/check_netlist_bench.py``, which stands in for sign-off's RTL comparison while that stays
-open, ``runs/run24.rst``), the floorplan and scan targets on
+(``scripts/check_netlist_bench.py``), the floorplan and scan targets on
 the placed database (``scripts/check_floorplan.py``), the scan shift simulation of the final netlist
 (``scripts/check_scan_shift.py``), the reciprocal proof and the IEEE 1180 test on the model and on
-the RTL inverse DCT. ``make signoff`` runs all of them beside the sign-off on the final layout.
+the RTL inverse DCT. ``make signoff`` runs all of them beside the base's sign-off on its final
+layout, and the floorplan check under the ECO pin rule and the scan shift on the ECO revision's own
+final netlist and chain report beside that revision's sign-off.

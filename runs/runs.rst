@@ -448,6 +448,21 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run28
+   * - 29
+     - beed367, ``make -j2 signoff THREADS=10`` on a clean clone from an empty build folder
+     - 2,890 x 1,930
+     - base signed off, SIGNOFF PASS; the ECO revision not finished
+     - 91,484
+     - 2.11
+     - +0.079
+     - 0.000
+     - +0.095
+     - -0.113 routed, +0.123 after the ECO rounds
+     - +0.123
+     - +0.063 (fast)
+     - none
+     - 0
+     - run29
 
 Notes that span several runs:
 
@@ -462,3 +477,4 @@ Notes that span several runs:
 - `Run 26, both release 1.1 revisions rebuilt from an empty build folder <run26.rst>`__
 - `Run 27, both release 1.1 revisions rebuilt with the raised clock pin floor <run27.rst>`__
 - `Run 28, both release 1.1 revisions rebuilt with slews read after a full delay update <run28.rst>`__
+- `Run 29, the B-throughput repair rebuilt and the base signed off <run29.rst>`__

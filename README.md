@@ -4,19 +4,22 @@ Helvetios-RQ is the drift-compensated requantizer of an MPEG-2 statistical-multi
 built flat as `helvetios_rq` in IHP SG13G2 at 117.5 MHz, with eight SRAM macros, and the ECO revision
 `helvetios_rq_eco` moves the AXI pins to the east edge with revised I/O budgets.
 
-![Routed release 1.1 base](doc/images/routed.png)
+![Routed base of run 29](doc/images/routed.png)
 
-The picture is the routed release 1.1 base (run 24, 7623f27), with the six window macros in two rows at
-the north, the level and write-back buffers at the south-west, and the keep-out at the south-east
-corner. `doc/images/` also holds its detailed placement and the routed ECO revision
+The picture is the routed base of run 29 (beed367), with the six window macros in two rows at the
+north, the level and write-back buffers at the south-west, and the keep-out at the south-east corner.
+`doc/images/` also holds release 1.1's detailed placement (run 24) and its routed ECO revision
 (run 25, `doc/images/routed_eco.png`).
 
 **Release 1.0 is commit 4d26d37, and both revisions are signed off in it.** Release 1.1 takes each
 program's weight matrices as matrix words on the input link into two matrix sets, so that programs with
-different matrices can be interleaved picture by picture. Its base (run 24) and ECO revision (run 25)
-pass every sign-off check but one, the RTL comparison's register pairing in the transforms, which
-stands open as a limit of the sign-off tool (`signoff/pending`). Their verdict is SIGNOFF OPEN, so
-release 1.1 is not signed off and has no release run.
+different matrices can be interleaved picture by picture. Its first layout (runs 24 and 25) ended
+SIGNOFF OPEN on the RTL comparison. The RTL was then mended for B-picture throughput with field motion
+and for a malformed early picture header counted twice, and `make signoff` now builds and signs off
+both revisions. Run 29, `make -j2 signoff THREADS=10` on a clean clone of beed367, rebuilt the base
+from an empty build folder and signed it off: **SIGNOFF PASS of `helvetios_rq` with `--record`**, the
+RTL comparison included, and every own check passed. The ECO revision on that base was still being
+built when this commit was made, so it is not yet signed off ([runs/run29.rst](runs/run29.rst)).
 
 ## Targets and results
 
@@ -32,37 +35,38 @@ again, in the stages and in sign-off ([runs/run26.rst](runs/run26.rst)). Run 27 
 empty build folder again at e354a1c, with only the clock pin count guard's floor raised, and gave every
 figure of run 26 once more ([runs/run27.rst](runs/run27.rst)). Run 28 rebuilt both from global route
 at cc522bf, with the flow's slew lists read after a full delay update; every database came out identical
-to run 27's, with the same sign-off figures ([runs/run28.rst](runs/run28.rst)).
+to run 27's, with the same sign-off figures ([runs/run28.rst](runs/run28.rst)). The run 29 column comes
+from the base's sign-off in run 29 ([runs/run29.rst](runs/run29.rst)).
 
-| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Measured by |
-|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | `signoff` |
-| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
-| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | `signoff` slack |
-| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | `signoff` slack |
-| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | synthesis, `signoff` size |
-| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | `signoff` goals |
-| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | `scripts/check_floorplan.py` |
-| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | `scripts/check_floorplan.py` |
-| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | `signoff` goals |
-| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | `make latency` |
-| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | `signoff` mutants |
-| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | `signoff` gatesim, `make netlist_bench` |
-| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | `signoff` rtl |
-| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | `signoff` equiv |
-| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | `signoff` drc |
-| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | `signoff` lvs |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | `signoff` ir |
-| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | `signoff` frozen, goals |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | `signoff` clocks |
-| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | `signoff` electrical |
-| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | `signoff` electrical |
-| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | `signoff` clocks |
-| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | `signoff` slack |
-| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | `make scan_shift_final` |
-| IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | `make ieee1180`, `make ieee1180_rtl` |
-| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | `signoff` power |
+| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Base 1.1, run 29 | Measured by |
+|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed | `signoff` |
+| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
+| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | `signoff` slack |
+| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | `signoff` slack |
+| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | synthesis, `signoff` size |
+| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | `signoff` goals |
+| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | `scripts/check_floorplan.py` |
+| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | `scripts/check_floorplan.py` |
+| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | `signoff` goals |
+| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | `make latency` |
+| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | `signoff` mutants |
+| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | `signoff` gatesim, `make netlist_bench` |
+| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | `signoff` rtl |
+| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | `signoff` equiv |
+| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | `signoff` drc |
+| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | `signoff` lvs |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | pass, 0.08% (VDD) | `signoff` ir |
+| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | `signoff` frozen, goals |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | pass (figure not read) | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | pass (flow: 0.476 ns) | `signoff` electrical |
+| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | pass (figure not read) | `signoff` electrical |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | pass (figure not read) | `signoff` clocks |
+| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | pass (figure not read) | `signoff` slack |
+| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | `make scan_shift_final` |
+| IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | `make ieee1180`, `make ieee1180_rtl` |
+| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW, with the 22 x 6 B picture | `signoff` power |
 
 The transform parameter is 4, since three multipliers miss the throughput target (`doc/plan.rst`,
 section "Size and the transform parameter"). The flow's own port margins of release 1.0 are in
@@ -86,17 +90,24 @@ Closed for release 1.1:
 - The specification of matrix words and two matrix sets, every case where requests meet
   ([doc/interface.rst](doc/interface.rst)), and a third design review with the test or run behind each
   finding ([doc/design_review.rst](doc/design_review.rst)).
-- The RTL, model, bench and cases. `matrix_programs` failed on the release 1.0 RTL and passes on 1.1,
-  the I, P and B pictures of `workload` each take 388 cycles a macroblock, and coverage and mutants
-  pass ([runs/matrix_sets.rst](runs/matrix_sets.rst)).
+- The RTL, model, bench and cases. `matrix_programs` failed on the release 1.0 RTL and passes on 1.1
+  ([runs/matrix_sets.rst](runs/matrix_sets.rst)). `workload` has a 22 x 6 B picture of bidirectional
+  macroblocks, mostly with field motion, at 30 cycles of read latency, whose inner rows took 426.1
+  cycles a macroblock before the window fill was mended and take 389.1 now. A malformed early picture
+  header is counted once. Coverage and mutants pass ([runs/run29.rst](runs/run29.rst)).
+- `make signoff` builds the ECO revision on the base that it has just built and signs off both, with
+  the ECO revision's own floorplan check and scan shift.
+- The base rebuilt from the mended RTL with the same floorplan scripts and signed off in run 29: SIGNOFF
+  PASS with `--record`, the RTL comparison included, and every own check passed. Its setup margin,
+  +0.123 ns at slow, is below release 1.1's +0.287 ns: the drift store's read select crosses five
+  placement buffers, logic that did not change. Hold is +0.063 ns at fast, above release 1.1's
+  +0.052 ns.
 - Window write copies for each column of window macros: the worst SRAM input slew after detailed
   routing was 0.513 ns (run 23), under the limit, where run 18 had 11 pins over it.
 - Spare cells (177 groups, 1,239 cells, 18,627 um2), shared tie cells (54.8% placed), parasitics read
   before the SDC in the base and the ECO, and buffers beside SRAM read data pins near their limit.
-- The base rebuilt with the same floorplan scripts and both revisions built from it, with margins above
-  release 1.0's (setup +0.287 and +0.143 ns at slow, hold +0.052 ns at fast in both).
-- Hand-off views of both revisions (`make handoff`) and the integration notes for release 1.1
-  ([doc/integration.rst](doc/integration.rst)).
+- Hand-off views of both revisions of release 1.1's first layout (runs 24 and 25, `make handoff`) and
+  the integration notes for it ([doc/integration.rst](doc/integration.rst)).
 - `make check_failures` on run 28's databases: 70 of 70 cases failed as they should
   ([runs/check_failures.rst](runs/check_failures.rst)). `clock_pin_slew`, a miss in runs 26 and 27,
   showed that a slew read pin by pin after a change in the same session could be stale, so the clock
@@ -105,29 +116,22 @@ Closed for release 1.1:
 
 Open for release 1.1:
 
-- The RTL comparison. Sign-off 1.6d finds no partner for 54 transform registers that its RTL reading
-  and the netlist hold under the same names, and fails the 332 registers they feed. It passes release
-  1.0's RTL and netlist, synthesized again here, whose transform registers are the same. Run alone
-  five more times with 1.6d, the last at 00:47 on 24 December on run 27's synthesized netlist, and in
-  the sign-offs of both revisions in runs 26 to 28, it failed the same way.
-  In each transform pass it leaves the netlist's operand 1 and the RTL's second multiplier operand
-  register unpaired, two registers that hold the same value while the pass is idle
-  ([runs/run24.rst](runs/run24.rst)). `signoff/pending` lists it as a 'tool:' row for
-  both revisions, and `make netlist_bench` stands in: the workload and `matrix_programs` cases pass on
-  the synthesized netlist, whose equivalence with the final netlist sign-off proves
-  ([runs/run24.rst](runs/run24.rst)).
-- SIGNOFF PASS of both revisions, and so the release runs (`signoff run --release` admits no open item).
+- The ECO revision on run 29's base. `make -j2 signoff` was still building it when this commit was
+  made, so its sign-off, `frozen` against the new base, its own checks and its margins against release
+  1.1's (+0.143 ns setup, +0.052 ns hold) are not yet known.
+- Hand-off views and integration notes of run 29's revisions, which still describe runs 24 and 25.
+- SIGNOFF PASS of the ECO revision, and so the release runs of both revisions.
 
 Open since release 1.0:
 
-- Mutant survivors that no port sequence tells apart (three of release 1.0, and one of 1.1 that only
-  rewrites the data a macro holds).
+- Mutant survivors that no port sequence tells apart (three of release 1.0).
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
-  20 minutes aimed at, and 784 to 1,189 s since. Global placement is its longest stage, at
+  20 minutes aimed at, and 784 to 1,346 s since. Global placement is its longest stage, at
   four threads and at eight alike.
 
-`signoff/pending` holds one row, `helvetios_rq*:rtl:registers`, whose reason starts with 'tool:'.
+`signoff/pending` is empty. Its one row, the RTL comparison's 'tool:' row of runs 24 to 28, was removed
+when the comparison passed on the mended RTL, alone and in run 29's sign-off.
 
 ## Building and tools
 
@@ -177,7 +181,8 @@ constraint, an illegal macro, an unconnected supply or a tie cell over its fanou
 a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on
 23 December, clean clones ran it with 17 checks passed in 812 s (5bf10a6, beside run 26's routing),
 877 s (a9d586f, alone), 784 s (37d9de5, alone), 1,060 s (e354a1c, beside run 27's routing),
-1,029 s (ffc9e1f, alone), 931 s (cc522bf, beside run 28's routing) and 1,189 s (2e9cd39, alone); on
+1,029 s (ffc9e1f, alone), 931 s (cc522bf, beside run 28's routing), 1,189 s (2e9cd39, alone) and
+1,346 s (beed367, beside run 29's placement); on
 the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
@@ -191,9 +196,7 @@ the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 The weaknesses of release 1.0 are detailed in [runs/weaknesses_1.0.rst](runs/weaknesses_1.0.rst), and
 those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and the third design review.
 
-- Four mutants survive the bench. Three are release 1.0's registers whose effect no port sequence shows.
-  The fourth, the column 0 window write valid stuck at 1, only rewrites the data that its macro already
-  holds, because every column copy loads on every half-beat.
+- Three mutants survive the bench, release 1.0's registers whose effect no port sequence shows.
 - The AXI sending channels move one item every two cycles, which covers a macroblock's writes but halves
   the peak rate.
 - The error store's column queue is one column deep, enough for the requantizer's head start of 14
@@ -201,8 +204,6 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
 - The 14-cycle bound assumes five header words between macroblocks, so an empty picture after a format
   error could delay the next levels.
 - The window read registers use the capture enable of the SRAM wrapper, not a clock gate.
-- A malformed picture header in place of an expected word is counted twice, by the RTL and the model
-  alike. No run sends one.
 - Two branches are reached only with write responses held back 800 cycles, so a timing change could
   lose them unseen until the coverage run.
 - The RTL's IEEE 1180 figures in the 256 and 300 sets use a reference clipped to 8 bits
@@ -211,8 +212,8 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
   out of range at the input leaves out of range.
 - The `signoff` target's recipe calls `$(MAKE)`, so `make -n signoff` runs the sign-off rather than
   printing it.
-- The stand-in for the RTL comparison, `make netlist_bench`, runs two cases on the synthesized netlist
-  in a two-state, zero-delay simulation. The final netlist rests on sign-off's equivalence with it.
+- `make netlist_bench` runs two cases on the synthesized netlist in a two-state, zero-delay
+  simulation, and the final netlist rests on sign-off's equivalence with it.
 - The faults of the third review's row 3 (a set freed or selected one position early) pass the bench's
   data checks, because an output stall always holds an even position in the reciprocal. Only a
   simulation assertion in `helvetios_rq` catches them.
