@@ -39,8 +39,9 @@ eco_io: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/reports/scan_chains
 
 $(ECO_DIR)/1_pins.stamp $(ECO_DIR)/2_eco.stamp $(ECO_DIR)/3_gds.stamp $(ECO_DIR)/4_chains.stamp: private RUN_DIR = $(ECO_DIR)
 
+# The base's extraction is named from the prerequisite, since ECO_BASE follows RUN_DIR, which is the ECO folder in this rule.
 $(ECO_DIR)/1_pins.stamp: $(ECO_BASE) FORCE
-	$(call stamp,$< $(ECO_BASE:.odb=.spef) eco/axi_pins.txt eco/move_pins.py,$(ECO_PIN_TRACKS))
+	$(call stamp,$< $(<:.odb=.spef) eco/axi_pins.txt eco/move_pins.py,$(ECO_PIN_TRACKS))
 
 $(ECO_DIR)/1_pins.odb: $(ECO_DIR)/1_pins.stamp
 	cp $(ECO_BASE) $(ECO_DIR)/base.odb
@@ -89,23 +90,26 @@ check_failures:
 
 # LAYOUT PICTURE
 # The viewer's pictures are cut to 64 colours, which keeps each under 200 KB for the README.
-image: $(RUN_DIR)/6_detail_place.odb
-	IMAGE_DB=$< IMAGE_FILE=$(abspath $(RUN_DIR))/placed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RUN_DIR))/xdg \
-	  $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1
-	convert $(RUN_DIR)/placed.png -colors 64 PNG8:doc/images/placed.png
+# Like the hand-off views, a picture is taken of the database as it stands: the targets rebuild nothing, since a make at
+# another thread count would otherwise rebuild the base from its clock tree first.
+define picture
+	@test -s $(1) || { echo "image: $(1) is missing"; exit 1; }
+	mkdir -p $(dir $(2))logs
+	IMAGE_DB=$(1) IMAGE_FILE=$(abspath $(2)) $(3) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(dir $(2)))/xdg \
+	  $(OPENROAD) flow/image.tcl > $(dir $(2))logs/$(basename $(notdir $(2))).log 2>&1
+	convert $(2) -colors 64 PNG8:$(4)
+endef
+.PHONY: image image_routed image_eco
 
-image_routed: $(RUN_DIR)/final.odb
-	IMAGE_DB=$< IMAGE_FILE=$(abspath $(RUN_DIR))/routed.png IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(RUN_DIR))/xdg \
-	  $(OPENROAD) flow/image.tcl > $(LOGS)/image_routed.log 2>&1
-	convert $(RUN_DIR)/routed.png -colors 64 PNG8:doc/images/routed.png
+image:
+	$(call picture,$(RUN_DIR)/6_detail_place.odb,$(RUN_DIR)/placed.png,,doc/images/placed.png)
+
+image_routed:
+	$(call picture,$(RUN_DIR)/final.odb,$(RUN_DIR)/routed.png,IMAGE_WIRES=1,doc/images/routed.png)
 
 # The ECO revision's routed picture, from the final database that make eco_io leaves.
-.PHONY: image_eco
-image_eco: $(ECO_DIR)/final.odb
-	mkdir -p $(ECO_LOGS)
-	IMAGE_DB=$< IMAGE_FILE=$(abspath $(ECO_DIR))/routed.png IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(ECO_DIR))/xdg \
-	  $(OPENROAD) flow/image.tcl > $(ECO_LOGS)/image_routed.log 2>&1
-	convert $(ECO_DIR)/routed.png -colors 64 PNG8:doc/images/routed_eco.png
+image_eco:
+	$(call picture,$(ECO_DIR)/final.odb,$(ECO_DIR)/routed.png,IMAGE_WIRES=1,doc/images/routed_eco.png)
 
 # FOUR-STATE RESET CHECK
 .PHONY: reset_x

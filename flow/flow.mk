@@ -7,10 +7,12 @@ LOGS = $(RUN_DIR)/logs
 export TOP RUN_DIR THREADS SDC RTL_FILES
 
 # A stage's stamp holds the checksums of its inputs and settings, and is rewritten only when they change, so that a stage reruns on content and not on dates.
+# A missing input stops make, since its checksum would be left out of the stamp unseen.
 # The new stamp is named after the shell that writes it, because under make -j2 signoff the own checks of both revisions may check the base's stamps at once.
 define stamp
 	@mkdir -p $(LOGS) $(RUN_DIR)/reports
-	@{ md5sum $(1); echo '$(2)'; } > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@{ md5sum $(1) && echo '$(2)'; } > $@.$$$$ || { rm -f $@.$$$$; echo "stamp: $@ not written, an input is missing"; exit 1; }; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 COMMON = flow/kit.tcl flow/common.tcl $(SDC) constraints/func.sdc

@@ -734,6 +734,38 @@ the script's copying of built files changed.
 The case list now holds 79 cases. The other 68 were not run again for this change, and the ECO cases
 have not yet run on a routed ECO database.
 
+A stage stamp with a missing input
+----------------------------------
+
+A stage's stamp (``flow/flow.mk``) lists the checksum of each input. Until this change ``md5sum``'s
+failure on a missing input was not seen: the stamp was written without that input, and make went on. In
+run 30 (``runs/run30.rst``) make printed ``md5sum: build/helvetios_rq_eco/final.spef: No such file or
+directory`` for the late I/O change's pin stamp, which named the ECO revision's own extraction where the
+base's was meant, because ``ECO_BASE`` follows ``RUN_DIR`` and that rule takes the ECO folder as
+``RUN_DIR``. The stamp now names the base's extraction from its prerequisite, and a missing input stops
+make. The case ``stamp_missing_input`` makes that stamp for a base folder with a final database and no
+extraction, with make told to take the database as made (``-o``), so that no stage runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - File
+     - Bad input
+     - Message
+     - Result
+     - Exit
+   * - ``stamp_missing_input``
+     - ``flow/flow.mk``
+     - a base folder without ``final.spef``
+     - ``stamp: .../eco/1_pins.stamp not written, an input is missing``
+     - failed as it should
+     - 2
+
+On the Makefile and ``flow/flow.mk`` of commit 1f6a7ee the same case did not fail: make wrote the stamp
+and exited 0, after ``md5sum: .../eco/final.spef: No such file or directory``, the ECO's own
+extraction again. The case list now holds 80 cases. The other 79 were not run again for this change.
+
 Not shown
 ---------
 

@@ -1356,6 +1356,23 @@ def signoff_verdict_name(work, folder):
                    r"signoff: helvetios_rq_eco not signed off, .*signoff\.log ends with 'SIGNOFF PASS helvetios_rq: ")
 
 
+# STAGE STAMPS
+# The late I/O change's first stamp is made for a base folder here that holds a final database and no extraction, with the
+# base's final database taken as made (make -o), so that no stage runs.
+@case("stamp_missing_input", "flow/flow.mk", "every input of a stage's stamp")
+def stamp_missing_input(work, folder):
+    base = folder / "base"
+    base.mkdir()
+    (base / "final.odb").write_text("database\n")
+    eco = folder / "eco"
+    code, text = work.run(["make", "--no-print-directory", "-o", base / "final.odb", eco / "1_pins.stamp", f"ECO_DIR={eco}"],
+                          folder / "check.log", work.env_with(RUN_DIR=base))
+    if (eco / "1_pins.stamp").exists():
+        text += "\nthe stamp was written\n"
+    return Outcome(code, text, "a base folder without final.spef",
+                   r"stamp: .*1_pins\.stamp not written, an input is missing")
+
+
 # GDS
 @case("stream_layout", "flow/stream.py", "cell layouts")
 def stream_layout(work, folder):
