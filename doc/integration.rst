@@ -10,15 +10,12 @@ output budgets. The chip takes one revision for all four copies, depending on th
 floorplan.
 
 Ports, formats and registers are in the interface note. Figures name the run that made them. This
-note describes release 1.1's first layout. Run 29 rebuilt the base from the RTL as mended for B-picture
-throughput and signed it off (``runs/run29.rst``), but its ECO revision and the views of both are not
-yet made, so the figures below remain those of runs 24 and 25. Run 24 (commit 7623f27) is its base, rebuilt from the release 1.1 RTL with
-the floorplan scripts of release 1.0 (``runs/run23.rst``, ``runs/run24.rst``). Run 25 is the ECO
-revision, made from run 24's final database (``runs/run25.rst``). Sign-off passes every check of both
-but one, the RTL comparison's register pairing in the transforms, which stands open as a limit of the
-sign-off tool, so release 1.1 is not yet signed off. Release 1.0's figures are those of runs 20 and 21
-(commits e827e8b and 8b45d74). Pins other than ``axi_*``, tree and grid are the same in both
-revisions.
+note describes release 1.1's layout. Run 29 built the base from an empty build folder with the RTL
+as mended for B-picture throughput (``runs/run29.rst``), and run 30, ``make -j2 signoff`` on a clean
+clone of commit 03cc4d2, made the ECO revision on that base and signed off both with ``--record``
+(``runs/run30.rst``). The views below were written from those databases. Release 1.0's figures are
+those of runs 20 and 21 (commits e827e8b and 8b45d74). Pins other than ``axi_*``, tree and grid are the
+same in both revisions.
 
 Hand-off views
 --------------
@@ -84,7 +81,7 @@ at that time (see Clocks). The minimum delay is 0 for every port.
      - Ports
      - Edge
      - Layer
-     - Span (um, runs 18 and 24)
+     - Span (um, the same in runs 18, 24 and 29)
      - Base budget
      - ECO budget
    * - levels in
@@ -177,10 +174,10 @@ and bit order within each channel:
 With the 394 lines of the pin file this rule puts ``axi_wdata[0]`` at y = 1,946.70 um and
 ``axi_awvalid`` at y = 1,451.52 um. Pins two tracks apart would fill all ten derated Metal3 tracks of
 an edge GCell in global routing, where three tracks leave at most seven AXI routes to each (run 13). The
-exact rectangles are those of the ECO revision's abstract LEF, written from run 25's final database by
-``make handoff REVISION=helvetios_rq_eco``. The north edge then carries no pins. Each AXI port's buffer
-(and, on 138 inputs, its hold delay cell) sits within 64 um of its pin, so the chip sees the same port
-loads as in the base.
+exact rectangles are those of the ECO revision's abstract LEF, written from run 30's final database by
+``make handoff REVISION=helvetios_rq_eco``. The north edge then carries no pins. The ECO moves each AXI
+port's chain of port cells (its buffer and, on some inputs, hold delay cells) beside its new pin, the
+farthest 58.6 um from the east core edge in run 30, so the chip sees the same port loads as in the base.
 
 Outline and placement
 ---------------------
@@ -237,7 +234,7 @@ straps run east to west and join the stripes with TopVia2 where they cross them 
 grid over each copy with only ``add_pdn_connect``). Every stripe of both nets should be crossed by a
 strap of its net, because the rails are fed only through the TopMetal1 stripes.
 
-Sign-off's static IR drop on run 24 was 0.056% (0.67 mV) on ``VSS`` and 0.052% (0.63 mV) on ``VDD``,
+Sign-off's static IR drop on run 30's base was 0.088% (1.05 mV) on ``VSS`` and 0.077% (0.92 mV) on ``VDD``,
 with ideal supplies on every TopMetal1 pin shape. That holds only where the chip's straps are dense enough to act as such a supply.
 The drop with the chip's real strap pitch and pads has not been analysed.
 
@@ -250,21 +247,21 @@ Clocks
    * - Clock
      - Functional mode
      - Shift mode
-     - Insertion delay to the register mean, slow / typical / fast (run 24)
+     - Insertion delay to the register mean, slow / typical / fast (run 30)
    * - ``clk``
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 2.569 / 1.582 / 1.029 ns
+     - 2.673 / 1.646 / 1.069 ns
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - 40 ns
-     - 0.473 / 0.295 / 0.195 ns
+     - 0.517 / 0.320 / 0.210 ns
 
 ``clk`` and ``ring_clk`` are asynchronous, and every crossing inside the block goes through its own
 synchronizers. The SDCs give 0.25 ns of setup and 0.05 ns of hold uncertainty. The budgets of the pin
 table count from the mean arrival above, so the chip's tree must clock the registers at the block's
-ports at that arrival, within the 0.278 ns by which the block's own port registers stray from it in
-run 24 (slow corner). The timing models give the clock tree delay at each corner (``min_clock_tree_path`` and
+ports at that arrival, within the 0.346 ns by which the block's own port registers stray from it in
+run 30 (slow corner; sign-off's limit is 0.5 ns). The timing models give the clock tree delay at each corner (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on the clock pins) for the chip's tree builder.
 
 Weight matrices
@@ -309,7 +306,7 @@ core running, and a core reset alone leaves the ring forwarding frames.
 Test
 ----
 
-Full scan uses eight chains: chains 0 to 6 (2,588 or 2,589 flops each) on ``clk`` and chain 7 (122
+Full scan uses eight chains: chains 0 to 6 (2,599 or 2,600 flops each) on ``clk`` and chain 7 (122
 flops) on ``ring_clk``, so no chain crosses a domain. Sign-off times two modes:
 
 .. list-table::
@@ -331,25 +328,26 @@ flops) on ``ring_clk``, so no chain crosses a domain. Sign-off times two modes:
 In functional use the chip holds ``scan_mode``, ``scan_en`` and every ``scan_in`` low. ``scan_mode``
 bypasses the reset synchronizers, so both resets must be held inactive while the chains shift.
 ``scan_en`` is also the test enable of every clock gate. The scan shift was simulated through all eight
-chains of run 24's final netlist. Capture with ``scan_mode`` high and ``scan_en`` low is not a timed
+chains of each revision's final netlist in run 30. Capture with ``scan_mode`` high and ``scan_en`` low is not a timed
 mode, and no test patterns have been made.
 
 Power
 -----
 
-Sign-off's power figure on run 24 (commit 7623f27) is 115.30 mW for one copy, at the typical corner
-(1.20 V, 25 C) over the bench's workload run (479 us of I, P and B pictures, ``clk`` at 8.51 ns). Of
-that, 39.07 mW is in the clock network, 4.74 mW in the SRAM macros and 0.03 mW is leakage. The activity
-comes from a simulation without cell delays, so glitch power is left out. Four copies draw about
-461 mW, about 384 mA at 1.20 V. Release 1.0's figure, 120.13 mW, came from a workload of P pictures
-only.
+Sign-off's power figure on run 30's base is 123.16 mW for one copy, at the typical corner (1.20 V,
+25 C) over the bench's workload run (922 us of I, P and B pictures, among them a 22 x 6 macroblock B
+picture of bidirectional, mostly field-motion macroblocks; ``clk`` at 8.51 ns). Of that, 38.87 mW is
+in the clock network, 6.20 mW in the SRAM macros and 0.03 mW is leakage. The activity comes from a
+simulation without cell delays, so glitch power is left out. Four copies draw about 493 mW, about
+411 mA at 1.20 V. The ECO revision's figure is 123.23 mW. Release 1.0's figure, 120.13 mW, came from a
+workload of P pictures only.
 
 Timing
 ------
 
-Worst slack in ns from sign-off's runs on run 24 (base, commit 7623f27) and run 25 (ECO revision,
-made at 7623f27 and signed off in the working tree at commit 6df1ee1), which time each mode at each
-corner in a session of their own on their own extraction.
+Worst slack in ns from sign-off's runs in run 30 (commit 03cc4d2) on run 29's base and on the ECO
+revision built from it, which time each mode at each corner in a session of their own on their own
+extraction. The base's sign-off in run 29 (commit beed367) gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -362,48 +360,49 @@ corner in a session of their own on their own extraction.
      - ECO hold
    * - ``func``
      - slow
-     - +0.287
-     - +0.212
-     - +0.143
-     - +0.212
+     - +0.123
+     - +0.211
+     - +0.123
+     - +0.211
    * - ``func``
      - typical
-     - +2.582
+     - +2.370
      - +0.116
-     - +1.610
+     - +1.609
      - +0.116
    * - ``func``
      - fast
-     - +3.238
-     - +0.052
-     - +2.369
-     - +0.052
+     - +3.139
+     - +0.063
+     - +2.355
+     - +0.063
    * - ``shift``
      - slow
-     - +19.006
-     - +0.212
-     - +19.006
-     - +0.212
+     - +19.026
+     - +0.211
+     - +19.026
+     - +0.211
    * - ``shift``
      - typical
-     - +20.090
+     - +20.110
      - +0.116
-     - +20.090
+     - +20.110
      - +0.116
    * - ``shift``
      - fast
-     - +20.695
-     - +0.052
-     - +20.695
-     - +0.052
+     - +20.709
+     - +0.063
+     - +20.709
+     - +0.063
 
-Through the ports, the worst output setup in the functional mode is +2.194 ns at slow in the base
-(``axi_bready``) and +1.557 ns (``axi_bready``) in the ECO revision, against its tighter budgets. The
-ECO revision's worst path is the ready input ``axi_arready`` to ``axi_araddr[9]``, at +0.143 ns at slow. Since both revisions now read the
-parasitics before the SDC, the flow's final figures agree with sign-off's: +0.143 ns on that path and +1.557 ns on ``axi_bready`` in the ECO revision, +2.195 ns against +2.194 ns on ``axi_bready`` in the base. Every check
-of sign-off passed on both revisions but the RTL comparison, which stands open as a 'tool:' row
-(``runs/run24.rst``). The electrical limits passed, SRAM inputs worst 0.466 ns against 0.595 ns at slow
-in the base and 0.466 ns in the ECO revision. Release 1.0's figures are in ``runs/release_1.0_checks.rst``.
+The worst setup path at slow is the same inside both revisions: the drift store's read select,
+``buffer_read_slot_next`` to ``drift_read_data[9]``. Through the ports, the worst output setup in the
+functional mode is +2.539 ns at slow in the base and +1.693 ns in the ECO revision against its tighter
+budgets, both on ``axi_bready``. The ECO revision's worst AXI input is ``axi_awaddr[11]``, +0.202 ns at
+slow in the flow's final report, and at typical and fast its worst path is the ready input
+``axi_awready`` to ``axi_awaddr[10]``. Every check of sign-off passed on both revisions. The electrical
+limits passed, SRAM inputs worst 0.476 ns against 0.595 ns at slow and read data worst 56.2 fF against
+64 fF, in both. Release 1.0's figures are in ``runs/release_1.0_checks.rst``.
 
 Estimates and what was not run
 ------------------------------
@@ -419,7 +418,7 @@ Estimates and what was not run
 - IR drop is static, with ideal supplies at the block's pins. No dynamic drop was analysed.
 - No flat timing of a chip with the block's netlist and SPEF has been run, nor a chip timed with the
   models, so the models have not been compared with flat timing.
-- The views of both revisions were built from runs 24 and 25 and checked by the target (same pins in
-  the LEF and in the four Liberty models). Release 1.1 has no release run, since the RTL comparison
-  stands open. Release 1.0's views came from runs 20 and 21, which its release runs judged
-  (``runs/release.rst``).
+- The views of both revisions were built from the databases of runs 29 and 30 and checked by the target
+  (same pins in the LEF and in the four Liberty models). The base's release run
+  passed at 03cc4d2 (``runs/release.rst``), and the ECO revision's is open. Release 1.0's views came from
+  runs 20 and 21, which its release runs judged (``runs/release.rst``).

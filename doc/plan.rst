@@ -406,7 +406,8 @@ Release 1.1 keeps the outline. Its second matrix set and the spare cells took th
 56.0% (run 22), so the placement stage now lets up to 8 neighbouring tied pins share one tie cell, the
 library's fanout limit, where it gave each of about 11,500 tied pins its own. That keeps 1,822 tie
 cells and frees about 70,000 um2, and the release 1.1 netlist with spare cells fills 54.8% (1.959 mm2
-of cells) at the spare cell stage of run 23.
+of cells) at the spare cell stage of run 23. The netlist as mended for B-picture throughput fills
+55.0% in run 29, by the floorplan check on the detailed placement.
 
 Floorplan
 ---------

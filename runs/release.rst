@@ -5,8 +5,32 @@ A release run is ``signoff run CONFIG --release``: every check, with nothing all
 the figures compared with ``runs/signoff.csv``. It cannot write the record, so each revision's record
 comes from a full run of its own before it.
 
-Base, ``helvetios_rq``
-----------------------
+Release 1.1: runs 29 and 30
+---------------------------
+
+Both release runs read the build folder of runs 29 and 30 (``runs/run29.rst``, ``runs/run30.rst``),
+each in a clean clone beside the working tree, under the project's parent folder so that ``lock``
+compares the locked limits.
+
+- Base: ``signoff run signoff/helvetios_rq.toml --release -j 5 --out build/signoff/release_helvetios_rq``
+  at commit 03cc4d2, from 00:35 to 01:43 on 25 December, beside run 30's ECO stage and sign-off. It
+  ended::
+
+      SIGNOFF PASS helvetios_rq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  ``lock`` passed 2 of 2 and ``record`` 21 of 21, every recorded figure within its bound of run 29's
+  (setup +0.1226 ns at slow, hold +0.0630 ns at fast, power 123.16 mW, ``bench_mb_cycles`` 390). The
+  tool's notes are those listed for release 1.0 below, with three mutant survivors (23, 99 and 101).
+  The commits after 03cc4d2 change no file that the base's stages or its sign-off read but
+  ``runs/signoff.csv``, whose base rows they leave as they are, and the Makefile, ``flow/flow.mk`` and
+  ``scripts/check_failures.py``, where only the stamp of the ECO's pin step, a stamp's handling of a
+  missing input and the picture targets changed.
+- ECO revision: ``signoff run signoff/helvetios_rq_eco.toml --release -j 8 --out
+  build/signoff/release_helvetios_rq_eco`` started at commit 1f6a7ee at 02:10 and had not ended
+  when this note was written.
+
+Release 1.0, base ``helvetios_rq``
+----------------------------------
 
 ``signoff run signoff/helvetios_rq.toml --release -j 4 --out build/signoff/release_helvetios_rq`` ran in
 the working tree at commit d9a8f52, with no uncommitted change, on the build folder of run 20
@@ -22,8 +46,8 @@ included), and ``record`` passed with every one of the 15 recorded figures measu
 d9a8f52 change no file that the base's stages or its sign-off read except ``runs/signoff.csv``, whose
 base rows they leave as they are.
 
-ECO revision, ``helvetios_rq_eco``
-----------------------------------
+Release 1.0, ECO revision ``helvetios_rq_eco``
+----------------------------------------------
 
 ``signoff run signoff/helvetios_rq_eco.toml --release -j 6 --out build/signoff/release_helvetios_rq_eco``
 ran in a fresh clone of commit 20e7653 beside the working tree, with no uncommitted change, on the

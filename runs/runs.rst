@@ -463,6 +463,21 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run29
+   * - 30
+     - 03cc4d2, ``make -j2 signoff THREADS=10`` on a clean clone holding run 29's stages
+     - 2,890 x 1,930
+     - both revisions signed off, SIGNOFF PASS; the ECO revision built on run 29's base
+     - 91,484
+     - 2.11
+     - run 29's
+     - run 29's
+     - run 29's
+     - ECO revision: AXI inputs -0.296 after its first round, +0.202 after its second
+     - +0.123 (both)
+     - +0.063 (fast, both)
+     - none
+     - 0
+     - run30
 
 Notes that span several runs:
 
@@ -478,3 +493,4 @@ Notes that span several runs:
 - `Run 27, both release 1.1 revisions rebuilt with the raised clock pin floor <run27.rst>`__
 - `Run 28, both release 1.1 revisions rebuilt with slews read after a full delay update <run28.rst>`__
 - `Run 29, the B-throughput repair rebuilt and the base signed off <run29.rst>`__
+- `Run 30, the late I/O change on run 29's base and both revisions signed off <run30.rst>`__

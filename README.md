@@ -8,8 +8,8 @@ built flat as `helvetios_rq` in IHP SG13G2 at 117.5 MHz, with eight SRAM macros,
 
 The picture is the routed base of run 29 (beed367), with the six window macros in two rows at the
 north, the level and write-back buffers at the south-west, and the keep-out at the south-east corner.
-`doc/images/` also holds release 1.1's detailed placement (run 24) and its routed ECO revision
-(run 25, `doc/images/routed_eco.png`).
+`doc/images/` also holds the routed ECO revision of run 30 (`doc/images/routed_eco.png`), with the AXI
+pins on the east edge, and release 1.1's detailed placement of run 24.
 
 **Release 1.0 is commit 4d26d37, and both revisions are signed off in it.** Release 1.1 takes each
 program's weight matrices as matrix words on the input link into two matrix sets, so that programs with
@@ -17,9 +17,12 @@ different matrices can be interleaved picture by picture. Its first layout (runs
 SIGNOFF OPEN on the RTL comparison. The RTL was then mended for B-picture throughput with field motion
 and for a malformed early picture header counted twice, and `make signoff` now builds and signs off
 both revisions. Run 29, `make -j2 signoff THREADS=10` on a clean clone of beed367, rebuilt the base
-from an empty build folder and signed it off: **SIGNOFF PASS of `helvetios_rq` with `--record`**, the
-RTL comparison included, and every own check passed. The ECO revision on that base was still being
-built when this commit was made, so it is not yet signed off ([runs/run29.rst](runs/run29.rst)).
+from an empty build folder and signed it off ([runs/run29.rst](runs/run29.rst)). Run 30, the same
+command on a clean clone of 03cc4d2 whose build folder held run 29's stages, built the late I/O change
+on that base and signed off both: **SIGNOFF PASS of `helvetios_rq` and of `helvetios_rq_eco` with
+`--record`**, the RTL comparison included, the ECO revision frozen against the base, and every own check
+of both passed ([runs/run30.rst](runs/run30.rst)). The base's release run passed at 03cc4d2, and the ECO revision's was
+still running when this commit was made ([runs/release.rst](runs/release.rst)).
 
 ## Targets and results
 
@@ -35,38 +38,40 @@ again, in the stages and in sign-off ([runs/run26.rst](runs/run26.rst)). Run 27 
 empty build folder again at e354a1c, with only the clock pin count guard's floor raised, and gave every
 figure of run 26 once more ([runs/run27.rst](runs/run27.rst)). Run 28 rebuilt both from global route
 at cc522bf, with the flow's slew lists read after a full delay update; every database came out identical
-to run 27's, with the same sign-off figures ([runs/run28.rst](runs/run28.rst)). The run 29 column comes
-from the base's sign-off in run 29 ([runs/run29.rst](runs/run29.rst)).
+to run 27's, with the same sign-off figures ([runs/run28.rst](runs/run28.rst)). Release 1.1 as
+mended: the base column comes from the base's sign-offs in run 29 (beed367) and run 30 (03cc4d2), which
+gave the same figures, and the ECO column from run 30's ([runs/run29.rst](runs/run29.rst),
+[runs/run30.rst](runs/run30.rst)). `runs/signoff.csv` holds both since 1f6a7ee.
 
-| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1, run 24 | ECO 1.1, run 25 | Base 1.1, run 29 | Measured by |
-|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed | `signoff` |
-| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
-| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | `signoff` slack |
-| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | `signoff` slack |
-| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | synthesis, `signoff` size |
-| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | `signoff` goals |
-| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | `scripts/check_floorplan.py` |
-| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | `scripts/check_floorplan.py` |
-| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | `signoff` goals |
-| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | `make latency` |
-| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | `signoff` mutants |
-| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | `signoff` gatesim, `make netlist_bench` |
-| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | `signoff` rtl |
-| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | `signoff` equiv |
-| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | `signoff` drc |
-| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | `signoff` lvs |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | pass, 0.08% (VDD) | `signoff` ir |
-| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | `signoff` frozen, goals |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | pass (figure not read) | `signoff` clocks |
-| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | pass (flow: 0.476 ns) | `signoff` electrical |
-| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | pass (figure not read) | `signoff` electrical |
-| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | pass (figure not read) | `signoff` clocks |
-| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | pass (figure not read) | `signoff` slack |
-| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | `make scan_shift_final` |
-| IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | `make ieee1180`, `make ieee1180_rtl` |
-| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW, with the 22 x 6 B picture | `signoff` power |
+| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Measured by |
+|---|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | `signoff` |
+| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
+| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | `signoff` slack |
+| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | `signoff` slack |
+| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | synthesis, `signoff` size |
+| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | `signoff` goals |
+| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | `scripts/check_floorplan.py` |
+| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | `scripts/check_floorplan.py` |
+| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | `signoff` goals |
+| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | same RTL | `make latency` |
+| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | same RTL | `signoff` mutants |
+| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | `signoff` gatesim, `make netlist_bench` |
+| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | `signoff` rtl |
+| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | `signoff` equiv |
+| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | `signoff` drc |
+| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | `signoff` lvs |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | `signoff` ir |
+| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | `signoff` frozen, goals |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | `signoff` electrical |
+| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | `signoff` electrical |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | `signoff` clocks |
+| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | `signoff` slack |
+| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | `make scan_shift_final` |
+| IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | same RTL | `make ieee1180`, `make ieee1180_rtl` |
+| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | `signoff` power |
 
 The transform parameter is 4, since three multipliers miss the throughput target (`doc/plan.rst`,
 section "Size and the transform parameter"). The flow's own port margins of release 1.0 are in
@@ -97,30 +102,38 @@ Closed for release 1.1:
   header is counted once. Coverage and mutants pass ([runs/run29.rst](runs/run29.rst)).
 - `make signoff` builds the ECO revision on the base that it has just built and signs off both, with
   the ECO revision's own floorplan check and scan shift.
-- The base rebuilt from the mended RTL with the same floorplan scripts and signed off in run 29: SIGNOFF
-  PASS with `--record`, the RTL comparison included, and every own check passed. Its setup margin,
-  +0.123 ns at slow, is below release 1.1's +0.287 ns: the drift store's read select crosses five
-  placement buffers, logic that did not change. Hold is +0.063 ns at fast, above release 1.1's
-  +0.052 ns.
+- The base rebuilt from the mended RTL with the same floorplan scripts and signed off in run 29, and
+  again in run 30: SIGNOFF PASS with `--record`, the RTL comparison included, and every own check
+  passed. Hold is +0.063 ns at fast, above release 1.1's first layout (+0.052 ns). Its setup margin,
+  +0.123 ns at slow, is below that layout's +0.287 ns: the drift store's read select crosses five
+  placement buffers, logic that did not change, so the margin was lost to placement, which moved with
+  the new window fill ([runs/run29.rst](runs/run29.rst)).
+- The late I/O change on that base, built and signed off by `make signoff` in run 30: SIGNOFF PASS with
+  `--record`, `frozen` 7 of 7 against run 29's base, 0.45% of instances changed, and its own floorplan
+  check and scan shift passed. Hold is +0.063 ns, above the first layout's ECO revision (+0.052 ns).
+  Setup is +0.123 ns, below its +0.143 ns, on the base's drift store path above; the ECO's AXI port paths
+  have +0.202 ns ([runs/run30.rst](runs/run30.rst)).
+- Every ECO script in the tree runs in `make signoff` on the new layout: the base's two closure rounds
+  (`flow/eco.tcl`) and the late I/O change (`eco/`) are written against the design's reports, not
+  against named cells of one layout, so no ECO or metal-change script was left behind.
 - Window write copies for each column of window macros: the worst SRAM input slew after detailed
   routing was 0.513 ns (run 23), under the limit, where run 18 had 11 pins over it.
 - Spare cells (177 groups, 1,239 cells, 18,627 um2), shared tie cells (54.8% placed), parasitics read
   before the SDC in the base and the ECO, and buffers beside SRAM read data pins near their limit.
-- Hand-off views of both revisions of release 1.1's first layout (runs 24 and 25, `make handoff`) and
-  the integration notes for it ([doc/integration.rst](doc/integration.rst)).
+- Hand-off views of both revisions of runs 29 and 30 (`make handoff`), each read back by its check, and
+  the integration notes for them ([doc/integration.rst](doc/integration.rst)).
 - `make check_failures` on run 28's databases: 70 of 70 cases failed as they should
   ([runs/check_failures.rst](runs/check_failures.rst)). `clock_pin_slew`, a miss in runs 26 and 27,
   showed that a slew read pin by pin after a change in the same session could be stale, so the clock
   pin and SRAM input slew lists now find every delay again first. The clock pin count guard's floor
   is 18,300 since run 27, below release 1.1's 18,429 clock pins, so 400 deleted registers now stop it.
+  The cases added since then, 9 for `make signoff`'s ECO checks and verdicts and one for a stage stamp
+  with a missing input, were each seen to fail ([runs/check_failures.rst](runs/check_failures.rst)).
 
 Open for release 1.1:
 
-- The ECO revision on run 29's base. `make -j2 signoff` was still building it when this commit was
-  made, so its sign-off, `frozen` against the new base, its own checks and its margins against release
-  1.1's (+0.143 ns setup, +0.052 ns hold) are not yet known.
-- Hand-off views and integration notes of run 29's revisions, which still describe runs 24 and 25.
-- SIGNOFF PASS of the ECO revision, and so the release runs of both revisions.
+- The ECO revision's release run (`signoff run --release`), which was still running when this commit
+  was made, and so the release 1.1 commit.
 
 Open since release 1.0:
 
@@ -153,9 +166,11 @@ and checks run while the ECO revision is built. A stage's stamp holds its thread
 base's final database (run 25 took `make eco_io THREADS=6 -o build/helvetios_rq/final.odb`, so that make
 left the base's stages alone), and `make handoff` (with `REVISION=helvetios_rq_eco` for the ECO
 revision) writes the views that chip integration takes ([doc/integration.rst](doc/integration.rst)).
+`make handoff`, `make image`, `make image_routed` and `make image_eco` take their database as it stands
+and rebuild nothing.
 
 | Folder | Content |
-|---|---|
+|---|---|---|---|---|---|---|---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model, the reciprocal proof, the IEEE 1180 test and the case generator |
@@ -217,7 +232,7 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
 - The faults of the third review's row 3 (a set freed or selected one position early) pass the bench's
   data checks, because an output stall always holds an even position in the reciprocal. Only a
   simulation assertion in `helvetios_rq` catches them.
-- Utilization is 54.8%, inside the floorplan check's 3 points but near its edge, since the outline is
+- Utilization is 55.0% (run 29), inside the floorplan check's 3 points but near its edge, since the outline is
   fixed and release 1.1 added a matrix set and spare cells.
 - The constraint check passes a clock pin tied low only on the spare flops, by name.
 - The global-route estimate gives about 0.9 times sign-off's capacitance on long nets, so the ECO stage
