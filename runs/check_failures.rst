@@ -731,8 +731,8 @@ the script's copying of built files changed.
      - failed as it should
      - 0
 
-The case list now holds 79 cases. The other 68 were not run again for this change, and the ECO cases
-have not yet run on a routed ECO database.
+The case list then held 79 cases. The other 68 were not run again for that change, and the ECO cases
+ran on a routed ECO database only later (below).
 
 A stage stamp with a missing input
 ----------------------------------
@@ -764,7 +764,21 @@ extraction, with make told to take the database as made (``-o``), so that no sta
 
 On the Makefile and ``flow/flow.mk`` of commit 1f6a7ee the same case did not fail: make wrote the stamp
 and exited 0, after ``md5sum: .../eco/final.spef: No such file or directory``, the ECO's own
-extraction again. The case list now holds 80 cases. The other 79 were not run again for this change.
+extraction again. The case list now holds 80 cases.
+
+The ECO revision's cases had so far run only on a stand-in (above). At commit 88c2a55, in a clean clone
+whose build folder held runs 29 and 30, they ran on run 30's routed ECO revision with the new case::
+
+    python3 scripts/check_failures.py --build build/check_failures_eco --only floorplan_eco_north,
+        floorplan_eco_south,floorplan_eco_order,floorplan_eco_base_rule,eco_chain_report,scan_shift_eco,
+        stamp_missing_input
+
+All seven failed as they should (540 s, beside the ECO revision's release run and a CI run), with the
+bad inputs ``pin axi_awvalid moved back to the north edge``, ``pin axi_awvalid moved down the east edge
+into its southern third``, ``pins axi_wdata[0] and axi_wdata[1] swapped``, ``the ECO revision's database
+checked under the base's pin rule``, ``lengths of chains 0 and 6 swapped in a copy of the ECO revision's
+chain report``, ``scan data input of axi_araddr[10] left open`` and ``a base folder without
+final.spef``. The other 73 cases were not run again for this change.
 
 Not shown
 ---------

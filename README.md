@@ -140,7 +140,7 @@ Open since release 1.0:
 - Mutant survivors that no port sequence tells apart (three of release 1.0).
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
-  20 minutes aimed at, and 784 to 1,346 s since. Global placement is its longest stage, at
+  20 minutes aimed at, and 784 to 1,376 s since. Global placement is its longest stage, at
   four threads and at eight alike.
 
 `signoff/pending` is empty. Its one row, the RTL comparison's 'tool:' row of runs 24 to 28, was removed
@@ -197,7 +197,8 @@ a check and closes on the count, `N passed, N failed`. On the machine that repla
 23 December, clean clones ran it with 17 checks passed in 812 s (5bf10a6, beside run 26's routing),
 877 s (a9d586f, alone), 784 s (37d9de5, alone), 1,060 s (e354a1c, beside run 27's routing),
 1,029 s (ffc9e1f, alone), 931 s (cc522bf, beside run 28's routing), 1,189 s (2e9cd39, alone) and
-1,346 s (beed367, beside run 29's placement); on
+1,346 s (beed367, beside run 29's placement), 1,187 s (03cc4d2) and 1,376 s (88c2a55, beside the ECO
+revision's release run); on
 the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
