@@ -419,6 +419,6 @@ Estimates and what was not run
 - No flat timing of a chip with the block's netlist and SPEF has been run, nor a chip timed with the
   models, so the models have not been compared with flat timing.
 - The views of both revisions were built from the databases of runs 29 and 30 and checked by the target
-  (same pins in the LEF and in the four Liberty models). The base's release run
-  passed at 03cc4d2 (``runs/release.rst``), and the ECO revision's is open. Release 1.0's views came from
+  (same pins in the LEF and in the four Liberty models). Both revisions' release
+  runs passed on those databases at commit 1f6a7ee, release 1.1 (``runs/release.rst``). Release 1.0's views came from
   runs 20 and 21, which its release runs judged (``runs/release.rst``).

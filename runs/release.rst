@@ -26,8 +26,26 @@ compares the locked limits.
   ``scripts/check_failures.py``, where only the stamp of the ECO's pin step, a stamp's handling of a
   missing input and the picture targets changed.
 - ECO revision: ``signoff run signoff/helvetios_rq_eco.toml --release -j 8 --out
-  build/signoff/release_helvetios_rq_eco`` started at commit 1f6a7ee at 02:10 and had not ended
-  when this note was written.
+  build/signoff/release_helvetios_rq_eco`` at commit 1f6a7ee, from 02:10 to 02:56, beside a CI run and
+  the project's ECO check cases. It ended::
+
+      SIGNOFF PASS helvetios_rq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+  ``lock`` passed 1 of 1 and ``record`` 22 of 22, every recorded figure within its bound of run 30's
+  (setup +0.1226 ns at slow, hold +0.0630 ns at fast, power 123.23 mW, ``eco_changed_cells_pct``
+  0.4544). ``frozen`` passed 7 of 7 against run 29's final database, ``rtl`` 6 of 6 against the RTL,
+  and the goals 3 of 3. The tool's notes are those of the base, with the same three survivors.
+- Base again, on the ECO revision's commit: ``signoff run signoff/helvetios_rq.toml --release -j 8 --out
+  build/signoff/release11_helvetios_rq`` at commit 1f6a7ee, from 03:05 to 03:51, alone but for reading
+  sessions. It ended as at 03cc4d2::
+
+      SIGNOFF PASS helvetios_rq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  with ``lock`` 2 of 2 and ``record`` 21 of 21.
+
+So both release runs passed on one commit, 1f6a7ee, which is release 1.1. The commits after it change
+the Makefile's pin stamp and picture targets, a stamp's handling of a missing input, a case of
+``scripts/check_failures.py``, and the notes; no file that ``signoff`` reads.
 
 Release 1.0, base ``helvetios_rq``
 ----------------------------------

@@ -131,3 +131,10 @@ a missing input. So the ECO's own checks, once the ECO's extraction existed, fou
 made the pin step again (01:11). Its database came out the same, since the ECO stage's stamp, which
 holds its checksum, did not change. The stamp now names the base's extraction, and a stamp with a
 missing input stops make (``runs/check_failures.rst``, case ``stamp_missing_input``).
+
+Release runs
+------------
+
+``signoff run --release`` of both revisions passed on run 29's and run 30's databases at commit 1f6a7ee,
+which holds run 30's figures in ``runs/signoff.csv``, and the base's also at 03cc4d2
+(``runs/release.rst``).

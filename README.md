@@ -21,8 +21,9 @@ from an empty build folder and signed it off ([runs/run29.rst](runs/run29.rst)).
 command on a clean clone of 03cc4d2 whose build folder held run 29's stages, built the late I/O change
 on that base and signed off both: **SIGNOFF PASS of `helvetios_rq` and of `helvetios_rq_eco` with
 `--record`**, the RTL comparison included, the ECO revision frozen against the base, and every own check
-of both passed ([runs/run30.rst](runs/run30.rst)). The base's release run passed at 03cc4d2, and the ECO revision's was
-still running when this commit was made ([runs/release.rst](runs/release.rst)).
+of both passed ([runs/run30.rst](runs/run30.rst)). **Release 1.1 is commit 1f6a7ee**: `signoff run
+--release` of both revisions passed on it, with lock and record ([runs/release.rst](runs/release.rst)).
+The commits after it change no file that `signoff` reads.
 
 ## Targets and results
 
@@ -92,6 +93,9 @@ Closed in release 1.0:
 
 Closed for release 1.1:
 
+- `signoff run --release` of both revisions at 1f6a7ee ended SIGNOFF PASS with lock and record (the base
+  also at 03cc4d2), on the databases of runs 29 and 30 ([runs/release.rst](runs/release.rst)).
+
 - The specification of matrix words and two matrix sets, every case where requests meet
   ([doc/interface.rst](doc/interface.rst)), and a third design review with the test or run behind each
   finding ([doc/design_review.rst](doc/design_review.rst)).
@@ -132,8 +136,7 @@ Closed for release 1.1:
 
 Open for release 1.1:
 
-- The ECO revision's release run (`signoff run --release`), which was still running when this commit
-  was made, and so the release 1.1 commit.
+- Nothing that release 1.1 asked for. Its open items are those since release 1.0 below.
 
 Open since release 1.0:
 
