@@ -95,7 +95,6 @@ Closed for release 1.1:
 
 - `signoff run --release` of both revisions at 1f6a7ee ended SIGNOFF PASS with lock and record (the base
   also at 03cc4d2), on the databases of runs 29 and 30 ([runs/release.rst](runs/release.rst)).
-
 - The specification of matrix words and two matrix sets, every case where requests meet
   ([doc/interface.rst](doc/interface.rst)), and a third design review with the test or run behind each
   finding ([doc/design_review.rst](doc/design_review.rst)).
