@@ -238,7 +238,7 @@ an error is completed with zero input levels, so it is requantized with its drif
 any other macroblock, and a header group cut short (a picture header with its set and address words, or a
 macroblock header with its vector words) is not sent. The block also drops input while ``CONTROL.enable``
 is 0 and after a core reset, each time up to the next picture header. While ``CONTROL.enable`` is 0
-nothing is counted. Dropped words are accepted and discarded.
+no input word is counted. Dropped words are accepted and discarded.
 
 Vectors and prediction
 ~~~~~~~~~~~~~~~~~~~~~~
