@@ -72,7 +72,7 @@ $(ECO_DIR)/reports/scan_chains.rpt: $(ECO_DIR)/4_chains.stamp
 
 # CI
 # The bench, the placement and the IEEE 1180 run on the RTL share two jobs under make -j2.
-ci: ci_placement ci_bench ieee1180_rtl
+ci: ci_placement ci_bench ieee1180_rtl window_parity
 
 ci_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
@@ -134,6 +134,13 @@ scan_shift: $(RUN_DIR)/5_1_scan_chains.odb
 
 ieee1180_rtl:
 	python3 scripts/check_ieee1180_rtl.py --build build/ieee1180_rtl
+
+# WINDOW PARITY
+# Four cases of the sign-off bench run with a write probe bound into the window macros. The probe is kept out of the sign-off bench, whose design check refuses a bind.
+.PHONY: window_parity
+
+window_parity:
+	python3 scripts/check_window_parity.py --build build/window_parity
 
 # SIGN-OFF
 # Rebuilds both revisions from the committed files to GDS, the late I/O change on the base that it has just built, and signs off each with the command and the project's own checks. Every check runs, and the target fails at the end unless both verdicts are SIGNOFF PASS and every own check passed.
