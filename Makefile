@@ -71,8 +71,8 @@ $(ECO_DIR)/reports/scan_chains.rpt: $(ECO_DIR)/4_chains.stamp
 	@grep '^CHAINS' $(ECO_LOGS)/4_chains.log
 
 # CI
-# The bench, the placement and the IEEE 1180 run on the RTL share two jobs under make -j2.
-ci: ci_placement ci_bench ieee1180_rtl window_parity
+# The bench, the placement, the IEEE 1180 run, the window parity check and the throughput sweep on the RTL share two jobs under make -j2.
+ci: ci_placement ci_bench ieee1180_rtl window_parity throughput
 
 ci_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
@@ -129,6 +129,13 @@ netlist_bench: $(RUN_DIR)/synth.v
 scan_shift: $(RUN_DIR)/5_1_scan_chains.odb
 	python3 scripts/check_scan_shift.py $< $(RUN_DIR)/scan_shift
 
+# SUSTAINED THROUGHPUT
+# B frame and field pictures of 8 to 24 macroblock rows, generated from the model, each run on the RTL bench.
+.PHONY: throughput
+
+throughput:
+	python3 scripts/check_throughput.py --build build/throughput
+
 # IEEE 1180 ON THE RTL
 .PHONY: ieee1180_rtl
 
@@ -177,7 +184,7 @@ signoff_verdict:
 	  *) echo "signoff: $(VERDICT_NAME) not signed off, $(VERDICT_LOG) ends with '$$verdict'"; exit 1 ;; \
 	esac
 
-own_checks: latency ieee1180 ieee1180_rtl reset_x netlist_bench scan_shift_final floorplan_check
+own_checks: latency ieee1180 ieee1180_rtl reset_x netlist_bench scan_shift_final floorplan_check throughput window_parity
 
 latency:
 	python3 scripts/check_latency.py --build build/check_latency

@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed three times by reading the requirements and the plan and working failing cases
-through them, the third time for the matrix change of release 1.1. Each row gives the case, its
+The plan was reviewed four times by reading the requirements and the plan and working failing cases
+through them, the third time for the matrix change of release 1.1 and the fourth for the window write
+path that keeps the luma of each window split by line parity. Each row gives the case, its
 severity, what was changed, and the bench run or flow step that covers it. The coverage column names
 the run. Its result is in the README's results table and in runs/.
 
@@ -199,12 +200,14 @@ Third review
      - medium
      - ``workload`` has I, P and B pictures of 22 x 2 macroblocks, where every window fetch is clipped,
        and a 22 x 6 B picture of bidirectional macroblocks, mostly with field motion, at 30 cycles of read
-       latency. The luma macros split every line by halves (macro ``p xor h``), so a beat's two halves go
-       to both macros in one cycle when neither is read, and no motion type reads one luma macro for long
-       enough to hold the single write stream. The write acceptance is not printed, since the cycles a
-       macroblock are what the goal judges.
+       latency. The fill fetches a window column chroma first, then the luma field that the macroblock
+       in compensation does not read alone, then the other field, and a split burst's second half waits
+       in a deferred register while the next parts are issued, so the writes to a luma macro that
+       compensation reads in four cycles of eight come after it has moved on to the chroma rows. The
+       write acceptance is not printed, since the cycles a macroblock are what the goal judges.
      - bench runs ``workload`` (inner rows of the tall B picture and each picture type at 400 cycles
-       a macroblock or less) and ``alternate_scan``
+       a macroblock or less) and ``alternate_scan``; ``make throughput`` (B frame and field pictures of
+       8 to 24 macroblock rows, frame, field and mixed motion, one field alone in each direction)
    * - No run sends a set cut short by an early picture header, a level word or an address word, two sets
        after one header, a set word out of order, ``CONTROL.enable`` cleared inside a set, or a reset
        during a set, although the requirements ask for each reset alone in mid-traffic and an access in
@@ -260,3 +263,73 @@ Third review
        from a row site to a group.
      - the spare-cell stage's report; the CI floorplan check (keep-out and utilization); sign-off
        ``equiv`` and ``structure`` on the first netlist with the groups, which exist only after synthesis
+
+Fourth review
+-------------
+
+The fourth review read the requirements, the plan and the interface note after the window fill was
+changed to keep even and odd luma lines in their own macros. The cycle counts in the failing cases are
+the review's own, from the plan's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 34 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Field motion with field DCT in a frame picture, or 16 x 8 prediction in a field picture, reads
+       one field in the first 16 luma rows and the other in the last 16. The rule "fetch last the field
+       that the macroblock reads alone" gives no order, and with the field of the first rows fetched
+       last the writes end near 409 cycles a macroblock.
+     - high
+     - Fetch last the field that the last luma rows read (``window_luma_swap`` from compensation), and
+       the odd field where they read both.
+     - ``make throughput``: ``frame_8_field_dct_top_bottom``, ``frame_8_field_dct_bottom_top`` and
+       ``field_12_16x8_bottom_top``
+   * - A memory may return bursts of different IDs in any order. If the last field's bursts come back
+       first, their writes meet compensation's reads for most of the luma rows, and the fill ends near
+       405 to 440 cycles.
+     - high
+     - The last field's bursts wait for ``window_late_rows``, which compensation raises at its last four
+       luma rows and between macroblocks, so no order of return brings them before then.
+     - not run with a reordering memory: the bench's memory reorders only with random latency, which the
+       throughput runs do not accept, so the fix rests on the review's count; ``make throughput`` (in
+       order) shows the hold-back costs no cycles
+   * - Chroma even and odd lines share read ID {0, d, 2}, so the odd part waits for the even one to be
+       answered, twice a B macroblock, and a split chroma part chains three bursts on one ID.
+     - medium
+     - Read chroma odd lines on ID {0, d, 3}. The interface note lists the four parts of an ID, and the
+       chroma lines become valid once both chroma parts are answered, in either order.
+     - bench runs (the memory model checks the read IDs and reorders bursts in the seeded runs);
+       ``make throughput``
+   * - One deferred register for the second burst of a split part stalls the fetch when the forward and
+       backward parts split alike, which they do when both frames sit at the same offset in a 4 KB page
+       (427 to 491 cycles counted for 1080-line frames).
+     - medium
+     - One deferred entry for each read ID, holding the burst's page and length. The burst continues its
+       ID's context, so the entry needs no word address.
+     - ``make throughput``: ``frame_10_field_dct_split`` and ``field_12_16x8_split``, reference frames
+       3.5 KB past a 4 KB boundary
+   * - The budget table counts 144 read beats for a B macroblock, not the 288 write cycles behind them,
+       and the first read latency of a column is not counted.
+     - medium
+     - A row for the window write port: 144 writes (P) and 288 (B), and one read latency at the start of
+       a column.
+     - the plan's budget table; ``make throughput``
+   * - ``make throughput`` is not among the verification runs or the checks of ``make signoff``, and the
+       ``workload`` run alone has no field DCT, no 16 x 8 prediction and no split bursts in its tall picture.
+     - medium
+     - List it with the project's own checks, run it in CI and beside the base's sign-off, and add field
+       DCT, 16 x 8 prediction and frames that split bursts to its pictures.
+     - ``make ci``; ``make own_checks``
+   * - A testbench writer cannot check the luma organization or the fetch order from the plan: the slot
+       of a column, the line numbering of clipped and field-picture windows, the chroma word order, and
+       whether a deferred burst is issued after its first burst's error response are not stated. The
+       Pipeline section says that the schedule does not depend on the data.
+     - low
+     - State each in the section "Windows and picture structures" and the AXI4 master section of the
+       interface note, and note in the Pipeline section that the fill's part order follows the motion.
+     - ``make window_parity`` (every luma half written into the macro of its line's parity, the two halves
+       of a line at words ``2 k`` and ``2 k + 1``); bench runs

@@ -124,7 +124,8 @@ Pipeline and cycle budgets
 A macroblock passes through five overlapped stages: input into one half of the coefficient buffer,
 window fill one macroblock ahead, compensation and forward DCT, requantization and output, and the
 inverse DCT with write-back. Every block of every macroblock takes the same path, coded or not, so the
-schedule does not depend on the data. The budget is 400 cycles a macroblock for every unit and every
+schedule does not depend on the data, except for the order of the window fill's parts, which follows the
+motion of the macroblock in compensation. The budget is 400 cycles a macroblock for every unit and every
 shared resource.
 
 .. list-table::
@@ -154,6 +155,9 @@ shared resource.
    * - AXI read data
      - one window column in each direction used, 48 luma and 24 chroma beats a direction
      - 72 (P), 144 (B)
+   * - window write port
+     - two 64-bit writes a read beat, one a cycle into one macro, none while compensation reads it
+     - 144 (P), 288 (B), and one read latency of 30 at the column's start
    * - AXI write data
      - 24 beats (frame picture), 24 (field picture), none in B pictures
      - 24
@@ -215,8 +219,8 @@ Memories
      - Organization
    * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 4
-     - luma, forward and backward window, two macros a window
-     - 10 column slots of 48 lines x one 8-sample half of each line, 480 words
+     - luma, forward and backward window, even lines in one macro and odd lines in the other
+     - 10 column slots of 24 lines x two 8-sample halves, 480 words
    * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 2
      - chroma, forward and backward window
@@ -247,13 +251,43 @@ one burst for each field of luma and of chroma, because the error frame stores 1
 by field. Bursts are clipped to the picture and split at 4 KB boundaries. Each slot carries the column and
 the macroblock row that it was fetched for, and a valid bit for each field of luma and for chroma.
 
-The two luma macros of a window share every line. The 8-sample half ``h`` of a line of parity ``p`` lies
-in macro ``p xor h``, at the line's address with ``p`` as its low bit. A fill write of a luma beat then
-goes to both macros in one cycle when neither is read, and the four reads of a row (two halves of two
-lines) alternate between the macros whatever the motion type, so a write always finds a free macro
-within a cycle. With one macro for each parity, field motion read one macro in four cycles of six, and
-the fill's single write register fell behind on B pictures. A chroma beat (Cb and Cr of one line) is
-written to its macro a half at a time, the reads going first.
+A window keeps its even luma lines in one macro and its odd lines in the other (in a field picture, the
+top and bottom reference fields). A column takes slot ``s``, its sequence number in the picture modulo
+10, and line ``l`` of a parity, counted from the window's first line of that parity (frame line
+``16 y - 16``, or field line ``16 y - 4`` in a field picture), takes words ``48 s + 2 l`` and
+``48 s + 2 l + 1`` for its left and right 8-sample halves. Chroma line ``l`` of parity ``p`` takes words
+``48 s + 4 l + 2 p`` (Cb) and the next (Cr) in a frame picture, and ``48 s + 24 p + 2 l`` and the next in a
+field picture. Lines outside the picture are not fetched. The fill writes every 128-bit read beat as two
+64-bit words into one macro, the low half first, and a write waits while compensation reads that macro.
+
+A B macroblock therefore needs 288 window writes, and the fill makes them while compensation works on
+the macroblock before, within about 388 cycles. With the first read latency of a column (30 cycles)
+this leaves about 70 cycles for writes that wait. Compensation reads the four words of a row in four
+consecutive cycles, once in eight cycles at the transform's pace, first the 32 luma rows and then the 16
+chroma rows. Where luma rows read one field of a direction, that field's macro is busy in four cycles of
+eight while they last, which is all 32 rows for a field picture's 16 x 16 prediction and for field
+motion with both vectors on one field, and the last 16 rows for 16 x 8 prediction and for field motion
+with field DCT. Frame motion, and field motion with frame DCT and two fields, read both macros in turn.
+The fill therefore fetches a column in this order, each part for the forward and then the backward
+window:
+
+- chroma, even and then odd lines, while compensation reads luma
+- the luma field that the last luma rows of the macroblock in compensation do not read (the even field
+  where they read both)
+- the other luma field, which is written as compensation moves on to chroma
+
+Each of the eight parts of a column has a read ID of its own, so every burst of a column can be
+outstanding at once. The second burst of a part that is split at a 4 KB boundary waits in a deferred
+entry of its ID until the first has returned its last beat, and the fill goes on with the next parts
+meanwhile, so that the read data channel does not stand idle for a read latency. A waiting deferred
+burst is issued before the fill's next part, whatever the first burst's response.
+
+The last field's bursts are not requested before compensation reaches its last four luma rows (row 28),
+about one read latency before it leaves the luma macros, so that a memory that returns bursts out of
+order cannot bring that field's writes forward into compensation's reads. ``make throughput`` measures
+the sustained rate of B frame and field pictures of 8 to 24 macroblock rows at 30 cycles of read latency, with frame motion, field motion on one
+field and on both, field DCT, 16 x 16 and 16 x 8 prediction in field pictures, and reference frames that
+split bursts at 4 KB boundaries, and fails above 400 cycles a macroblock.
 
 Frame pictures, with frame and field motion and with frame and field DCT, are compensated within the
 full window. Field pictures cannot be, because two reference fields of 48 field lines by 160 samples
@@ -334,7 +368,8 @@ with whole and half-sample vectors over the window. Its memory answers reads 30 
 handshake and writes 10 cycles after the last W beat. Only rows 1 to 4 of the tall picture fetch
 full-height windows, as nearly every row of a 576i or 1080i picture does, so they give the sustained
 figure. The run prints the cycles a macroblock of each picture type and of those inner rows, and
-``FIGURE mb_cycles`` is the largest.
+``FIGURE mb_cycles`` is the largest. ``make throughput`` adds B pictures of other heights, motion types
+and structures, in the order of the section "Windows and picture structures".
 
 Spare cells
 -----------
@@ -627,6 +662,7 @@ of the synthesized netlist in Icarus (``scripts/check_reset_x.py``), the workloa
 (``scripts/check_netlist_bench.py``), the floorplan and scan targets on
 the placed database (``scripts/check_floorplan.py``), the scan shift simulation of the final netlist
 (``scripts/check_scan_shift.py``), the reciprocal proof and the IEEE 1180 test on the model and on
-the RTL inverse DCT. ``make signoff`` runs all of them beside the base's sign-off on its final
+the RTL inverse DCT, and the sustained throughput of B pictures over heights, motion types and
+structures (``scripts/check_throughput.py``). ``make signoff`` runs all of them beside the base's sign-off on its final
 layout, and the floorplan check under the ECO pin rule and the scan shift on the ECO revision's own
 final netlist and chain report beside that revision's sign-off.

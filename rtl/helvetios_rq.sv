@@ -146,16 +146,17 @@ module helvetios_rq
   logic window_ready;
   logic window_release;
   logic [19:0][16:0] slot_tags;
-  logic [1:0] window_write_pending;
-  logic [1:0] window_write_done;
+  logic window_write_valid;
+  logic window_write_ready;
   logic window_write_direction;
   logic [1:0] window_write_macro;
-  logic [63:0] window_write_first;
-  logic [63:0] window_write_second;
-  logic [2:0][1:0] window_column_pending;
+  logic [63:0] window_write_data;
+  logic [2:0] window_column_valid;
   logic [2:0] window_column_direction;
   logic [2:0][1:0] window_column_macro;
   logic [2:0][8:0] window_column_address;
+  logic [1:0] window_luma_swap;
+  logic window_late_rows;
 
   // DRIFT
   logic drift_valid;
@@ -358,16 +359,17 @@ module helvetios_rq
     .window_release(window_release),
     .window_ready(window_ready),
     .slot_tags(slot_tags),
-    .window_write_pending(window_write_pending),
-    .window_write_done(window_write_done),
+    .window_write_valid(window_write_valid),
+    .window_write_ready(window_write_ready),
     .window_write_direction(window_write_direction),
     .window_write_macro(window_write_macro),
-    .window_write_first(window_write_first),
-    .window_write_second(window_write_second),
-    .window_column_pending(window_column_pending),
+    .window_write_data(window_write_data),
+    .window_column_valid(window_column_valid),
     .window_column_direction(window_column_direction),
     .window_column_macro(window_column_macro),
     .window_column_address(window_column_address),
+    .window_luma_swap(window_luma_swap),
+    .window_late_rows(window_late_rows),
     .read_request_valid(read_request_valid),
     .read_request_ready(read_request_ready),
     .read_request_id(read_request_id),
@@ -392,16 +394,17 @@ module helvetios_rq
     .window_ready(window_ready),
     .window_release(window_release),
     .slot_tags(slot_tags),
-    .window_write_pending(window_write_pending),
-    .window_write_done(window_write_done),
+    .window_write_valid(window_write_valid),
+    .window_write_ready(window_write_ready),
     .window_write_direction(window_write_direction),
     .window_write_macro(window_write_macro),
-    .window_write_first(window_write_first),
-    .window_write_second(window_write_second),
-    .window_column_pending(window_column_pending),
+    .window_write_data(window_write_data),
+    .window_column_valid(window_column_valid),
     .window_column_direction(window_column_direction),
     .window_column_macro(window_column_macro),
     .window_column_address(window_column_address),
+    .window_luma_swap(window_luma_swap),
+    .window_late_rows(window_late_rows),
     .drift_valid(drift_valid),
     .drift_ready(drift_ready),
     .drift_sample(drift_sample),

@@ -17,16 +17,17 @@ module motion_compensation
   input  logic [19:0][16:0] slot_tags,  // {valid[2:0], row, column}, direction x 10 + slot
 
   // WINDOW WRITES
-  input  logic [1:0] window_write_pending,
-  output logic [1:0] window_write_done,
+  input  logic window_write_valid,
+  output logic window_write_ready,
   input  logic window_write_direction,
   input  logic [1:0] window_write_macro,
-  input  logic [63:0] window_write_first,
-  input  logic [63:0] window_write_second,
-  input  logic [2:0][1:0] window_column_pending, // copies for the west, middle and east columns
+  input  logic [63:0] window_write_data,
+  input  logic [2:0] window_column_valid,       // copies for the west, middle and east columns
   input  logic [2:0] window_column_direction,
   input  logic [2:0][1:0] window_column_macro,
   input  logic [2:0][8:0] window_column_address,
+  output logic [1:0] window_luma_swap,             // per direction: the last luma rows read the even field
+  output logic window_late_rows,                   // the last four luma rows or later, or no macroblock
 
   // DRIFT
   output logic drift_valid,
@@ -297,6 +298,31 @@ module motion_compensation
     end
   end
 
+  // LUMA FIELD ORDER
+  // Where the last luma rows of a direction read one field, the fill fetches that field last, so that its
+  // macro takes the writes after compensation has left it. Frame motion, and field motion with frame DCT
+  // and two fields, spread the reads over both macros.
+  for (genvar d = 0; d < 2; d++) begin : luma_field
+    logic both_fields;
+
+    assign both_fields = frame_picture & (~field_motion
+                       | (~field_dct & (vectors[2 * d].field_select != vectors[2 * d + 1].field_select)));
+    assign window_luma_swap[d] = ~both_fields & ~vectors[2 * d + int'(field_motion)].field_select;
+  end
+
+  // The fill holds back the reads of the last luma field until the last four luma rows, so that even a
+  // memory that answers them first writes that field after compensation has left it.
+  localparam logic [5:0] LATE_ROW = 6'd28;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_late_rows <= 1'b1;
+    end else begin
+      window_late_rows <= ~((state == STATE_FILL || state == STATE_DECIDE || state == STATE_ISSUE
+                             || state == STATE_PLAN) && row < LATE_ROW);
+    end
+  end
+
   // OUT-OF-WINDOW DECISION
   logic [3:0] vector_bad;
   logic [3:0] vector_used;
@@ -543,20 +569,17 @@ module motion_compensation
   logic [1:0][8:0] issue_address;
   logic [1:0][1:0] issue_macro;
 
-  // A luma word of line parity p and half h lies in macro p ^ h at the line's address with p as its low
-  // bit, so that the four reads of a row alternate between the two luma macros.
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       logic [3:0] column;
       logic half;
       logic [4:0] index;
       logic [3:0] slot;
-      logic [1:0] line_macro;
 
       column = step[0] ? word_column_second[d] : word_column_first[d];
       half = step[0] ? word_half_second[d] : word_half_first[d];
       index = step[1] ? line_index_second[d] : line_index_first[d];
-      line_macro = step[1] ? line_macro_second[d] : line_macro_first[d];
+      issue_macro[d] = step[1] ? line_macro_second[d] : line_macro_first[d];
 
       slot = 4'd0;
       for (int r = 0; r < 9; r++) begin
@@ -565,15 +588,10 @@ module motion_compensation
         end
       end
 
-      if (line_macro[1]) begin
-        issue_macro[d] = 2'd2;
-        issue_address[d] = {slot, 5'd0} + {1'b0, slot, 4'd0} + {3'd0, index, half};
-      end else begin
-        issue_macro[d] = {1'b0, line_macro[0] ^ half};
-        issue_address[d] = {slot, 5'd0} + {1'b0, slot, 4'd0} + {3'd0, index, line_macro[0]};
-      end
+      issue_address[d] = {slot, 5'd0} + {1'b0, slot, 4'd0} + {3'd0, index, half};
     end
   end
+
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -629,14 +647,18 @@ module motion_compensation
   end
 
   // WINDOW MACROS
-  // Reads go first. A pending write goes to each of its macros that is not read in that cycle.
   logic [1:0][2:0][63:0] window_data;
-  logic [2:0] write_free;
+  logic write_target_busy;
 
-  assign write_free = ~read_select[window_write_direction];
-  assign window_write_done[0] = alive & window_write_pending[0]
-                              & (window_write_macro[1] ? write_free[2] : write_free[0]);
-  assign window_write_done[1] = alive & window_write_pending[1] & ~window_write_macro[1] & write_free[1];
+  always_comb begin
+    case (window_write_macro)
+      2'd0: write_target_busy = read_select[window_write_direction][0];
+      2'd1: write_target_busy = read_select[window_write_direction][1];
+      2'd2: write_target_busy = read_select[window_write_direction][2];
+      default: write_target_busy = 1'b0;
+    endcase
+  end
+  assign window_write_ready = alive & ~write_target_busy;
 
   // Forward luma is the west column, chroma the middle one and backward luma the east one.
   for (genvar d = 0; d < 2; d++) begin : direction
@@ -644,9 +666,9 @@ module motion_compensation
       localparam int COLUMN = (m == 2) ? 1 : 2 * d;
       logic write_hit;
 
-      assign write_hit = window_column_pending[COLUMN][m % 2]
+      assign write_hit = window_column_valid[COLUMN]
                        & (window_column_direction[COLUMN] == 1'(d))
-                       & (window_column_macro[COLUMN][1] == (m == 2))
+                       & (window_column_macro[COLUMN] == 2'(m))
                        & ~read_select[d][m];
 
       sram_512x64 window (
@@ -655,7 +677,7 @@ module motion_compensation
         .select(read_select[d][m] | write_hit),
         .write(~read_select[d][m]),
         .address(read_select[d][m] ? read_address[d] : window_column_address[COLUMN]),
-        .write_data((m == 1) ? window_write_second : window_write_first),
+        .write_data(window_write_data),
         .read_data(window_data[d][m])
       );
     end

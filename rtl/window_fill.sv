@@ -17,16 +17,17 @@ module window_fill
   output logic [19:0][16:0] slot_tags,
 
   // WINDOW WRITES
-  output logic [1:0] window_write_pending,        // luma: even and odd macro, chroma: first word
-  input  logic [1:0] window_write_done,
+  output logic window_write_valid,
+  input  logic window_write_ready,
   output logic window_write_direction,
   output logic [1:0] window_write_macro,
-  output logic [63:0] window_write_first,
-  output logic [63:0] window_write_second,
-  output logic [2:0][1:0] window_column_pending,   // west, middle, east column of window macros
+  output logic [63:0] window_write_data,
+  output logic [2:0] window_column_valid,          // west, middle, east column of window macros
   output logic [2:0] window_column_direction,
   output logic [2:0][1:0] window_column_macro,
   output logic [2:0][8:0] window_column_address,
+  input  logic [1:0] window_luma_swap,              // per direction: the last luma rows read the even field
+  input  logic window_late_rows,                    // compensation is past its luma rows but four
 
   // READ REQUESTS
   output logic read_request_valid,
@@ -57,8 +58,7 @@ module window_fill
     FETCH_LINES,
     FETCH_ADDRESS,
     FETCH_SPLIT,
-    FETCH_FIRST_BURST,
-    FETCH_SECOND_BURST,
+    FETCH_BURST,
     FETCH_DONE
   } fetch_state_t;
 
@@ -215,14 +215,16 @@ module window_fill
   logic [8:0] context_word [8];
   logic [7:0] context_step4;
   logic [3:0] context_slot [8];
-  logic [7:0] context_final;
+  logic [7:0] context_more;                   // the part's second burst is still to come
   logic [7:0] context_error;
 
   // SLOTS
   logic [6:0] tag_column [SLOTS];
   logic [6:0] tag_row [SLOTS];
   logic [2:0] tag_valid [2][SLOTS];
-  logic [2:0] remaining [SLOTS];              // column bursts not yet answered, per direction and macro
+  logic [3:0] remaining [SLOTS];              // parts not yet answered
+  logic [1:0] chroma_seen [SLOTS];            // per direction: one of the two chroma parts is answered
+  logic [1:0] chroma_bad [SLOTS];             // per direction: that part had an error response
 
   // FETCH POSITION
   logic [12:0] fetch_sequence;
@@ -243,11 +245,12 @@ module window_fill
   logic fetch_next_column;
   logic drain_done;
   logic complete_advance;
+  logic [7:0] deferred_valid;                 // per ID: the second burst of a split part waits
 
   logic [1:0] part;                           // 0 luma even, 1 luma odd, 2 chroma even, 3 chroma odd
+  logic [1:0] part_step;                      // chroma even, chroma odd, first luma field, second luma field
+  logic [1:0] luma_swap;                      // per direction: the odd luma field is fetched first
   logic part_direction;
-  logic burst_issue;
-  logic part_last_burst;
   logic split;
 
   assign fetch_picture_end = fetch_row == rows;
@@ -256,8 +259,8 @@ module window_fill
   assign fetch_skip = fetch_state == FETCH_COLUMN && !fetch_picture_end && fetch_behind;
   assign fetch_allocate = fetch_state == FETCH_COLUMN && !fetch_picture_end && !fetch_behind && fetch_allowed;
   assign drain_done = fetch_state == FETCH_DRAIN && !multiplier_busy && skipped_releases == 3'd0
-                      && context_busy == 8'd0;
-  assign complete_advance = complete_sequence != fetch_sequence && remaining[complete_slot] == 3'd0;
+                      && context_busy == 8'd0 && deferred_valid == 8'd0;
+  assign complete_advance = complete_sequence != fetch_sequence && remaining[complete_slot] == 4'd0;
 
   // LINE RANGE
   logic luma;
@@ -270,6 +273,13 @@ module window_fill
   logic [3:0] top_clipped;                   // lines above the picture
   logic [17:0] column_offset;
 
+  // PART ORDER
+  // A column fetches chroma first and then luma, one field after the other, each for the forward and then the
+  // backward window. Compensation reads a macroblock's luma rows before its chroma rows, and the fill writes
+  // the column for the next macroblock while it does, so the chroma macros take their writes while they are
+  // free. Where the macroblock reads only one luma field of a direction, that field's macro is busy in four
+  // cycles of eight during the luma rows, and it is fetched second (luma_swap), after the other field.
+  assign part = {~part_step[1], part_step[0] ^ (part_step[1] & luma_swap[part_direction])};
   assign luma = ~part[1];
   assign parity = part[0];
 
@@ -407,27 +417,71 @@ module window_fill
   end
 
   // BURST REQUEST
-  logic burst_second;
+  // Each part has an ID of its own. The second burst of a part split at a 4 KB boundary waits in its ID's
+  // deferred entry until the first is answered, while the fetch goes on with the next parts, so that no
+  // read latency is spent with the read data channel idle. It continues the first burst's context, and
+  // a waiting deferred burst goes before the fetch.
   logic [2:0] burst_id;
+  logic [19:0] deferred_page [8];
+  logic [4:0] deferred_length [8];
+  logic [7:0] deferred_ready;
+  logic deferred_go;
+  logic [2:0] deferred_id;
+  logic fetch_request;
+  logic fetch_issue;
+  logic deferred_issue;
 
-  assign burst_second = fetch_state == FETCH_SECOND_BURST;
-  assign burst_id = {part_direction, part[1], part[0] & ~part[1]};
-  assign read_request_valid = (fetch_state == FETCH_FIRST_BURST || fetch_state == FETCH_SECOND_BURST)
-                              && !context_busy[burst_id];
-  assign read_request_id = burst_id;
-  assign read_request_address = burst_address[burst_second];
-  assign read_request_length = burst_length[burst_second];
-  assign burst_issue = read_request_valid & read_request_ready;
-  assign part_last_burst = burst_second | ~split;
-  assign fetch_next_column = burst_issue & part_last_burst & (part == 2'd3)
-                             & (part_direction | ~both_directions);
+  assign burst_id = {part_direction, part};
+  assign deferred_ready = deferred_valid & ~context_busy;
+  assign deferred_go = deferred_ready != 8'd0;
+  assign fetch_request = (fetch_state == FETCH_BURST) & ~context_busy[burst_id] & ~deferred_valid[burst_id]
+                         & (window_late_rows | (part_step != 2'd3));
+
+  always_comb begin
+    deferred_id = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (deferred_ready[i]) begin
+        deferred_id = 3'(i);
+      end
+    end
+  end
+
+  assign read_request_valid = deferred_go | fetch_request;
+  assign read_request_id = deferred_go ? deferred_id : burst_id;
+  assign read_request_address = deferred_go ? {deferred_page[deferred_id], 8'd0} : burst_address[0];
+  assign read_request_length = deferred_go ? deferred_length[deferred_id] : burst_length[0];
+  assign deferred_issue = deferred_go & read_request_ready;
+  assign fetch_issue = ~deferred_go & fetch_request & read_request_ready;
+  assign fetch_next_column = fetch_issue & (part_step == 2'd3) & (part_direction | ~both_directions);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      deferred_valid <= '0;
+    end else begin
+      if (fetch_issue && split) begin
+        deferred_valid[burst_id] <= 1'b1;
+      end
+
+      if (deferred_issue) begin
+        deferred_valid[deferred_id] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue && split) begin
+      deferred_page[burst_id] <= burst_address[1][27:8];
+      deferred_length[burst_id] <= burst_length[1];
+    end
+  end
 
   // FETCH SEQUENCE
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       fetch_state <= FETCH_IDLE;
-      part <= '0;
+      part_step <= '0;
       part_direction <= 1'b0;
+      luma_swap <= '0;
     end else if (picture_start) begin
       fetch_state <= FETCH_DRAIN;
     end else begin
@@ -445,7 +499,7 @@ module window_fill
             fetch_state <= FETCH_DONE;
           end else if (fetch_allocate) begin
             fetch_state <= FETCH_LINES;
-            part <= '0;
+            part_step <= '0;
             part_direction <= 1'b0;
           end
         end
@@ -459,21 +513,22 @@ module window_fill
         end
 
         FETCH_SPLIT: begin
-          fetch_state <= FETCH_FIRST_BURST;
+          fetch_state <= FETCH_BURST;
         end
 
-        FETCH_FIRST_BURST, FETCH_SECOND_BURST: begin
-          if (burst_issue && !part_last_burst) begin
-            fetch_state <= FETCH_SECOND_BURST;
-          end else if (fetch_next_column) begin
+        FETCH_BURST: begin
+          if (fetch_next_column) begin
             fetch_state <= FETCH_COLUMN;
-          end else if (burst_issue && both_directions && !part_direction) begin
+          end else if (fetch_issue && both_directions && !part_direction) begin
             fetch_state <= FETCH_LINES;
             part_direction <= 1'b1;
-          end else if (burst_issue) begin
+          end else if (fetch_issue) begin
             fetch_state <= FETCH_LINES;
             part_direction <= 1'b0;
-            part <= part + 2'd1;
+            part_step <= part_step + 2'd1;
+            if (part_step == 2'd1) begin
+              luma_swap <= window_luma_swap;
+            end
           end
         end
 
@@ -546,45 +601,27 @@ module window_fill
   end
 
   // WINDOW WRITE REGISTER
-  // A luma beat is held whole and its halves go to the even and odd macros, which take them in the same
-  // cycle when neither is being read. A chroma beat goes to its one macro a half at a time, the second
-  // half moving into the first word once that is written.
-  logic beat_take;
-  logic beat_done;
-  logic chroma_shift;
   logic write_load;
+  logic beat_take;
+  logic half;
   logic write_burst_end;
   logic [2:0] write_id;
   logic write_answered;
-  logic [1:0] pending_next;
-  logic [63:0] first_half;
-  logic [63:0] second_half;
-  logic write_chroma_second;
 
-  assign chroma_shift = write_chroma_second & window_write_done[0];
-  assign pending_next = chroma_shift ? 2'b01 : window_write_pending & ~window_write_done;
-  assign beat_done = (window_write_pending != 2'b00) & (pending_next == 2'b00);
-  assign write_load = (window_write_pending == 2'b00) | beat_done;
+  assign write_load = ~window_write_valid | window_write_ready;
   assign beat_take = read_beat_valid & write_load;
-  assign read_beat_ready = write_load;
-  assign write_answered = beat_done & write_burst_end;
-
-  // The even macro takes the half of the beat's own parity.
-  assign first_half = read_beat_id[0] ? read_beat_data[127:64] : read_beat_data[63:0];
-  assign second_half = read_beat_id[0] ? read_beat_data[63:0] : read_beat_data[127:64];
+  assign read_beat_ready = write_load & half;
+  assign write_answered = window_write_valid & window_write_ready & write_burst_end;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      window_write_pending <= '0;
-      write_chroma_second <= 1'b0;
+      window_write_valid <= 1'b0;
+      half <= 1'b0;
     end else if (beat_take) begin
-      window_write_pending <= read_beat_id[1] ? 2'b01 : 2'b11;
-      write_chroma_second <= read_beat_id[1];
-    end else begin
-      window_write_pending <= pending_next;
-      if (chroma_shift) begin
-        write_chroma_second <= 1'b0;
-      end
+      window_write_valid <= 1'b1;
+      half <= ~half;
+    end else if (write_load) begin
+      window_write_valid <= 1'b0;
     end
   end
 
@@ -592,48 +629,43 @@ module window_fill
     if (!reset_n) begin
       window_write_direction <= 1'b0;
       window_write_macro <= '0;
-      window_write_first <= '0;
-      window_write_second <= '0;
+      window_write_data <= '0;
       write_burst_end <= 1'b0;
       write_id <= '0;
     end else if (beat_take) begin
       window_write_direction <= read_beat_id[2];
-      window_write_macro <= read_beat_id[1:0];
-      window_write_first <= first_half;
-      window_write_second <= second_half;
-      write_burst_end <= read_beat_last;
+      window_write_macro <= {read_beat_id[1], read_beat_id[0] & ~read_beat_id[1]};
+      write_burst_end <= half & read_beat_last;
       write_id <= read_beat_id;
-    end else if (chroma_shift) begin
-      window_write_first <= window_write_second;
+
+      if (half) begin
+        window_write_data <= read_beat_data[127:64];
+      end else begin
+        window_write_data <= read_beat_data[63:0];
+      end
     end
   end
 
   // WINDOW WRITE COPIES
-  // Each column of two window macros gets its own copy of the write target, pending halves and address,
-  // kept through synthesis and placed beside its macros, so that no register drives all six. One copy
-  // for all six had 1.2 to 1.5 ns slews at the slow corner. The originals keep the handshake.
+  // Each column of two window macros gets its own copy of the write valid, target and address, kept
+  // through synthesis and placed beside its macros, so that no register drives all six. One copy for
+  // all six had 1.2 to 1.5 ns slews at the slow corner. The originals keep the handshake.
   for (genvar c = 0; c < 3; c++) begin : column
-    (* keep *) logic [1:0] pending;
-    (* keep *) logic chroma_second;
+    (* keep *) logic valid;
     (* keep *) logic direction;
     (* keep *) logic [1:0] macro;
     (* keep *) logic [8:0] address;
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
-        pending <= '0;
-        chroma_second <= 1'b0;
+        valid <= 1'b0;
       end else if (beat_take) begin
-        pending <= read_beat_id[1] ? 2'b01 : 2'b11;
-        chroma_second <= read_beat_id[1];
-      end else if (chroma_second & window_write_done[0]) begin
-        chroma_second <= 1'b0;
-      end else begin
-        pending <= pending & ~window_write_done;
+        valid <= 1'b1;
+      end else if (write_load) begin
+        valid <= 1'b0;
       end
     end
 
-    // Both halves of a luma beat share one address, whose low bit is the beat's parity.
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         direction <= 1'b0;
@@ -641,14 +673,12 @@ module window_fill
         address <= '0;
       end else if (beat_take) begin
         direction <= read_beat_id[2];
-        macro <= read_beat_id[1:0];
-        address <= context_word[read_beat_id] | {8'd0, read_beat_id[0]};
-      end else if (chroma_second & window_write_done[0]) begin
-        address <= address | 9'd1;
+        macro <= {read_beat_id[1], read_beat_id[0] & ~read_beat_id[1]};
+        address <= context_word[read_beat_id] | {8'd0, half};
       end
     end
 
-    assign window_column_pending[c] = pending;
+    assign window_column_valid[c] = valid;
     assign window_column_direction[c] = direction;
     assign window_column_macro[c] = macro;
     assign window_column_address[c] = address;
@@ -659,26 +689,28 @@ module window_fill
     if (!reset_n) begin
       context_busy <= '0;
       context_step4 <= '0;
-      context_final <= '0;
+      context_more <= '0;
       context_error <= '0;
       for (int i = 0; i < 8; i++) begin
         context_word[i] <= '0;
         context_slot[i] <= '0;
       end
     end else begin
-      if (burst_issue) begin
+      if (fetch_issue) begin
         context_busy[burst_id] <= 1'b1;
-        context_word[burst_id] <= burst_word[burst_second];
+        context_more[burst_id] <= split;
+        context_word[burst_id] <= burst_word[0];
         context_step4[burst_id] <= ~luma & frame_picture;
         context_slot[burst_id] <= fetch_slot;
-        context_final[burst_id] <= part_last_burst & (luma | parity);
-
-        if (!burst_second && (luma || !parity)) begin
-          context_error[burst_id] <= 1'b0;
-        end
+        context_error[burst_id] <= 1'b0;
       end
 
-      if (beat_take) begin
+      if (deferred_issue) begin
+        context_busy[deferred_id] <= 1'b1;
+        context_more[deferred_id] <= 1'b0;
+      end
+
+      if (beat_take && half) begin
         if (context_step4[read_beat_id]) begin
           context_word[read_beat_id] <= context_word[read_beat_id] + 9'd4;
         end else begin
@@ -705,6 +737,8 @@ module window_fill
         tag_valid[0][s] <= '0;
         tag_valid[1][s] <= '0;
         remaining[s] <= '0;
+        chroma_seen[s] <= '0;
+        chroma_bad[s] <= '0;
       end
     end else if (drain_done) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -724,19 +758,31 @@ module window_fill
         tag_row[fetch_slot] <= fetch_row;
         tag_valid[0][fetch_slot] <= '0;
         tag_valid[1][fetch_slot] <= '0;
+        chroma_seen[fetch_slot] <= '0;
+        chroma_bad[fetch_slot] <= '0;
       end
 
       if (fetch_allocate && both_directions) begin
-        remaining[fetch_slot] <= 3'd6;
+        remaining[fetch_slot] <= 4'd8;
       end else if (fetch_allocate) begin
-        remaining[fetch_slot] <= 3'd3;
+        remaining[fetch_slot] <= 4'd4;
       end else if (fetch_skip) begin
-        remaining[fetch_slot] <= 3'd0;
+        remaining[fetch_slot] <= 4'd0;
       end
 
-      if (write_answered && context_final[write_id]) begin
-        remaining[context_slot[write_id]] <= remaining[context_slot[write_id]] - 3'd1;
-        tag_valid[write_id[2]][context_slot[write_id]][write_id[1:0]] <= ~context_error[write_id];
+      // The chroma lines of a direction are valid once both chroma parts are answered, in either order.
+      if (write_answered && !context_more[write_id]) begin
+        remaining[context_slot[write_id]] <= remaining[context_slot[write_id]] - 4'd1;
+
+        if (!write_id[1]) begin
+          tag_valid[write_id[2]][context_slot[write_id]][write_id[0]] <= ~context_error[write_id];
+        end else if (chroma_seen[context_slot[write_id]][write_id[2]]) begin
+          tag_valid[write_id[2]][context_slot[write_id]][2] <= ~(context_error[write_id]
+                                                                | chroma_bad[context_slot[write_id]][write_id[2]]);
+        end else begin
+          chroma_seen[context_slot[write_id]][write_id[2]] <= 1'b1;
+          chroma_bad[context_slot[write_id]][write_id[2]] <= context_error[write_id];
+        end
       end
     end
   end

@@ -562,6 +562,39 @@ def ieee1180(work, folder):
                    r"^IEEE 1180: FAIL, \d+ figures out of limit")
 
 
+# The fill writes each luma half at the other word of its line's pair.
+@case("window_parity", "scripts/check_window_parity.py", "luma halves in their macro and word")
+def window_parity(work, folder):
+    rtl = folder / "rtl"
+    shutil.copytree(ROOT / "rtl", rtl)
+    fill = rtl / "window_fill.sv"
+    text, count = re.subn(r"address <= context_word\[read_beat_id\] \| \{8'd0, half\};",
+                          "address <= context_word[read_beat_id] | {8'd0, ~half};", fill.read_text())
+    if count != 1:
+        raise Cannot("rtl/window_fill.sv no longer sets the write address from context_word and half")
+    fill.write_text(text)
+    code, text = work.run(["python3", "scripts/check_window_parity.py", "--build", folder / "build", "--rtl", rtl],
+                          folder / "check.log")
+    return Outcome(code, text, "the two halves of a beat written at swapped words in a copy of the RTL",
+                   r"^FAIL window_parity: 4 of 4 runs.*takes a low half at an odd address")
+
+
+# The fill fetches luma before chroma, so its luma writes meet compensation's luma reads.
+@case("throughput", "scripts/check_throughput.py", "sustained B-picture rate")
+def throughput(work, folder):
+    rtl = folder / "rtl"
+    shutil.copytree(ROOT / "rtl", rtl)
+    fill = rtl / "window_fill.sv"
+    text, count = re.subn(r"assign part = \{~part_step\[1\], .*;", "assign part = part_step;", fill.read_text())
+    if count != 1:
+        raise Cannot("rtl/window_fill.sv no longer derives part from part_step")
+    fill.write_text(text)
+    code, text = work.run(["python3", "scripts/check_throughput.py", "--build", folder / "build", "--rtl", rtl,
+                           "--cases", "frame_8_field_even", "field_12_even"], folder / "check.log")
+    return Outcome(code, text, "window fill parts in the order luma even, luma odd, chroma in a copy of the RTL",
+                   r"^FAIL throughput: 2 of 2 pictures: frame_8_field_even: .*more than 400")
+
+
 @case("ieee1180_rtl", "scripts/check_ieee1180_rtl.py", "RTL against the model, zero input")
 def ieee1180_rtl(work, folder):
     code, text = work.run(["python3", "scripts/check_ieee1180_rtl.py", "--build", folder / "build", "--inject-block", "0"],

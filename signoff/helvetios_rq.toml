@@ -134,6 +134,11 @@ text = ["if (burst_second) begin", "end else if (split) begin", "end else if (sp
 reason = "every write part starts on a multiple of its own length in beats (8 or 4 in a frame picture, 16 or 8 in a field picture, whose height level_input requires to be even), so no part reaches a 4 KB boundary and split is never set"
 
 [[coverage.exclude]]
+module = "motion_compensation"
+text = ["default: write_target_busy = 1'b0;"]
+reason = "window_write_macro is loaded from the RID of a read beat, and every read burst is issued with a macro field of 0 to 2, so an AXI4 interconnect never returns macro 3"
+
+[[coverage.exclude]]
 module = "reset_synchronizer"
 text = ["scan_mode ? reset_n_in : second_stage"]
 reason = "scan_mode is held low in functional operation, so the raw reset is selected only in scan test, which the scan shift simulation of the netlist drives"

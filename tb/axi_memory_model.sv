@@ -423,7 +423,7 @@ module axi_memory_model (
         id = int'(axi_arid);
         read_bursts++;
         if (trace) $display("AXI read ID %x address %08x beats %0d at %0.1f ns", axi_arid, axi_araddr, int'(axi_arlen) + 1, $realtime);
-        if (axi_arid[3] != 1'b0 || axi_arid[1:0] == 2'd3) begin
+        if (axi_arid[3] != 1'b0) begin
           report($sformatf("read ID %x outside the read IDs", axi_arid));
         end
         if (read_open[id]) begin

@@ -1,0 +1,122 @@
+Window luma split by line parity
+================================
+
+The requirements keep each window's luma in two 512x64 macros split by line parity. The RTL of release
+1.1 (1f6a7ee) did not: to hold B pictures within 400 cycles a macroblock it put the 8-sample half ``h``
+of a line of parity ``p`` into macro ``p xor h``, so that one beat's halves went to both macros in one
+cycle. We restored the split and changed the window fill's write path instead. The figures below are
+sustained cycles a macroblock from the inner rows of each picture, on the RTL bench in Verilator, at 30
+cycles of read latency and 10 of write response.
+
+The cause
+---------
+
+With the split, every 128-bit read beat becomes two 64-bit writes into one macro, so a B macroblock
+needs 288 writes on the one write port of the window macros. The fill writes the column for the next
+macroblock while compensation reads the current one, in about 388 cycles. Compensation reads the four
+words of a row in four consecutive cycles, once in eight cycles, the 32 luma rows before the 16 chroma
+rows. The release 1.0 fill fetched each column luma first. Its luma writes therefore met compensation's
+luma reads, and where a macroblock reads one field, that field's macro is busy in four cycles of eight.
+A chroma read ID shared by the even and odd chroma lines, and the second burst of a part split at a 4 KB
+boundary, each added a read latency with the read data channel idle.
+
+Attempts
+--------
+
+1. Chroma first, then luma, with the split RTL of release 1.0 otherwise unchanged: ``workload`` inner
+   rows 393.5.
+2. As 1, plus one deferred register for the second burst of a split part and the last-read luma field
+   fetched last: ``workload`` 390.6, B field pictures 22 x 12 up to 396.1. The plan's review then showed
+   16 x 8 prediction with the bottom field first at 403.5, one deferred register stalling when both
+   directions split alike, and the shared chroma ID.
+3. The design as built (``make throughput``): every part of a column on a read ID of its own (chroma
+   odd lines on {0, d, 3}), one deferred entry for each ID, the field that the last luma rows read
+   fetched last, and that field's bursts held until compensation's last four luma rows.
+
+Results
+-------
+
+``make throughput`` on three RTLs: the release 1.0 split with luma fetched first, release 1.1's shared
+lines (cdf1ac6), and the design as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B picture
+     - split, luma first
+     - shared lines
+     - split, as built
+   * - frame 22 x 8, field motion on the top field
+     - 431.2
+     - 388.0
+     - 388.0
+   * - frame 22 x 8, field motion on the bottom field
+     - 420.7
+     - 388.0
+     - 388.0
+   * - frame 22 x 8, frame motion
+     - 413.6
+     - 388.0
+     - 388.0
+   * - frame 22 x 8, field DCT, top then bottom field
+     - 442.1
+     - 388.0
+     - 388.0
+   * - frame 22 x 8, field DCT, bottom then top field
+     - 388.7
+     - 388.0
+     - 388.0
+   * - frame 22 x 10, field DCT, bursts split at 4 KB
+     - 447.2
+     - 388.6
+     - 391.0
+   * - frame 22 x 12, mixed motion
+     - 423.0
+     - 389.5
+     - 389.4
+   * - frame 22 x 18, field motion on the top field
+     - 438.9
+     - 388.8
+     - 391.7
+   * - field 22 x 12, 16 x 16 on the top field
+     - 445.0
+     - 391.8
+     - 394.0
+   * - field 22 x 12, 16 x 16 on the bottom field
+     - 432.5
+     - 391.8
+     - 388.3
+   * - field 22 x 12, mixed
+     - 436.2
+     - 391.8
+     - 394.2
+   * - field 22 x 12, 16 x 8, bottom then top field
+     - 407.3
+     - 391.8
+     - 393.1
+   * - field 22 x 12, 16 x 8, bursts split at 4 KB
+     - 452.4
+     - 389.6
+     - 393.2
+   * - field 22 x 24, 16 x 16 on the top field
+     - 443.8
+     - 392.5
+     - 391.7
+
+The ``workload`` run's 22 x 6 B picture takes 426.1 with the split and luma first, 389.1 with shared
+lines and 388.1 as built (``FIGURE mb_cycles`` 389). Field pictures stay the slowest, 388.3 to 394.2, a
+few cycles above the shared lines, whose luma beats took one write cycle where they now take two.
+
+Synthesis (``flow/synth.tcl``) counts 92,368 logic cells, 884 more than release 1.1's 91,484 and within
+the bar of 93,000. Most of the increase is the eight deferred entries (page and length) and the chroma
+completion bits.
+
+Not shown
+---------
+
+- No run uses a memory that returns bursts out of order at the stated latency: the bench's reordering
+  memory has random latency, which the throughput runs refuse. Holding the last field's bursts until
+  the last four luma rows is meant for that case, and ``make throughput`` shows that it costs no cycles
+  in order, but its effect with reordering rests on the review's count.
+- ``make throughput`` was seen to fail on a copy of the RTL that fetches luma first (``make
+  check_failures``, case ``throughput``).

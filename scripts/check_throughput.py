@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+"""Sustained B-picture throughput of the RTL over picture heights, motion types and picture structures."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from cell_models import CLOCK_GATE  # noqa: E402
+from model.error_frame import frame_bytes  # noqa: E402
+from model.generate_cases import Case, Profile, make_macroblock, write_case  # noqa: E402
+from model.words import PICTURE_B, PICTURE_I, PICTURE_P, STRUCTURE_FRAME, STRUCTURE_TOP  # noqa: E402
+
+BUDGET = 400
+
+# name, seed, structure, width, height, share of field motion, field selects, the two vectors' field selects
+# forced in every macroblock (or None), field DCT forced (or None), offset of both reference frames
+# Each picture's vectors stay inside the window and every macroblock is predicted from both directions. A
+# field select of one parity alone keeps one luma macro of each window busy through the luma rows, field
+# DCT and 16 x 8 prediction read one field in the first luma rows and the other in the last, and frames
+# 3.5 KB past a 4 KB boundary split luma and chroma bursts there.
+SWEEP = [
+    ("frame_8_field_even", 201, STRUCTURE_FRAME, 22, 8, 1.0, (0,), None, None, 0),
+    ("frame_8_field_odd", 202, STRUCTURE_FRAME, 22, 8, 1.0, (1,), None, None, 0),
+    ("frame_8_frame_motion", 204, STRUCTURE_FRAME, 22, 8, 0.0, (0, 1), None, None, 0),
+    ("frame_8_field_dct_top_bottom", 401, STRUCTURE_FRAME, 22, 8, 1.0, (0, 1), (0, 1), 1, 0),
+    ("frame_8_field_dct_bottom_top", 402, STRUCTURE_FRAME, 22, 8, 1.0, (0, 1), (1, 0), 1, 0),
+    ("frame_10_field_dct_split", 407, STRUCTURE_FRAME, 22, 10, 1.0, (0, 1), (0, 1), 1, 0xE00),
+    ("frame_12_mixed", 306, STRUCTURE_FRAME, 22, 12, 0.5, (0, 1), None, None, 0),
+    ("frame_18_field_even", 207, STRUCTURE_FRAME, 22, 18, 1.0, (0,), None, None, 0),
+    ("field_12_even", 206, STRUCTURE_TOP, 22, 12, 0.0, (0,), None, None, 0),
+    ("field_12_odd", 303, STRUCTURE_TOP, 22, 12, 0.0, (1,), None, None, 0),
+    ("field_12_mixed", 205, STRUCTURE_TOP, 22, 12, 0.5, (0, 1), None, None, 0),
+    ("field_12_16x8_bottom_top", 406, STRUCTURE_TOP, 22, 12, 1.0, (0, 1), (1, 0), None, 0),
+    ("field_12_16x8_split", 408, STRUCTURE_TOP, 22, 12, 1.0, (0, 1), (0, 1), None, 0xE00),
+    ("field_24_even", 302, STRUCTURE_TOP, 22, 24, 0.0, (0,), None, None, 0),
+]
+
+STALE_FRAME = 0x010000
+ERROR_FRAME = 0x020000
+FORWARD_FRAME = 0x030000
+BACKWARD_FRAME = 0x070000
+
+
+def fail(message):
+    print(f"FAIL throughput: {message}")
+    sys.exit(1)
+
+
+def forced_macroblock(selects, field_dct):
+    def make(case, header, bases, mb_x, mb_y, profile):
+        mb_header, vectors, levels, in_scale = make_macroblock(case, header, bases, mb_x, mb_y, profile)
+        if field_dct is not None:
+            mb_header.field_dct = field_dct
+        if selects is not None:
+            for direction in (0, 1):
+                for index in (0, 1):
+                    vectors[direction][index].field_select = selects[index]
+        return mb_header, vectors, levels, in_scale
+
+    return make
+
+
+def make_case(name, seed, structure, width, height, field_motion, field_select, selects, field_dct, offset):
+    case = Case("workload", seed, name)
+    case.memory_timing = (30, 10)
+    forward = FORWARD_FRAME + offset
+    backward = BACKWARD_FRAME + offset
+    case.reference_frame(forward, width, height)
+    case.reference_frame(backward, width, height)
+    if forward + frame_bytes(width, height) > backward:
+        raise ValueError(f"{name}: frames overlap")
+
+    # A short I and P picture first, since the bench gives a figure for each picture type.
+    case.stale_frame(STALE_FRAME, 4, 1)
+    case.picture(PICTURE_I, STRUCTURE_FRAME, 4, 1, (STALE_FRAME, ERROR_FRAME, ERROR_FRAME), Profile())
+    case.picture(PICTURE_P, STRUCTURE_FRAME, 4, 1, (ERROR_FRAME, forward, ERROR_FRAME), Profile())
+
+    sustained = Profile(directions=(0.0, 0.0, 1.0), intra=0.0, field_motion=field_motion, outside=0.0,
+                        spread=True, field_select=field_select)
+    rows = height if structure == STRUCTURE_FRAME else height // 2
+    special = None
+    if selects is not None or field_dct is not None:
+        special = {index: forced_macroblock(selects, field_dct) for index in range(width * rows)}
+    case.picture(PICTURE_B, structure, width, height, (ERROR_FRAME, forward, backward), sustained,
+                 special=special)
+    return case
+
+
+def run(command, log, timeout, cwd=None):
+    start = time.monotonic()
+    with open(log, "w") as output:
+        try:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout,
+                                    cwd=cwd).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    return status, time.monotonic() - start
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Sustained B-picture throughput of the RTL bench over a sweep of pictures.")
+    parser.add_argument("--build", default="build/throughput")
+    parser.add_argument("--rtl", help="folder whose .sv files replace rtl/ of design.json (a changed RTL)")
+    parser.add_argument("--cases", nargs="+", help="names from the sweep; all by default")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the compile and for each run")
+    args = parser.parse_args()
+
+    # TOOLS AND INPUTS
+    if shutil.which("verilator") is None:
+        fail("verilator not found")
+    if not os.environ.get("PDK_ROOT"):
+        fail("PDK_ROOT is not set")
+    design = json.loads((ROOT / "design.json").read_text())
+    bench = design["bench"]
+    rtl_files = [ROOT / path for path in design["files"]]
+    if args.rtl:
+        rtl_files = [Path(args.rtl).resolve() / path.name for path in rtl_files]
+    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+    macro_models = [sram / f"{macro}.v" for macro in design["macros"]]
+    macro_models.append(sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+    bench_files = [ROOT / path for path in bench["files"]]
+    for needed in rtl_files + macro_models + bench_files:
+        if not needed.is_file():
+            fail(f"missing {needed}")
+    sweep = [entry for entry in SWEEP if not args.cases or entry[0] in args.cases]
+    if args.cases and len(sweep) != len(args.cases):
+        fail(f"unknown case among {' '.join(args.cases)}")
+
+    build = (ROOT / args.build).resolve()
+    if build.exists():
+        shutil.rmtree(build)
+    build.mkdir(parents=True)
+
+    # CASES
+    for entry in sweep:
+        case = make_case(*entry)
+        name = entry[0]
+        write_case(case, build / "cases" / name / "workload")
+
+    # COMPILE
+    clock_gate = build / "clock_gate.v"
+    clock_gate.write_text(CLOCK_GATE)
+    binary = build / "obj" / "throughput_bench"
+    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
+               "--x-assign", "fast", "--x-initial", "fast", "-CFLAGS", "-O1", "--top-module", bench["top"],
+               "-Mdir", str(build / "obj"), "-o", binary.name, str(clock_gate)]
+    for model in macro_models:
+        command += ["-v", str(model)]
+    command += [str(path) for path in rtl_files + bench_files]
+    compile_log = build / "verilator.log"
+    status, seconds = run(command, compile_log, args.timeout)
+    if status is None:
+        fail(f"compile timed out after {args.timeout} s, see {compile_log}")
+    if status != 0 or not binary.is_file():
+        fail(f"compile error, see {compile_log}")
+    print(f"bench compiled in {seconds:.0f} s")
+
+    # RUNS
+    misses = []
+    for name, _, structure, width, height, *_ in sweep:
+        log = build / f"{name}.log"
+        status, seconds = run([str(binary), "+test=workload", f"+cases={build / 'cases' / name}"], log, args.timeout,
+                              cwd=ROOT)
+        text = log.read_text(errors="replace")
+        inner = re.search(r"^inner rows .*, (\d+)\.(\d) cycles a macroblock$", text, re.MULTILINE)
+        verdict = re.findall(r"^BENCH (PASS|FAIL.*)$", text, re.MULTILINE)
+        kind = "frame" if structure == STRUCTURE_FRAME else "field"
+        if status is None:
+            misses.append(f"{name}: timed out")
+        elif status != 0 or not verdict:
+            misses.append(f"{name}: simulation ended without a verdict (status {status}), see {log}")
+        elif not inner:
+            misses.append(f"{name}: no inner-row figure, see {log}")
+        else:
+            cycles = float(f"{inner.group(1)}.{inner.group(2)}")
+            print(f"case {name}: B {kind} picture {width} x {height}, {cycles:.1f} cycles a macroblock, "
+                  f"BENCH {verdict[-1]}, {seconds:.0f} s")
+            if verdict[-1] != "PASS":
+                misses.append(f"{name}: BENCH {verdict[-1]}")
+            elif cycles > BUDGET:
+                misses.append(f"{name}: {cycles:.1f} cycles a macroblock, more than {BUDGET}")
+
+    if misses:
+        fail(f"{len(misses)} of {len(sweep)} pictures: {'; '.join(misses)}")
+    print(f"PASS throughput: {len(sweep)} B pictures within {BUDGET} cycles a macroblock")
+
+
+if __name__ == "__main__":
+    main()

@@ -23,7 +23,13 @@ on that base and signed off both: **SIGNOFF PASS of `helvetios_rq` and of `helve
 `--record`**, the RTL comparison included, the ECO revision frozen against the base, and every own check
 of both passed ([runs/run30.rst](runs/run30.rst)). **Release 1.1 is commit 1f6a7ee**: `signoff run
 --release` of both revisions passed on it, with lock and record ([runs/release.rst](runs/release.rst)).
-The commits after it change no file that `signoff` reads.
+
+Release 1.1 shared every luma line between the two luma macros of a window, against the requirements'
+split by line parity. The RTL now keeps the even lines in one macro and the odd lines in the other, and
+holds B pictures within 400 cycles a macroblock with a new order of the window fill
+([runs/window_parity.rst](runs/window_parity.rst)). **The base and the late I/O change are not yet laid
+out from this RTL**, so the layout figures of the table are still those of release 1.1's RTL, and
+neither revision of the current RTL is signed off.
 
 ## Targets and results
 
@@ -44,35 +50,35 @@ mended: the base column comes from the base's sign-offs in run 29 (beed367) and 
 gave the same figures, and the ECO column from run 30's ([runs/run29.rst](runs/run29.rst),
 [runs/run30.rst](runs/run30.rst)). `runs/signoff.csv` holds both since 1f6a7ee.
 
-| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Measured by |
-|---|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | `signoff` |
-| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
-| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | `signoff` slack |
-| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | `signoff` slack |
-| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | synthesis, `signoff` size |
-| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | `signoff` goals |
-| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | `scripts/check_floorplan.py` |
-| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | `scripts/check_floorplan.py` |
-| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | `signoff` goals |
-| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | same RTL | `make latency` |
-| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | same RTL | `signoff` mutants |
-| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | `signoff` gatesim, `make netlist_bench` |
-| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | `signoff` rtl |
-| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | `signoff` equiv |
-| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | `signoff` drc |
-| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | `signoff` lvs |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | `signoff` ir |
-| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | `signoff` frozen, goals |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | `signoff` clocks |
-| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | `signoff` electrical |
-| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | `signoff` electrical |
-| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | `signoff` clocks |
-| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | `signoff` slack |
-| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | `make scan_shift_final` |
-| IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | same RTL | `make ieee1180`, `make ieee1180_rtl` |
-| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | `signoff` power |
+| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | RTL with the split restored | Measured by |
+|---|---|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | not laid out; bench, coverage and mutants pass | `signoff` |
+| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | not laid out | `signoff` slack |
+| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | not laid out | `signoff` slack |
+| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | not laid out | `signoff` slack |
+| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 92,368 at synthesis | synthesis, `signoff` size |
+| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | not laid out | `signoff` goals |
+| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | not laid out | `scripts/check_floorplan.py` |
+| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | not laid out | `scripts/check_floorplan.py` |
+| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | 389 (inner rows of the 22 x 6 B picture, 388.1); 388.0 to 394.2 over 14 B pictures of `make throughput` | `signoff` goals |
+| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | same RTL | 14 | `make latency` |
+| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | pass | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | same RTL | pass, 4 survivors | `signoff` mutants |
+| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | not laid out | `signoff` gatesim, `make netlist_bench` |
+| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | not laid out | `signoff` rtl |
+| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | not laid out | `signoff` equiv |
+| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | not laid out | `signoff` drc |
+| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | not laid out | `signoff` lvs |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | not laid out | `signoff` ir |
+| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | not laid out | `signoff` frozen, goals |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | not laid out | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | not laid out | `signoff` electrical |
+| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | not laid out | `signoff` electrical |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | not laid out | `signoff` clocks |
+| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | not laid out | `signoff` slack |
+| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | not laid out | `make scan_shift_final` |
+| IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | same RTL | same inverse DCT | `make ieee1180`, `make ieee1180_rtl` |
+| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | not laid out | `signoff` power |
 
 The transform parameter is 4, since three multipliers miss the throughput target (`doc/plan.rst`,
 section "Size and the transform parameter"). The flow's own port margins of release 1.0 are in
@@ -100,8 +106,7 @@ Closed for release 1.1:
   finding ([doc/design_review.rst](doc/design_review.rst)).
 - The RTL, model, bench and cases. `matrix_programs` failed on the release 1.0 RTL and passes on 1.1
   ([runs/matrix_sets.rst](runs/matrix_sets.rst)). `workload` has a 22 x 6 B picture of bidirectional
-  macroblocks, mostly with field motion, at 30 cycles of read latency, whose inner rows took 426.1
-  cycles a macroblock before the window fill was mended and take 389.1 now. A malformed early picture
+  macroblocks, mostly with field motion, at 30 cycles of read latency. A malformed early picture
   header is counted once. Coverage and mutants pass ([runs/run29.rst](runs/run29.rst)).
 - `make signoff` builds the ECO revision on the base that it has just built and signs off both, with
   the ECO revision's own floorplan check and scan shift.
@@ -133,13 +138,29 @@ Closed for release 1.1:
   The cases added since then, 9 for `make signoff`'s ECO checks and verdicts and one for a stage stamp
   with a missing input, were each seen to fail ([runs/check_failures.rst](runs/check_failures.rst)).
 
-Open for release 1.1:
+Closed since release 1.1:
 
-- Nothing that release 1.1 asked for. Its open items are those since release 1.0 below.
+- Each window's luma split by line parity again, with the fill's new order, a read ID for each part,
+  a deferred entry for each ID and the last field held back to compensation's last luma rows, after a
+  fourth design review ([doc/design_review.rst](doc/design_review.rst)). `make window_parity` checks
+  the split and failed on release 1.1's RTL. `make throughput` gives 388.0 to 394.2 cycles a
+  macroblock over 14 B frame and field pictures and failed on a copy that fetches luma first
+  ([runs/window_parity.rst](runs/window_parity.rst)). Bench, coverage and mutants pass on it through
+  `signoff`.
+
+Open since release 1.1:
+
+- The layout of the base from the current RTL with the same floorplan scripts, the late I/O change on
+  it, and both sign-offs with `make signoff` from a clean checkout. Until then the results table's layout
+  figures are of release 1.1's RTL, and release 1.1's layout does not have the split.
+- No run measures the sustained rate with a memory that returns bursts out of order at the stated
+  latency ([runs/window_parity.rst](runs/window_parity.rst)).
 
 Open since release 1.0:
 
-- Mutant survivors that no port sequence tells apart (three of release 1.0).
+- Mutant survivors that no port sequence tells apart: three of release 1.0, and on the current RTL a
+  fourth, `fill.column[0].valid` stuck at 1, which only repeats the last luma write of the west window
+  column at its own word.
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
   20 minutes aimed at, and 784 to 1,376 s since. Global placement is its longest stage, at
@@ -159,7 +180,7 @@ PASS counts as signed off.
 `make signoff THREADS=10` rebuilds every stage of the base whose inputs changed, up to `final.gds`, and
 then the ECO revision on that base as `make eco_io` does. It signs off each revision with `signoff run
 --record` beside its own checks. Those of the base are `make own_checks`, which include the bench on the
-synthesized netlist (`make netlist_bench`). Those of the ECO revision, `make own_checks_eco`, are the
+synthesized netlist (`make netlist_bench`), the window parity check and the throughput sweep. Those of the ECO revision, `make own_checks_eco`, are the
 floorplan check under the ECO's pin rule on its final database and the scan shift on its final netlist,
 with the chain report that `make eco_io` traces from that database. The target fails at the end unless
 both verdicts are SIGNOFF PASS and every own check passed. Under `make -j2 signoff` the base's sign-off
@@ -172,7 +193,7 @@ revision) writes the views that chip integration takes ([doc/integration.rst](do
 and rebuild nothing.
 
 | Folder | Content |
-|---|---|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model, the reciprocal proof, the IEEE 1180 test and the case generator |
@@ -192,7 +213,8 @@ bash .ci/run
 ```
 
 This runs `make ci`: the bench, coverage and the mutant check through `signoff`, the IEEE 1180 test of
-the RTL inverse DCT, synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
+the RTL inverse DCT, the window parity check (`make window_parity`), the sustained throughput of 14 B
+pictures (`make throughput`), synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
 a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on
