@@ -780,6 +780,43 @@ checked under the base's pin rule``, ``lengths of chains 0 and 6 swapped in a co
 chain report``, ``scan data input of axi_araddr[10] left open`` and ``a base folder without
 final.spef``. The other 73 cases were not run again for this change.
 
+The window parity and throughput checks
+---------------------------------------
+
+Two checks came with the window luma split by line parity (``runs/window_parity.rst``), and
+``scripts/bench_build.py`` took over the Verilator build that they share with the netlist bench. The
+case list now holds 82 cases. On the working tree that became the commit after c4c385e, with the
+synthesized netlist of the layout run then in progress:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - File
+     - Bad input
+     - Message
+     - Result
+   * - ``window_parity``
+     - ``scripts/check_window_parity.py``
+     - the two halves of a beat written at swapped words in a copy of the RTL
+     - ``FAIL window_parity: 4 of 4 runs ...`` with ``takes a low half at an odd address``
+     - failed as it should
+   * - ``throughput``
+     - ``scripts/check_throughput.py``
+     - the fill's parts in the order luma even, luma odd, chroma in a copy of the RTL
+     - ``FAIL throughput: 2 of 2 pictures``, 425.2 and 422.9 cycles a macroblock
+     - failed as it should
+   * - ``netlist_bench``
+     - ``scripts/check_netlist_bench.py``
+     - D inputs of two operand flops of the drift transform's column pass swapped
+     - as in the release 1.1 runs
+     - failed as it should
+
+The three took 617 s together, and the first two 94 s again after their bad inputs were made by one
+function. ``scripts/check_window_parity.py`` also failed on the RTL of cdf1ac6, whose luma macros share
+every line, in all four of its runs, and on a missing netlist, a missing RTL folder and an unset
+``PDK_ROOT``. The other 79 cases were not run again for this change.
+
 Not shown
 ---------
 

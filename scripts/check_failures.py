@@ -562,17 +562,22 @@ def ieee1180(work, folder):
                    r"^IEEE 1180: FAIL, \d+ figures out of limit")
 
 
-# The fill writes each luma half at the other word of its line's pair.
-@case("window_parity", "scripts/check_window_parity.py", "luma halves in their macro and word")
-def window_parity(work, folder):
+def fill_copy(folder, pattern, replacement, what):
     rtl = folder / "rtl"
     shutil.copytree(ROOT / "rtl", rtl)
     fill = rtl / "window_fill.sv"
-    text, count = re.subn(r"address <= context_word\[read_beat_id\] \| \{8'd0, half\};",
-                          "address <= context_word[read_beat_id] | {8'd0, ~half};", fill.read_text())
+    text, count = re.subn(pattern, replacement, fill.read_text())
     if count != 1:
-        raise Cannot("rtl/window_fill.sv no longer sets the write address from context_word and half")
+        raise Cannot(f"rtl/window_fill.sv no longer {what}")
     fill.write_text(text)
+    return rtl
+
+
+# The fill writes each luma half at the other word of its line's pair.
+@case("window_parity", "scripts/check_window_parity.py", "luma halves in their macro and word")
+def window_parity(work, folder):
+    rtl = fill_copy(folder, r"address <= context_word\[read_beat_id\] \| \{8'd0, half\};",
+                    "address <= context_word[read_beat_id] | {8'd0, ~half};", "sets the write address from context_word and half")
     code, text = work.run(["python3", "scripts/check_window_parity.py", "--build", folder / "build", "--rtl", rtl],
                           folder / "check.log")
     return Outcome(code, text, "the two halves of a beat written at swapped words in a copy of the RTL",
@@ -582,13 +587,8 @@ def window_parity(work, folder):
 # The fill fetches luma before chroma, so its luma writes meet compensation's luma reads.
 @case("throughput", "scripts/check_throughput.py", "sustained B-picture rate")
 def throughput(work, folder):
-    rtl = folder / "rtl"
-    shutil.copytree(ROOT / "rtl", rtl)
-    fill = rtl / "window_fill.sv"
-    text, count = re.subn(r"assign part = \{~part_step\[1\], .*;", "assign part = part_step;", fill.read_text())
-    if count != 1:
-        raise Cannot("rtl/window_fill.sv no longer derives part from part_step")
-    fill.write_text(text)
+    rtl = fill_copy(folder, r"assign part = \{~part_step\[1\], .*;", "assign part = part_step;",
+                    "derives part from part_step")
     code, text = work.run(["python3", "scripts/check_throughput.py", "--build", folder / "build", "--rtl", rtl,
                            "--cases", "frame_8_field_even", "field_12_even"], folder / "check.log")
     return Outcome(code, text, "window fill parts in the order luma even, luma odd, chroma in a copy of the RTL",

@@ -1,21 +1,13 @@
 #!/usr/bin/env python3
 
 import argparse
-import json
-import os
 import re
-import shutil
-import signal
-import subprocess
 import sys
-import time
 from pathlib import Path
 
-from cell_models import CLOCK_GATE
+from bench_build import ROOT, BenchError, compile_bench, design, netlist_files, require, run
 
-ROOT = Path(__file__).resolve().parent.parent
 CASES = ["workload", "matrix_programs"]
-CELL_LIBERTY = "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 # Each mutation swaps the D inputs of two operand flops in the column pass of one transform.
 MUTATIONS = {
@@ -28,19 +20,6 @@ def fail(message):
     print(f"NETLIST BENCH FAIL {message}")
     sys.exit(1)
 
-
-# A timeout stops the whole process group, since Verilator leaves its make and compiler jobs running otherwise.
-def run(command, log, timeout):
-    started = time.monotonic()
-    with open(log, "w") as file:
-        process = subprocess.Popen(command, cwd=ROOT, stdout=file, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            status = None
-    return status, time.monotonic() - started
 
 
 def mutate(netlist, mutated, flops):
@@ -79,24 +58,15 @@ def main():
     args = parser.parse_args()
 
     # TOOLS AND INPUTS
-    for tool in ("verilator", "yosys"):
-        if shutil.which(tool) is None:
-            fail(f"{tool} not found")
-    for variable in ("PDK_ROOT", "FLOW_HOME"):
-        if not os.environ.get(variable):
-            fail(f"{variable} is not set")
-    liberty = Path(os.environ["FLOW_HOME"]) / CELL_LIBERTY
-    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    design = json.loads((ROOT / "design.json").read_text())
-    bench = design["bench"]
-    # The kit's SRAM models are read where they lie, as in the RTL bench. FUNCTIONAL selects them without timing checks.
-    macro_models = [sram / f"{macro}.v" for macro in design["macros"]]
-    macro_models.append(sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-    bench_files = [ROOT / path for path in bench["files"]]
+    settings = design()
+    bench = settings["bench"]
+    try:
+        require(["verilator", "yosys"], ["PDK_ROOT", "FLOW_HOME"])
+    except BenchError as error:
+        fail(str(error))
     netlist = ROOT / args.netlist
-    for needed in [netlist, liberty] + macro_models + bench_files:
-        if not needed.is_file():
-            fail(f"missing {needed}")
+    if not netlist.is_file():
+        fail(f"missing {netlist}")
 
     cases = []
     for case in args.cases:
@@ -121,30 +91,12 @@ def main():
     if cells == 0:
         fail(f"{netlist} holds no cells of the kit")
 
-    # CELL MODELS
-    cell_models = build / "cells.v"
-    command = ["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cell_models}"]
-    status, _ = run(command, build / "cells.log", args.timeout)
-    if status != 0:
-        fail(f"yosys could not write the cell models, see {build / 'cells.log'}")
-    clock_gate = build / "clock_gate.v"
-    clock_gate.write_text(CLOCK_GATE)
-
     # COMPILE
-    binary = build / "obj" / "netlist_bench"
-    binary.unlink(missing_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
-               "--x-assign", "fast", "--x-initial", "fast", "-CFLAGS", "-O1", "--top-module", bench["top"],
-               "-Mdir", str(build / "obj"), "-o", binary.name, str(netlist), str(cell_models), str(clock_gate)]
-    for model in macro_models:
-        command += ["-v", str(model)]
-    command += [str(path) for path in bench_files]
-    compile_log = build / "verilator.log"
-    status, compile_seconds = run(command, compile_log, args.timeout)
-    if status is None:
-        fail(f"compile timed out after {args.timeout} s, see {compile_log}")
-    if status != 0 or not binary.is_file():
-        fail(f"compile error, see {compile_log}")
+    try:
+        sources = netlist_files(netlist, build, args.timeout)
+        binary, compile_seconds = compile_bench(settings, build, "netlist_bench", sources, timeout=args.timeout)
+    except BenchError as error:
+        fail(str(error))
     print(f"netlist {netlist}: {cells} cells, compiled in {compile_seconds:.0f} s")
 
     # CASES
@@ -152,7 +104,7 @@ def main():
     figures = []
     for name, root, plusargs in cases:
         log = build / f"{name}.log"
-        status, seconds = run([str(binary)] + plusargs + [f"+cases={root}"], log, args.timeout)
+        status, seconds = run([binary] + plusargs + [f"+cases={root}"], log, args.timeout)
         text = log.read_text(errors="replace")
         verdicts = re.findall(r"^BENCH (PASS|FAIL.*)$", text, re.MULTILINE)
         cycles = re.findall(r"^FIGURE cycles (\d+)", text, re.MULTILINE)

@@ -2,20 +2,14 @@
 """Sustained B-picture throughput of the RTL over picture heights, motion types and picture structures."""
 
 import argparse
-import json
-import os
 import re
 import shutil
-import subprocess
 import sys
-import time
-from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from bench_build import ROOT, BenchError, compile_bench, design, require, rtl_files, run
+
 sys.path.insert(0, str(ROOT))
-sys.path.insert(0, str(ROOT / "scripts"))
 
-from cell_models import CLOCK_GATE  # noqa: E402
 from model.error_frame import frame_bytes  # noqa: E402
 from model.generate_cases import Case, Profile, make_macroblock, write_case  # noqa: E402
 from model.words import PICTURE_B, PICTURE_I, PICTURE_P, STRUCTURE_FRAME, STRUCTURE_TOP  # noqa: E402
@@ -96,17 +90,6 @@ def make_case(name, seed, structure, width, height, field_motion, field_select, 
     return case
 
 
-def run(command, log, timeout, cwd=None):
-    start = time.monotonic()
-    with open(log, "w") as output:
-        try:
-            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout,
-                                    cwd=cwd).returncode
-        except subprocess.TimeoutExpired:
-            status = None
-    return status, time.monotonic() - start
-
-
 def main():
     parser = argparse.ArgumentParser(description="Sustained B-picture throughput of the RTL bench over a sweep of pictures.")
     parser.add_argument("--build", default="build/throughput")
@@ -115,27 +98,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the compile and for each run")
     args = parser.parse_args()
 
-    # TOOLS AND INPUTS
-    if shutil.which("verilator") is None:
-        fail("verilator not found")
-    if not os.environ.get("PDK_ROOT"):
-        fail("PDK_ROOT is not set")
-    design = json.loads((ROOT / "design.json").read_text())
-    bench = design["bench"]
-    rtl_files = [ROOT / path for path in design["files"]]
-    if args.rtl:
-        rtl_files = [Path(args.rtl).resolve() / path.name for path in rtl_files]
-    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    macro_models = [sram / f"{macro}.v" for macro in design["macros"]]
-    macro_models.append(sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-    bench_files = [ROOT / path for path in bench["files"]]
-    for needed in rtl_files + macro_models + bench_files:
-        if not needed.is_file():
-            fail(f"missing {needed}")
     sweep = [entry for entry in SWEEP if not args.cases or entry[0] in args.cases]
     if args.cases and len(sweep) != len(args.cases):
         fail(f"unknown case among {' '.join(args.cases)}")
-
+    settings = design()
     build = (ROOT / args.build).resolve()
     if build.exists():
         shutil.rmtree(build)
@@ -143,34 +109,22 @@ def main():
 
     # CASES
     for entry in sweep:
-        case = make_case(*entry)
-        name = entry[0]
-        write_case(case, build / "cases" / name / "workload")
+        write_case(make_case(*entry), build / "cases" / entry[0] / "workload")
 
     # COMPILE
-    clock_gate = build / "clock_gate.v"
-    clock_gate.write_text(CLOCK_GATE)
-    binary = build / "obj" / "throughput_bench"
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
-               "--x-assign", "fast", "--x-initial", "fast", "-CFLAGS", "-O1", "--top-module", bench["top"],
-               "-Mdir", str(build / "obj"), "-o", binary.name, str(clock_gate)]
-    for model in macro_models:
-        command += ["-v", str(model)]
-    command += [str(path) for path in rtl_files + bench_files]
-    compile_log = build / "verilator.log"
-    status, seconds = run(command, compile_log, args.timeout)
-    if status is None:
-        fail(f"compile timed out after {args.timeout} s, see {compile_log}")
-    if status != 0 or not binary.is_file():
-        fail(f"compile error, see {compile_log}")
+    try:
+        require(["verilator"], ["PDK_ROOT"])
+        binary, seconds = compile_bench(settings, build, "throughput_bench", rtl_files(settings, args.rtl),
+                                        timeout=args.timeout)
+    except BenchError as error:
+        fail(str(error))
     print(f"bench compiled in {seconds:.0f} s")
 
     # RUNS
     misses = []
     for name, _, structure, width, height, *_ in sweep:
         log = build / f"{name}.log"
-        status, seconds = run([str(binary), "+test=workload", f"+cases={build / 'cases' / name}"], log, args.timeout,
-                              cwd=ROOT)
+        status, seconds = run([binary, "+test=workload", f"+cases={build / 'cases' / name}"], log, args.timeout)
         text = log.read_text(errors="replace")
         inner = re.search(r"^inner rows .*, (\d+)\.(\d) cycles a macroblock$", text, re.MULTILINE)
         verdict = re.findall(r"^BENCH (PASS|FAIL.*)$", text, re.MULTILINE)

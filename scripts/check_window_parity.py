@@ -2,42 +2,19 @@
 """Top-level bench with a write probe on the window macros, which checks that luma lines are split by parity."""
 
 import argparse
-import json
-import os
 import re
-import shutil
-import signal
-import subprocess
 import sys
-import time
 from concurrent.futures import ThreadPoolExecutor
-from pathlib import Path
 
-from cell_models import CLOCK_GATE
+from bench_build import ROOT, BenchError, compile_bench, design, netlist_files, require, require_files, rtl_files, run
 
-ROOT = Path(__file__).resolve().parent.parent
 PROBE = ROOT / "tests" / "window_parity_probe.sv"
 CASES = ["workload", "field_picture", "core_reset", "slverr"]
-CELL_LIBERTY = "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 
 def fail(message):
     print(f"FAIL window_parity: {message}")
     sys.exit(1)
-
-
-# A timeout stops the whole process group, since Verilator leaves its make and compiler jobs running otherwise.
-def run(command, log, timeout):
-    started = time.monotonic()
-    with open(log, "w") as file:
-        process = subprocess.Popen(command, cwd=ROOT, stdout=file, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            status = None
-    return status, time.monotonic() - started
 
 
 def judge(name, status, seconds, log, timeout):
@@ -81,99 +58,41 @@ def main():
     args = parser.parse_args()
     if args.rtl and args.netlist:
         fail("--rtl and --netlist exclude each other")
+    settings = design()
+    bench = settings["bench"]
 
-    # TOOLS AND INPUTS
-    tools = ["verilator", "yosys"] if args.netlist else ["verilator"]
-    for tool in tools:
-        if shutil.which(tool) is None:
-            fail(f"{tool} not found")
-    variables = ["PDK_ROOT", "FLOW_HOME"] if args.netlist else ["PDK_ROOT"]
-    for variable in variables:
-        if not os.environ.get(variable):
-            fail(f"{variable} is not set")
-
-    design = json.loads((ROOT / "design.json").read_text())
-    bench = design["bench"]
-    bench_files = [ROOT / path for path in bench["files"]]
-    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    # The kit's SRAM models are read where they lie. FUNCTIONAL selects them without timing checks.
-    macro_models = [sram / f"{macro}.v" for macro in design["macros"]]
-    macro_models.append(sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-    for needed in macro_models + bench_files + [PROBE]:
-        if not needed.is_file():
-            fail(f"missing {needed}")
-
-    if args.netlist:
-        netlist = ROOT / args.netlist
-        liberty = Path(os.environ["FLOW_HOME"]) / CELL_LIBERTY
-        for needed in (netlist, liberty):
-            if not needed.is_file():
-                fail(f"missing {needed}")
-        cells = len(re.findall(r"^\s*(?:sg13g2_|RM_IHPSG13_)\w+\s", netlist.read_text(), re.MULTILINE))
-        if cells == 0:
-            fail(f"{netlist} holds no cells of the kit")
-        subject = f"netlist {netlist}"
-    else:
-        design_files = [ROOT / path for path in design["files"]]
-        if args.rtl:
-            folder = ROOT / args.rtl
-            replacements = {path.name: path for path in sorted(folder.glob("*.sv"))}
-            if not replacements:
-                fail(f"no .sv file in {folder}")
-            names = {path.name for path in design_files}
-            strangers = sorted(set(replacements) - names)
-            if strangers:
-                fail(f"{folder / strangers[0]} replaces no RTL file of design.json")
-            design_files = [replacements.get(path.name, path) for path in design_files]
-            subject = f"RTL with {len(replacements)} files from {folder}"
+    try:
+        # TOOLS AND INPUTS
+        if args.netlist:
+            require(["verilator", "yosys"], ["PDK_ROOT", "FLOW_HOME"])
         else:
-            subject = "RTL"
-        for needed in design_files:
-            if not needed.is_file():
-                fail(f"missing {needed}")
+            require(["verilator"], ["PDK_ROOT"])
+        require_files([PROBE])
 
-    # The runs take the case's plusargs from the sign-off bench, so the seeds stay those of its runs.
-    cases = []
-    for case in CASES:
-        plusargs = [entry.split() for entry in bench.get("plusargs", []) if f"+test={case}" in entry.split()]
-        if len(plusargs) != 1:
-            fail(f"design.json lists {len(plusargs)} bench runs of {case}")
-        if not (ROOT / "tests" / "cases" / case / "input.hex").is_file():
-            fail(f"missing case tests/cases/{case}")
-        cases.append((case, plusargs[0]))
+        # The runs take the case's plusargs from the sign-off bench, so the seeds stay those of its runs.
+        cases = []
+        for case in CASES:
+            plusargs = [entry.split() for entry in bench.get("plusargs", []) if f"+test={case}" in entry.split()]
+            if len(plusargs) != 1:
+                raise BenchError(f"design.json lists {len(plusargs)} bench runs of {case}")
+            require_files([ROOT / "tests" / "cases" / case / "input.hex"])
+            cases.append((case, plusargs[0]))
 
-    build = ROOT / args.build
-    build.mkdir(parents=True, exist_ok=True)
-    for stale in build.glob("*.log"):
-        stale.unlink()
-    clock_gate = build / "clock_gate.v"
-    clock_gate.write_text(CLOCK_GATE)
+        build = ROOT / args.build
+        build.mkdir(parents=True, exist_ok=True)
+        for stale in build.glob("*.log"):
+            stale.unlink()
 
-    # CELL MODELS
-    if args.netlist:
-        cell_models = build / "cells.v"
-        command = ["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cell_models}"]
-        status, _ = run(command, build / "cells.log", args.timeout)
-        if status != 0:
-            fail(f"yosys could not write the cell models, see {build / 'cells.log'}")
-        design_files = [netlist, cell_models]
-
-    # COMPILE
-    binary = build / "obj" / "window_parity"
-    binary.unlink(missing_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
-               "--x-assign", "fast", "--x-initial", "fast", "-CFLAGS", "-O1", "--top-module", bench["top"],
-               "-Mdir", str(build / "obj"), "-o", binary.name, str(clock_gate)]
-    for model in macro_models:
-        command += ["-v", str(model)]
-    command += [str(path) for path in design_files + bench_files + [PROBE]]
-    compile_log = build / "verilator.log"
-    status, compile_seconds = run(command, compile_log, args.timeout)
-    if status is None:
-        fail(f"compile timed out after {args.timeout} s, see {compile_log}")
-    if status != 0 or not binary.is_file():
-        errors = re.findall(r"^%Error.*$", compile_log.read_text(errors="replace"), re.MULTILINE)
-        fail(f"compile error{', ' + errors[0] if errors else ''}, see {compile_log}")
+        # COMPILE
+        if args.netlist:
+            sources = netlist_files(args.netlist, build, args.timeout)
+            subject = f"netlist {ROOT / args.netlist}"
+        else:
+            sources = rtl_files(settings, args.rtl)
+            subject = f"RTL with the files of {ROOT / args.rtl}" if args.rtl else "RTL"
+        binary, compile_seconds = compile_bench(settings, build, "window_parity", sources, [PROBE], args.timeout, jobs=8)
+    except BenchError as error:
+        fail(str(error))
     print(f"{subject}: compiled in {compile_seconds:.0f} s")
 
     # CASES
