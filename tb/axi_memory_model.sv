@@ -71,13 +71,18 @@ module axi_memory_model (
   bit trace;                        // print every burst
 
   // READ BURSTS BY ID
-  bit read_open [16];
-  int unsigned read_beat [16];
-  int unsigned read_left [16];
-  bit read_error [16];
-  int unsigned read_length [16];
-  longint read_due [16];
-  int read_order [$];
+  localparam int READS_PER_ID = 2;
+
+  typedef struct packed {
+    int unsigned beat;
+    int unsigned left;
+    int unsigned length;
+    logic error;
+    longint due;
+  } read_burst_t;
+
+  read_burst_t read_open [16][$];   // in AR order, the front one returns
+  int read_order [$];               // one ID for each open burst, in AR order
   int read_current;
 
   // WRITE BURSTS
@@ -132,7 +137,7 @@ module axi_memory_model (
     first_error = "";
     first_error_time = 0.0;
     for (int i = 0; i < 3; i++) stall[i] = 0;
-    for (int i = 0; i < 16; i++) read_open[i] = 1'b0;
+    for (int i = 0; i < 16; i++) read_open[i].delete();
     axi_arready = 1'b0;
     axi_awready = 1'b0;
     axi_wready = 1'b0;
@@ -256,7 +261,7 @@ module axi_memory_model (
 
   function automatic bit idle();
     for (int i = 0; i < 16; i++) begin
-      if (read_open[i]) return 1'b0;
+      if (read_open[i].size() != 0) return 1'b0;
     end
     return write_addresses.size() == 0 && write_beats.size() == 0 && responses.size() == 0 && !axi_bvalid;
   endfunction
@@ -264,7 +269,7 @@ module axi_memory_model (
   // A read burst with some of its beats returned
   function automatic bit mid_read();
     for (int i = 0; i < 16; i++) begin
-      if (read_open[i] && read_left[i] < read_length[i]) return 1'b1;
+      if (read_open[i].size() != 0 && read_open[i][0].left < read_open[i][0].length) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -347,13 +352,17 @@ module axi_memory_model (
     return legal;
   endfunction
 
-  // Picks the read burst that sends the next beat, or -1.
+  // Picks the ID that sends the next beat, or -1. Only the front burst of an ID may send, so the bursts
+  // of one ID return in AR order whatever their due times.
   function automatic int next_read();
     int due [$];
+    bit seen [16];
+
+    for (int i = 0; i < 16; i++) seen[i] = 1'b0;
 
     if (!reorder) begin
       if (read_current >= 0) return read_current;
-      if (read_order.size() != 0 && read_due[read_order[0]] <= cycle) begin
+      if (read_order.size() != 0 && read_open[read_order[0]][0].due <= cycle) begin
         read_current = read_order[0];
         return read_current;
       end
@@ -362,7 +371,10 @@ module axi_memory_model (
 
     if ($urandom_range(4) == 0) return -1;
     foreach (read_order[i]) begin
-      if (read_due[read_order[i]] <= cycle) due.push_back(read_order[i]);
+      if (!seen[read_order[i]]) begin
+        seen[read_order[i]] = 1'b1;
+        if (read_open[read_order[i]][0].due <= cycle) due.push_back(read_order[i]);
+      end
     end
     if (due.size() == 0) return -1;
     return due[$urandom_range(due.size() - 1)];
@@ -394,7 +406,7 @@ module axi_memory_model (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       // The memory keeps its contents, every burst in flight is dropped.
-      for (int i = 0; i < 16; i++) read_open[i] = 1'b0;
+      for (int i = 0; i < 16; i++) read_open[i].delete();
       read_order.delete();
       read_current = -1;
       write_addresses.delete();
@@ -426,18 +438,20 @@ module axi_memory_model (
         if (axi_arid[3] != 1'b0) begin
           report($sformatf("read ID %x outside the read IDs", axi_arid));
         end
-        if (read_open[id]) begin
-          report($sformatf("second read burst on ID %x", axi_arid));
+        if (read_open[id].size() >= READS_PER_ID) begin
+          report($sformatf("third read burst on ID %x", axi_arid));
         end
-        if (legal_burst("read", axi_araddr, axi_arlen, axi_arsize, axi_arburst) && !read_open[id]) begin
-          read_open[id] = 1'b1;
-          read_beat[id] = 32'(axi_araddr[31:4]);
-          read_left[id] = int'(axi_arlen) + 1;
-          read_length[id] = int'(axi_arlen) + 1;
-          read_error[id] = fault_in(FAULT_READ, 32'(axi_araddr[31:4]), int'(axi_arlen) + 1);
-          read_due[id] = due_time(read_latency);
+        if (legal_burst("read", axi_araddr, axi_arlen, axi_arsize, axi_arburst) && read_open[id].size() < READS_PER_ID) begin
+          read_burst_t burst;
+
+          burst.beat = 32'(axi_araddr[31:4]);
+          burst.left = int'(axi_arlen) + 1;
+          burst.length = int'(axi_arlen) + 1;
+          burst.error = fault_in(FAULT_READ, 32'(axi_araddr[31:4]), int'(axi_arlen) + 1);
+          burst.due = due_time(read_latency);
+          read_open[id].push_back(burst);
           read_order.push_back(id);
-          if (read_error[id]) read_faults++;
+          if (burst.error) read_faults++;
         end
       end
 
@@ -446,10 +460,10 @@ module axi_memory_model (
         int id;
 
         id = int'(axi_rid);
-        read_beat[id]++;
-        read_left[id]--;
-        if (read_left[id] == 0) begin
-          read_open[id] = 1'b0;
+        read_open[id][0].beat++;
+        read_open[id][0].left--;
+        if (read_open[id][0].left == 0) begin
+          void'(read_open[id].pop_front());
           foreach (read_order[i]) begin
             if (read_order[i] == id) begin
               read_order.delete(i);
@@ -465,9 +479,9 @@ module axi_memory_model (
         if (chosen >= 0) begin
           axi_rvalid <= 1'b1;
           axi_rid <= 4'(chosen);
-          axi_rdata <= read_error[chosen] ? ERROR_DATA : memory[read_beat[chosen]];
-          axi_rresp <= read_error[chosen] ? SLVERR : OKAY;
-          axi_rlast <= read_left[chosen] == 1;
+          axi_rdata <= read_open[chosen][0].error ? ERROR_DATA : memory[read_open[chosen][0].beat];
+          axi_rresp <= read_open[chosen][0].error ? SLVERR : OKAY;
+          axi_rlast <= read_open[chosen][0].left == 1;
         end else begin
           axi_rvalid <= 1'b0;
           axi_rlast <= 1'b0;
