@@ -200,9 +200,9 @@ Third review
      - medium
      - ``workload`` has I, P and B pictures of 22 x 2 macroblocks, where every window fetch is clipped,
        and a 22 x 6 B picture of bidirectional macroblocks, mostly with field motion, at 30 cycles of read
-       latency. The fill fetches a window column chroma first, then the luma field that the macroblock
-       in compensation does not read alone, then the other field, and a split burst's second half waits
-       in a deferred register while the next parts are issued, so the writes to a luma macro that
+       latency. The fill fetches a window column chroma first, then the luma field that the last luma
+       rows of the macroblock in compensation do not read, then the other field, each part on a read ID
+       of its own and a split part's two bursts back to back, so the writes to a luma macro that
        compensation reads in four cycles of eight come after it has moved on to the chroma rows. The
        write acceptance is not printed, since the cycles a macroblock are what the goal judges.
      - bench runs ``workload`` (inner rows of the tall B picture and each picture type at 400 cycles
@@ -308,10 +308,11 @@ the review's own, from the plan's figures.
        backward parts split alike, which they do when both frames sit at the same offset in a 4 KB page
        (427 to 491 cycles counted for 1080-line frames).
      - medium
-     - One deferred entry for each read ID, holding the burst's page and length. The burst continues its
-       ID's context, so the entry needs no word address.
+     - The second burst goes out on the part's ID right after the first, since AXI returns the bursts of
+       one ID in order, and its beats continue the first burst's words. No burst waits for another's
+       answer, and no deferred storage is needed.
      - ``make throughput``: ``frame_10_field_dct_split`` and ``field_12_16x8_split``, reference frames
-       3.5 KB past a 4 KB boundary
+       3.5 KB past a 4 KB boundary; bench runs (the memory model holds two bursts on an ID in order)
    * - The budget table counts 144 read beats for a B macroblock, not the 288 write cycles behind them,
        and the first read latency of a column is not counted.
      - medium
@@ -326,8 +327,8 @@ the review's own, from the plan's figures.
      - ``make ci``; ``make own_checks``
    * - A testbench writer cannot check the luma organization or the fetch order from the plan: the slot
        of a column, the line numbering of clipped and field-picture windows, the chroma word order, and
-       whether a deferred burst is issued after its first burst's error response are not stated. The
-       Pipeline section says that the schedule does not depend on the data.
+       whether a split part's second burst is issued after an error response to its first are not
+       stated. The Pipeline section says that the schedule does not depend on the data.
      - low
      - State each in the section "Windows and picture structures" and the AXI4 master section of the
        interface note, and note in the Pipeline section that the fill's part order follows the motion.

@@ -353,13 +353,12 @@ AXI4 master
 
 Every burst is INCR with 16-byte beats (``arsize`` and ``awsize`` 4) and at most 24 beats, and none
 crosses a 4 KB boundary. ``axi_wstrb`` is all ones. Reads use ``axi_arid`` = {0, direction, part[1:0]}
-(part 0 luma even lines, 1 luma odd lines, 2 chroma even lines, 3 chroma odd lines), and each ID carries
-one part at a time. A part that crosses a 4 KB boundary is read as two bursts on its ID, the second
-requested right after the first, so an ID has at most two bursts outstanding and AXI4 returns them in
-order. Read data is placed by ID, and bursts of different IDs may return in any order that AXI4 allows.
-Writes use ``axi_awid`` = {1, 0, part[1:0]} and at most four bursts outstanding. A response other than
-OKAY is counted: on a read, the lines of that window column in that macro become invalid, so vectors
-that touch them read zero error. The chroma lines of a column become
+(part 0 luma even lines, 1 luma odd lines, 2 chroma even lines, 3 chroma odd lines). Each ID carries one
+part at a time. A part that crosses a 4 KB boundary is read as two bursts on its ID, the second requested
+right after the first, so an ID has at most two bursts outstanding, and AXI4 returns them in order. Read
+data is placed by ID, and bursts of different IDs may return in any order that AXI4 allows. Writes use ``axi_awid`` = {1, 0, part[1:0]} and at most four bursts
+outstanding. A response other than OKAY is counted: on a read, the lines of that window column in that
+macro become invalid, so vectors that touch them read zero error. The chroma lines of a column become
 invalid when either chroma part has one.
 The block waits for every write response of a picture before the first read of the next.
 

@@ -277,10 +277,9 @@ window:
 - the other luma field, which is written as compensation moves on to chroma
 
 Each of the eight parts of a column has a read ID of its own, so every burst of a column can be
-outstanding at once. The second burst of a part that is split at a 4 KB boundary waits in a deferred
-entry of its ID until the first has returned its last beat, and the fill goes on with the next parts
-meanwhile, so that the read data channel does not stand idle for a read latency. A waiting deferred
-burst is issued before the fill's next part, whatever the first burst's response.
+outstanding at once. A part that is split at a 4 KB boundary sends its second burst on the same ID right
+after the first. AXI returns the two in order, so the second burst's beats continue the first's words
+and the read data channel does not stand idle for a read latency between them.
 
 The last field's bursts are not requested before compensation reaches its last four luma rows (row 28),
 about one read latency before it leaves the luma macros, so that a memory that returns bursts out of

@@ -58,7 +58,8 @@ module window_fill
     FETCH_LINES,
     FETCH_ADDRESS,
     FETCH_SPLIT,
-    FETCH_BURST,
+    FETCH_FIRST_BURST,
+    FETCH_SECOND_BURST,
     FETCH_DONE
   } fetch_state_t;
 
@@ -223,8 +224,6 @@ module window_fill
   logic [6:0] tag_row [SLOTS];
   logic [2:0] tag_valid [2][SLOTS];
   logic [3:0] remaining [SLOTS];              // parts not yet answered
-  logic [1:0] chroma_seen [SLOTS];            // per direction: one of the two chroma parts is answered
-  logic [1:0] chroma_bad [SLOTS];             // per direction: that part had an error response
 
   // FETCH POSITION
   logic [12:0] fetch_sequence;
@@ -245,7 +244,6 @@ module window_fill
   logic fetch_next_column;
   logic drain_done;
   logic complete_advance;
-  logic [7:0] deferred_valid;                 // per ID: the second burst of a split part waits
 
   logic [1:0] part;                           // 0 luma even, 1 luma odd, 2 chroma even, 3 chroma odd
   logic [1:0] part_step;                      // chroma even, chroma odd, first luma field, second luma field
@@ -259,7 +257,7 @@ module window_fill
   assign fetch_skip = fetch_state == FETCH_COLUMN && !fetch_picture_end && fetch_behind;
   assign fetch_allocate = fetch_state == FETCH_COLUMN && !fetch_picture_end && !fetch_behind && fetch_allowed;
   assign drain_done = fetch_state == FETCH_DRAIN && !multiplier_busy && skipped_releases == 3'd0
-                      && context_busy == 8'd0 && deferred_valid == 8'd0;
+                      && context_busy == 8'd0;
   assign complete_advance = complete_sequence != fetch_sequence && remaining[complete_slot] == 4'd0;
 
   // LINE RANGE
@@ -417,63 +415,25 @@ module window_fill
   end
 
   // BURST REQUEST
-  // Each part has an ID of its own. The second burst of a part split at a 4 KB boundary waits in its ID's
-  // deferred entry until the first is answered, while the fetch goes on with the next parts, so that no
-  // read latency is spent with the read data channel idle. It continues the first burst's context, and
-  // a waiting deferred burst goes before the fetch.
+  // Each part has an ID of its own. A part split at a 4 KB boundary sends its second burst on the same ID
+  // right after the first, and AXI returns the two in order, so its beats continue the first burst's
+  // context and no read latency is spent with the read data channel idle.
+  logic burst_second;
   logic [2:0] burst_id;
-  logic [19:0] deferred_page [8];
-  logic [4:0] deferred_length [8];
-  logic [7:0] deferred_ready;
-  logic deferred_go;
-  logic [2:0] deferred_id;
-  logic fetch_request;
   logic fetch_issue;
-  logic deferred_issue;
+  logic fetch_part_done;
 
+  assign burst_second = fetch_state == FETCH_SECOND_BURST;
   assign burst_id = {part_direction, part};
-  assign deferred_ready = deferred_valid & ~context_busy;
-  assign deferred_go = deferred_ready != 8'd0;
-  assign fetch_request = (fetch_state == FETCH_BURST) & ~context_busy[burst_id] & ~deferred_valid[burst_id]
-                         & (window_late_rows | (part_step != 2'd3));
-
-  always_comb begin
-    deferred_id = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (deferred_ready[i]) begin
-        deferred_id = 3'(i);
-      end
-    end
-  end
-
-  assign read_request_valid = deferred_go | fetch_request;
-  assign read_request_id = deferred_go ? deferred_id : burst_id;
-  assign read_request_address = deferred_go ? {deferred_page[deferred_id], 8'd0} : burst_address[0];
-  assign read_request_length = deferred_go ? deferred_length[deferred_id] : burst_length[0];
-  assign deferred_issue = deferred_go & read_request_ready;
-  assign fetch_issue = ~deferred_go & fetch_request & read_request_ready;
-  assign fetch_next_column = fetch_issue & (part_step == 2'd3) & (part_direction | ~both_directions);
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      deferred_valid <= '0;
-    end else begin
-      if (fetch_issue && split) begin
-        deferred_valid[burst_id] <= 1'b1;
-      end
-
-      if (deferred_issue) begin
-        deferred_valid[deferred_id] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch_issue && split) begin
-      deferred_page[burst_id] <= burst_address[1][27:8];
-      deferred_length[burst_id] <= burst_length[1];
-    end
-  end
+  assign read_request_valid = burst_second
+                            | ((fetch_state == FETCH_FIRST_BURST) & ~context_busy[burst_id]
+                               & (window_late_rows | (part_step != 2'd3)));
+  assign read_request_id = burst_id;
+  assign read_request_address = burst_address[burst_second];
+  assign read_request_length = burst_length[burst_second];
+  assign fetch_issue = read_request_valid & read_request_ready;
+  assign fetch_part_done = fetch_issue & (burst_second | ~split);
+  assign fetch_next_column = fetch_part_done & (part_step == 2'd3) & (part_direction | ~both_directions);
 
   // FETCH SEQUENCE
   always_ff @(posedge clk or negedge reset_n) begin
@@ -513,16 +473,18 @@ module window_fill
         end
 
         FETCH_SPLIT: begin
-          fetch_state <= FETCH_BURST;
+          fetch_state <= FETCH_FIRST_BURST;
         end
 
-        FETCH_BURST: begin
-          if (fetch_next_column) begin
+        FETCH_FIRST_BURST, FETCH_SECOND_BURST: begin
+          if (fetch_issue && !burst_second && split) begin
+            fetch_state <= FETCH_SECOND_BURST;
+          end else if (fetch_next_column) begin
             fetch_state <= FETCH_COLUMN;
-          end else if (fetch_issue && both_directions && !part_direction) begin
+          end else if (fetch_part_done && both_directions && !part_direction) begin
             fetch_state <= FETCH_LINES;
             part_direction <= 1'b1;
-          end else if (fetch_issue) begin
+          end else if (fetch_part_done) begin
             fetch_state <= FETCH_LINES;
             part_direction <= 1'b0;
             part_step <= part_step + 2'd1;
@@ -696,18 +658,13 @@ module window_fill
         context_slot[i] <= '0;
       end
     end else begin
-      if (fetch_issue) begin
+      if (fetch_issue && !burst_second) begin
         context_busy[burst_id] <= 1'b1;
         context_more[burst_id] <= split;
         context_word[burst_id] <= burst_word[0];
         context_step4[burst_id] <= ~luma & frame_picture;
         context_slot[burst_id] <= fetch_slot;
         context_error[burst_id] <= 1'b0;
-      end
-
-      if (deferred_issue) begin
-        context_busy[deferred_id] <= 1'b1;
-        context_more[deferred_id] <= 1'b0;
       end
 
       if (beat_take && half) begin
@@ -723,7 +680,8 @@ module window_fill
       end
 
       if (write_answered) begin
-        context_busy[write_id] <= 1'b0;
+        context_busy[write_id] <= context_more[write_id];
+        context_more[write_id] <= 1'b0;
       end
     end
   end
@@ -737,8 +695,6 @@ module window_fill
         tag_valid[0][s] <= '0;
         tag_valid[1][s] <= '0;
         remaining[s] <= '0;
-        chroma_seen[s] <= '0;
-        chroma_bad[s] <= '0;
       end
     end else if (drain_done) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -754,12 +710,18 @@ module window_fill
         tag_column[fetch_slot] <= fetch_column;
       end
 
-      if (fetch_skip || fetch_allocate) begin
-        tag_row[fetch_slot] <= fetch_row;
+      // The chroma lines start valid and an error on either chroma part clears them. Compensation reads no
+      // tag of a slot before every part of the slot is answered.
+      if (fetch_skip) begin
         tag_valid[0][fetch_slot] <= '0;
         tag_valid[1][fetch_slot] <= '0;
-        chroma_seen[fetch_slot] <= '0;
-        chroma_bad[fetch_slot] <= '0;
+      end else if (fetch_allocate) begin
+        tag_valid[0][fetch_slot] <= 3'b100;
+        tag_valid[1][fetch_slot] <= 3'b100;
+      end
+
+      if (fetch_skip || fetch_allocate) begin
+        tag_row[fetch_slot] <= fetch_row;
       end
 
       if (fetch_allocate && both_directions) begin
@@ -770,18 +732,13 @@ module window_fill
         remaining[fetch_slot] <= 4'd0;
       end
 
-      // The chroma lines of a direction are valid once both chroma parts are answered, in either order.
       if (write_answered && !context_more[write_id]) begin
         remaining[context_slot[write_id]] <= remaining[context_slot[write_id]] - 4'd1;
 
         if (!write_id[1]) begin
           tag_valid[write_id[2]][context_slot[write_id]][write_id[0]] <= ~context_error[write_id];
-        end else if (chroma_seen[context_slot[write_id]][write_id[2]]) begin
-          tag_valid[write_id[2]][context_slot[write_id]][2] <= ~(context_error[write_id]
-                                                                | chroma_bad[context_slot[write_id]][write_id[2]]);
-        end else begin
-          chroma_seen[context_slot[write_id]][write_id[2]] <= 1'b1;
-          chroma_bad[context_slot[write_id]][write_id[2]] <= context_error[write_id];
+        end else if (context_error[write_id]) begin
+          tag_valid[write_id[2]][context_slot[write_id]][2] <= 1'b0;
         end
       end
     end

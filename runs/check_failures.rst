@@ -785,8 +785,9 @@ The window parity and throughput checks
 
 Two checks came with the window luma split by line parity (``runs/window_parity.rst``), and
 ``scripts/bench_build.py`` took over the Verilator build that they share with the netlist bench. The
-case list now holds 82 cases. On the working tree that became the commit after c4c385e, with the
-synthesized netlist of the layout run then in progress:
+case list now holds 82 cases. The table gives the runs on the RTL as built (with the bench's memory
+model that holds two bursts on an ID); the netlist case ran on the working tree of commit 16e56b1, with
+the synthesized netlist of the layout then in progress:
 
 .. list-table::
    :header-rows: 1
@@ -804,7 +805,7 @@ synthesized netlist of the layout run then in progress:
    * - ``throughput``
      - ``scripts/check_throughput.py``
      - the fill's parts in the order luma even, luma odd, chroma in a copy of the RTL
-     - ``FAIL throughput: 2 of 2 pictures``, 425.2 and 422.9 cycles a macroblock
+     - ``FAIL throughput: 2 of 2 pictures``, 425.2 cycles a macroblock in both
      - failed as it should
    * - ``netlist_bench``
      - ``scripts/check_netlist_bench.py``
@@ -812,8 +813,7 @@ synthesized netlist of the layout run then in progress:
      - as in the release 1.1 runs
      - failed as it should
 
-The three took 617 s together, and the first two 94 s again after their bad inputs were made by one
-function. ``scripts/check_window_parity.py`` also failed on the RTL of cdf1ac6, whose luma macros share
+The netlist case took 617 s with the first two, which took 95 s alone on the RTL as built. ``scripts/check_window_parity.py`` also failed on the RTL of cdf1ac6, whose luma macros share
 every line, in all four of its runs, and on a missing netlist, a missing RTL folder and an unset
 ``PDK_ROOT``. The other 79 cases were not run again for this change.
 

@@ -18,7 +18,8 @@ words of a row in four consecutive cycles, once in eight cycles, the 32 luma row
 rows. The release 1.0 fill fetched each column luma first. Its luma writes therefore met compensation's
 luma reads, and where a macroblock reads one field, that field's macro is busy in four cycles of eight.
 A chroma read ID shared by the even and odd chroma lines, and the second burst of a part split at a 4 KB
-boundary, each added a read latency with the read data channel idle.
+boundary, which waited for the first to be answered, each added a read latency with the read data
+channel idle.
 
 Attempts
 --------
@@ -29,15 +30,22 @@ Attempts
    fetched last: ``workload`` 390.6, B field pictures 22 x 12 up to 396.1. The plan's review then showed
    16 x 8 prediction with the bottom field first at 403.5, one deferred register stalling when both
    directions split alike, and the shared chroma ID.
-3. The design as built (``make throughput``): every part of a column on a read ID of its own (chroma
-   odd lines on {0, d, 3}), one deferred entry for each ID, the field that the last luma rows read
-   fetched last, and that field's bursts held until compensation's last four luma rows.
+3. Every part of a column on a read ID of its own (chroma odd lines on {0, d, 3}), one deferred entry
+   for each ID holding a split part's second burst until the first was answered, the field that the
+   last luma rows read fetched last, and that field's bursts held until compensation's last four luma
+   rows: 388.0 to 394.2 over ``make throughput``, but synthesis counted 92,368 logic cells, and the
+   placed cells of the layout begun with it filled 55.2% of the core, over the 55% that the utilization
+   target allows. That layout was stopped in detailed routing.
+4. The design as built: as 3, with a split part's second burst sent on its ID right after the first,
+   which AXI returns in order, in place of the deferred entries, and the chroma lines of a slot marked
+   valid at its allocation and cleared by an error on either chroma part, in place of per-slot chroma
+   flags.
 
 Results
 -------
 
 ``make throughput`` on three RTLs: the release 1.0 split with luma fetched first, release 1.1's shared
-lines (cdf1ac6), and the design as built.
+lines (cdf1ac6), and the design as built (attempt 4).
 
 .. list-table::
    :header-rows: 1
@@ -69,47 +77,46 @@ lines (cdf1ac6), and the design as built.
    * - frame 22 x 10, field DCT, bursts split at 4 KB
      - 447.2
      - 388.6
-     - 391.0
+     - 388.0
    * - frame 22 x 12, mixed motion
      - 423.0
      - 389.5
-     - 389.4
+     - 388.0
    * - frame 22 x 18, field motion on the top field
      - 438.9
      - 388.8
-     - 391.7
+     - 388.0
    * - field 22 x 12, 16 x 16 on the top field
      - 445.0
      - 391.8
-     - 394.0
+     - 388.0
    * - field 22 x 12, 16 x 16 on the bottom field
      - 432.5
      - 391.8
-     - 388.3
+     - 388.0
    * - field 22 x 12, mixed
      - 436.2
      - 391.8
-     - 394.2
+     - 388.0
    * - field 22 x 12, 16 x 8, bottom then top field
      - 407.3
      - 391.8
-     - 393.1
+     - 388.0
    * - field 22 x 12, 16 x 8, bursts split at 4 KB
      - 452.4
      - 389.6
-     - 393.2
+     - 388.0
    * - field 22 x 24, 16 x 16 on the top field
      - 443.8
      - 392.5
-     - 391.7
+     - 388.0
 
 The ``workload`` run's 22 x 6 B picture takes 426.1 with the split and luma first, 389.1 with shared
-lines and 388.1 as built (``FIGURE mb_cycles`` 389). Field pictures stay the slowest, 388.3 to 394.2, a
-few cycles above the shared lines, whose luma beats took one write cycle where they now take two.
+lines and 388.0 as built (``FIGURE mb_cycles`` 388). Every picture now runs at the pace of compensation
+and the transforms, so the window fill holds no macroblock back.
 
-Synthesis (``flow/synth.tcl``) counts 92,368 logic cells, 884 more than release 1.1's 91,484 and within
-the bar of 93,000. Most of the increase is the eight deferred entries (page and length) and the chroma
-completion bits.
+Synthesis (``flow/synth.tcl``) counts 91,265 logic cells and 18,263 flops, 219 cells fewer than release
+1.1's 91,484, whose write register held a whole beat.
 
 Not shown
 ---------
@@ -118,5 +125,3 @@ Not shown
   memory has random latency, which the throughput runs refuse. Holding the last field's bursts until
   the last four luma rows is meant for that case, and ``make throughput`` shows that it costs no cycles
   in order, but its effect with reordering rests on the review's count.
-- ``make throughput`` was seen to fail on a copy of the RTL that fetches luma first (``make
-  check_failures``, case ``throughput``).

@@ -56,11 +56,11 @@ gave the same figures, and the ECO column from run 30's ([runs/run29.rst](runs/r
 | core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | not laid out | `signoff` slack |
 | setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | not laid out | `signoff` slack |
 | hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | not laid out | `signoff` slack |
-| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 92,368 at synthesis | synthesis, `signoff` size |
+| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 91,265 at synthesis | synthesis, `signoff` size |
 | die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | not laid out | `signoff` goals |
 | utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | not laid out | `scripts/check_floorplan.py` |
 | keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | not laid out | `scripts/check_floorplan.py` |
-| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | 389 (inner rows of the 22 x 6 B picture, 388.1); 388.0 to 394.2 over 14 B pictures of `make throughput` | `signoff` goals |
+| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | 388 (inner rows of the 22 x 6 B picture, 388.0); 388.0 on each of 14 B pictures of `make throughput` | `signoff` goals |
 | coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | same RTL | 14 | `make latency` |
 | coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | pass | `signoff` coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | same RTL | pass, 4 survivors | `signoff` mutants |
@@ -141,10 +141,10 @@ Closed for release 1.1:
 Closed since release 1.1:
 
 - Each window's luma split by line parity again, with the fill's new order, a read ID for each part,
-  a deferred entry for each ID and the last field held back to compensation's last luma rows, after a
-  fourth design review ([doc/design_review.rst](doc/design_review.rst)). `make window_parity` checks
-  the split and failed on release 1.1's RTL. `make throughput` gives 388.0 to 394.2 cycles a
-  macroblock over 14 B frame and field pictures and failed on a copy that fetches luma first
+  a split part's two bursts back to back on its ID and the last field held back to compensation's last
+  luma rows, after a fourth design review ([doc/design_review.rst](doc/design_review.rst)). `make
+  window_parity` checks the split and failed on release 1.1's RTL. `make throughput` gives 388.0 cycles
+  a macroblock on each of 14 B frame and field pictures and failed on a copy that fetches luma first
   ([runs/window_parity.rst](runs/window_parity.rst)). Bench, coverage and mutants pass on it through
   `signoff`.
 
