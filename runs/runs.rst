@@ -478,6 +478,21 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run30
+   * - 31
+     - 54d75e9's RTL, ``make -j2 final eco_io THREADS=14`` on a clean clone from an empty build folder
+     - 2,890 x 1,930
+     - stopped in detailed routing: the placed cells filled 55.2% of the core, over the 55% allowed
+     - 92,368
+     - 1.98
+     - +0.050
+     - 0.000
+     - +0.069
+     - not reached
+     - not reached
+     - +0.064 (global-route estimate)
+     - none
+     - not reached
+     - window_parity
 
 Notes that span several runs:
 
@@ -494,3 +509,4 @@ Notes that span several runs:
 - `Run 28, both release 1.1 revisions rebuilt with slews read after a full delay update <run28.rst>`__
 - `Run 29, the B-throughput repair rebuilt and the base signed off <run29.rst>`__
 - `Run 30, the late I/O change on run 29's base and both revisions signed off <run30.rst>`__
+- `Run 31, the window luma split by line parity with deferred burst entries, stopped on utilization <window_parity.rst>`__

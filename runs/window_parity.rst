@@ -118,6 +118,22 @@ and the transforms, so the window fill holds no macroblock back.
 Synthesis (``flow/synth.tcl``) counts 91,265 logic cells and 18,263 flops, 219 cells fewer than release
 1.1's 91,484, whose write register held a whole beat.
 
+Run 31
+------
+
+Run 31 laid out attempt 3's RTL (54d75e9) with ``make -j2 final eco_io THREADS=14`` from an empty build
+folder. It reached detailed routing with the flow's own figures: setup -0.015 ns after global placement
+(ideal clocks), +0.050 ns after the clock tree and +0.069 ns at the global-route estimate, hold +0.064
+ns there. The floorplan check on its detailed placement failed::
+
+    FAIL  floorplan_utilization    55.2% (1982954 um2 cells, 1073515 um2 macros)
+          55.2% against 52 +- 3%
+
+The cells and macros filled 55.199% of the 5,537,148 um2 of core left beside the keep-out, so about
+11,000 um2 had to go. The run was stopped, and attempt 4 took out 249 flops (the deferred entries and
+the chroma flags, 63.5 um2 each after scan replacement). The same check on the next layout's detailed
+placement gives 54.804% (1,961,060 um2 of cells).
+
 Not shown
 ---------
 
