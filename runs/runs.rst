@@ -493,6 +493,22 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - not reached
      - window_parity
+   * - 32
+     - e3bdf4c's RTL and flow, ``make -j2 final eco_io THREADS=14`` on a clean clone from an empty build
+       folder, then ``make -j3 signoff THREADS=14`` at 40e32ce
+     - 2,890 x 1,930
+     - base GDS; sign-off and the late I/O change running
+     - 91,265
+     - 1.96
+     - +0.007
+     - 0.000
+     - -0.148
+     - +0.138 routed, +0.137 after the closure rounds
+     - running
+     - +0.016 (fast)
+     - none
+     - 0
+     - run32
 
 Notes that span several runs:
 
@@ -510,3 +526,4 @@ Notes that span several runs:
 - `Run 29, the B-throughput repair rebuilt and the base signed off <run29.rst>`__
 - `Run 30, the late I/O change on run 29's base and both revisions signed off <run30.rst>`__
 - `Run 31, the window luma split by line parity with deferred burst entries, stopped on utilization <window_parity.rst>`__
+- `Run 32, the base laid out from the RTL with the luma split by line parity <run32.rst>`__

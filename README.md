@@ -4,9 +4,9 @@ Helvetios-RQ is the drift-compensated requantizer of an MPEG-2 statistical-multi
 built flat as `helvetios_rq` in IHP SG13G2 at 117.5 MHz, with eight SRAM macros, and the ECO revision
 `helvetios_rq_eco` moves the AXI pins to the east edge with revised I/O budgets.
 
-![Routed base of run 29](doc/images/routed.png)
+![Routed base of run 32](doc/images/routed.png)
 
-The picture is the routed base of run 29 (beed367), with the six window macros in two rows at the
+The picture is the routed base of run 32 (e3bdf4c's RTL), with the six window macros in two rows at the
 north, the level and write-back buffers at the south-west, and the keep-out at the south-east corner.
 `doc/images/` also holds the routed ECO revision of run 30 (`doc/images/routed_eco.png`), with the AXI
 pins on the east edge, and release 1.1's detailed placement of run 24.
@@ -27,9 +27,11 @@ of both passed ([runs/run30.rst](runs/run30.rst)). **Release 1.1 is commit 1f6a7
 Release 1.1 shared every luma line between the two luma macros of a window, against the requirements'
 split by line parity. The RTL now keeps the even lines in one macro and the odd lines in the other, and
 holds B pictures within 400 cycles a macroblock with a new order of the window fill
-([runs/window_parity.rst](runs/window_parity.rst)). **The base and the late I/O change are not yet laid
-out from this RTL**, so the layout figures of the table are still those of release 1.1's RTL, and
-neither revision of the current RTL is signed off.
+([runs/window_parity.rst](runs/window_parity.rst)). Run 32 laid out the base from this RTL with the same
+floorplan scripts ([runs/run32.rst](runs/run32.rst)). **Neither revision of the current RTL is signed
+off yet**: the base's sign-off and the late I/O change on run 32's base were running at 40e32ce's
+`make -j3 signoff` when this README was written, so the table's column for the current RTL gives the
+flow's own figures of run 32.
 
 ## Targets and results
 
@@ -50,35 +52,35 @@ mended: the base column comes from the base's sign-offs in run 29 (beed367) and 
 gave the same figures, and the ECO column from run 30's ([runs/run29.rst](runs/run29.rst),
 [runs/run30.rst](runs/run30.rst)). `runs/signoff.csv` holds both since 1f6a7ee.
 
-| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | RTL with the split restored | Measured by |
+| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Base, split restored, run 32 (flow figures) | Measured by |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | not laid out; bench, coverage and mutants pass | `signoff` |
-| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | not laid out | `signoff` slack |
-| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | not laid out | `signoff` slack |
-| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | not laid out | `signoff` slack |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | not yet signed off; bench, coverage and mutants pass | `signoff` |
+| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
+| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | +0.137 ns (flow, final extraction) | `signoff` slack |
+| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | +0.016 ns (flow; matrix store path, [runs/run32.rst](runs/run32.rst)) | `signoff` slack |
 | logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 91,265 at synthesis | synthesis, `signoff` size |
-| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | not laid out | `signoff` goals |
-| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | not laid out | `scripts/check_floorplan.py` |
-| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | not laid out | `scripts/check_floorplan.py` |
+| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | `signoff` goals |
+| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | 54.8% | `scripts/check_floorplan.py` |
+| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | empty | `scripts/check_floorplan.py` |
 | throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | 388 (inner rows of the 22 x 6 B picture, 388.0); 388.0 on each of 14 B pictures of `make throughput` | `signoff` goals |
 | coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | same RTL | 14 | `make latency` |
 | coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | pass | `signoff` coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | same RTL | pass, 4 survivors | `signoff` mutants |
-| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | not laid out | `signoff` gatesim, `make netlist_bench` |
-| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | not laid out | `signoff` rtl |
-| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | not laid out | `signoff` equiv |
-| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | not laid out | `signoff` drc |
-| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | not laid out | `signoff` lvs |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | not laid out | `signoff` ir |
-| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | not laid out | `signoff` frozen, goals |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | not laid out | `signoff` clocks |
-| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | not laid out | `signoff` electrical |
-| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | not laid out | `signoff` electrical |
-| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | not laid out | `signoff` clocks |
-| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | not laid out | `signoff` slack |
-| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | not laid out | `make scan_shift_final` |
+| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | not yet signed off | `signoff` gatesim, `make netlist_bench` |
+| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | not yet signed off | `signoff` rtl |
+| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | not yet signed off | `signoff` equiv |
+| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | 0 markers (router) | `signoff` drc |
+| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | not yet signed off | `signoff` lvs |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | not yet signed off | `signoff` ir |
+| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | not yet built | `signoff` frozen, goals |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | not yet signed off | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | not yet signed off | `signoff` electrical |
+| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | not yet signed off | `signoff` electrical |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | not yet signed off | `signoff` clocks |
+| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | not yet signed off | `signoff` slack |
+| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | 18,263 flops on eight chains | `make scan_shift_final` |
 | IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | same RTL | same inverse DCT | `make ieee1180`, `make ieee1180_rtl` |
-| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | not laid out | `signoff` power |
+| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | not yet signed off | `signoff` power |
 
 The transform parameter is 4, since three multipliers miss the throughput target (`doc/plan.rst`,
 section "Size and the transform parameter"). The flow's own port margins of release 1.0 are in
@@ -150,9 +152,11 @@ Closed since release 1.1:
 
 Open since release 1.1:
 
-- The layout of the base from the current RTL with the same floorplan scripts, the late I/O change on
-  it, and both sign-offs with `make signoff` from a clean checkout. Until then the results table's layout
-  figures are of release 1.1's RTL, and release 1.1's layout does not have the split.
+- The sign-off of run 32's base, and the late I/O change on it with its sign-off, by `make signoff` from
+  a clean checkout (running at 40e32ce). Until both pass, release 1.1's layout, which does not have the
+  split, is the last one signed off. Run 32's flow gives hold +0.016 ns at fast, below runs 29 and 30
+  (+0.063 ns), on a path into the matrix store, whose gated clock arrives 0.30 ns after the launch clock
+  there ([runs/run32.rst](runs/run32.rst)).
 - No run measures the sustained rate with a memory that returns bursts out of order at the stated
   latency ([runs/window_parity.rst](runs/window_parity.rst)).
 
@@ -163,7 +167,7 @@ Open since release 1.0:
   column at its own word.
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
-  20 minutes aimed at, and 784 to 1,376 s since. Global placement is its longest stage, at
+  20 minutes aimed at, and 784 to 1,589 s since. Global placement is its longest stage, at
   four threads and at eight alike.
 
 `signoff/pending` is empty. Its one row, the RTL comparison's 'tool:' row of runs 24 to 28, was removed
@@ -222,7 +226,8 @@ a check and closes on the count, `N passed, N failed`. On the machine that repla
 877 s (a9d586f, alone), 784 s (37d9de5, alone), 1,060 s (e354a1c, beside run 27's routing),
 1,029 s (ffc9e1f, alone), 931 s (cc522bf, beside run 28's routing), 1,189 s (2e9cd39, alone) and
 1,346 s (beed367, beside run 29's placement), 1,187 s (03cc4d2) and 1,376 s (88c2a55, beside the ECO
-revision's release run); on
+revision's release run), and with 19 checks passed, the window parity check and the throughput sweep
+among them, in 1,589 s (e3bdf4c, beside run 32's routing); on
 the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
