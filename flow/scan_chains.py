@@ -143,13 +143,23 @@ print(f"SCAN synchronizer stages placed behind their first stage {moved}")
 # STITCHING
 # No lockup latch is placed. Every chain stays in one clock, and in shift every clock gate is held open by scan_en, so gated and free branches differ only by skew, which the tree balances and hold repair covers on the Q to SCD paths.
 # The scan outputs share the RTL's constant-low net with the macros' tied BIST inputs. Each port is taken off it and driven from its chain through a buffer, so that the long wire to the port has its own driver.
+# Each scan input drives its chain's first flop through a buffer beside the pin, as buffer_ports gives every other port. Without it a scan input met a flop's scan data pin directly wherever hold repair put no delay cell on the net.
 buffer_master = design.getDb().findMaster(OUTPUT_BUFFER)
 for index, (order, band_rows) in enumerate(chains):
     scan_in = block.findBTerm(f"scan_in[{index}]")
     scan_out = block.findBTerm(f"scan_out[{index}]")
     if scan_in.getNet() is None:
         scan_in.connect(odb.dbNet_create(block, f"scan_in[{index}]"))
-    order[0].findITerm("SCD").connect(scan_in.getNet())
+    first_net = odb.dbNet_create(block, f"scan_link_{index}_in")
+    order[0].findITerm("SCD").connect(first_net)
+    buffer = odb.dbInst_create(block, buffer_master, f"scan_in_buffer_{index}")
+    buffer.findITerm("A").connect(scan_in.getNet())
+    buffer.findITerm("X").connect(first_net)
+    pin = scan_in.getBBox()
+    x = min(max((pin.xMin() + pin.xMax()) // 2, core.xMin()), core.xMax() - buffer_master.getWidth())
+    y = min(max((pin.yMin() + pin.yMax()) // 2, core.yMin()), core.yMax() - buffer_master.getHeight())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
 
     for previous, inst in zip(order, order[1:]):
         net = previous.findITerm("Q").getNet()
