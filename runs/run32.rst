@@ -44,5 +44,24 @@ window fill; the clock tree of the new placement put 0.30 ns of skew between the
 Sign-off
 --------
 
-The base's sign-off and own checks, and the late I/O change with its sign-off, were still running when
-this record was written; their results are not in it.
+``signoff run signoff/helvetios_rq.toml -j 8 --record`` on run 32's base, started at 10:22, failed one
+item of the electrical check::
+
+    FAIL  electrical   18 of 19 items passed, 636 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+
+``scan_in[0]`` drove the scan data pin of ``buffer_read_data[0]``, the first flop of chain 0, directly.
+``buffer_ports`` buffers every port at global placement, but the scan stitching stage comes after it and
+connected each scan input straight to its chain. Runs 29 and 30 passed because hold repair had put a
+delay cell on every scan input net; here it put one on ``scan_in[1]`` and none on ``scan_in[0]``. The
+stitching stage now places a buffer beside each scan input pin (f18eae5), so the base must be laid out
+again from scan stitching on, and the late I/O change was stopped in its first round, since it would
+have been built on a base that changes.
+
+By 10:41 these checks had passed: lock, design, bench, size, structure, placement, antenna, crossings,
+grid, equiv, coverage, parasitics, corners, slack (39 of 39) and macros. The rest of the run was still
+going when this record was written, and its figures are not in it.
+
+Run 33 is ``make -j2 final eco_io THREADS=14`` on a clean clone of f18eae5, with run 32's stages up to
+global placement copied into its build folder, so that it starts at scan stitching. It was started at
+10:38 and had not finished when this record was written.

@@ -497,14 +497,14 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - e3bdf4c's RTL and flow, ``make -j2 final eco_io THREADS=14`` on a clean clone from an empty build
        folder, then ``make -j3 signoff THREADS=14`` at 40e32ce
      - 2,890 x 1,930
-     - base GDS; sign-off and the late I/O change running
+     - base GDS; sign-off failed electrical on ``scan_in[0]`` (no port buffer), so the late I/O change was stopped
      - 91,265
      - 1.96
      - +0.007
      - 0.000
      - -0.148
      - +0.138 routed, +0.137 after the closure rounds
-     - running
+     - failed (electrical), slack 39 of 39 passed
      - +0.016 (fast)
      - none
      - 0
@@ -526,4 +526,4 @@ Notes that span several runs:
 - `Run 29, the B-throughput repair rebuilt and the base signed off <run29.rst>`__
 - `Run 30, the late I/O change on run 29's base and both revisions signed off <run30.rst>`__
 - `Run 31, the window luma split by line parity with deferred burst entries, stopped on utilization <window_parity.rst>`__
-- `Run 32, the base laid out from the RTL with the luma split by line parity <run32.rst>`__
+- `Run 32, the base laid out from the RTL with the luma split by line parity, failed on an unbuffered scan input <run32.rst>`__

@@ -29,9 +29,10 @@ split by line parity. The RTL now keeps the even lines in one macro and the odd 
 holds B pictures within 400 cycles a macroblock with a new order of the window fill
 ([runs/window_parity.rst](runs/window_parity.rst)). Run 32 laid out the base from this RTL with the same
 floorplan scripts ([runs/run32.rst](runs/run32.rst)). **Neither revision of the current RTL is signed
-off yet**: the base's sign-off and the late I/O change on run 32's base were running at 40e32ce's
-`make -j3 signoff` when this README was written, so the table's column for the current RTL gives the
-flow's own figures of run 32.
+off**: run 32's base failed sign-off's electrical check on one port, `scan_in[0]`, which met a flop
+with no buffer between. The scan stitching now buffers every scan input (f18eae5), and run 33, the base
+laid out again from scan stitching on, had not finished when this README was written. The table's
+column for the current RTL gives run 32's figures.
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ gave the same figures, and the ECO column from run 30's ([runs/run29.rst](runs/r
 
 | Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Base, split restored, run 32 (flow figures) | Measured by |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | not yet signed off; bench, coverage and mutants pass | `signoff` |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | FAIL at 40e32ce: electrical 18 of 19 (`scan_in[0]` unbuffered); lock to slack and macros passed | `signoff` |
 | core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
 | setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | +0.137 ns (flow, final extraction) | `signoff` slack |
 | hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | +0.016 ns (flow; matrix store path, [runs/run32.rst](runs/run32.rst)) | `signoff` slack |
@@ -152,11 +153,12 @@ Closed since release 1.1:
 
 Open since release 1.1:
 
-- The sign-off of run 32's base, and the late I/O change on it with its sign-off, by `make signoff` from
-  a clean checkout (running at 40e32ce). Until both pass, release 1.1's layout, which does not have the
-  split, is the last one signed off. Run 32's flow gives hold +0.016 ns at fast, below runs 29 and 30
-  (+0.063 ns), on a path into the matrix store, whose gated clock arrives 0.30 ns after the launch clock
-  there ([runs/run32.rst](runs/run32.rst)).
+- The base laid out again with every scan input buffered (run 33, from scan stitching on), the late I/O
+  change on it, and both sign-offs by `make signoff` from a clean checkout. Until both pass, release
+  1.1's layout, which does not have the split, is the last one signed off.
+- Run 32's flow gives hold +0.016 ns at fast, below runs 29 and 30 (+0.063 ns), on a path into the
+  matrix store, whose gated clock arrives 0.30 ns after the launch clock there
+  ([runs/run32.rst](runs/run32.rst)). Run 33 will place and time the design again.
 - No run measures the sustained rate with a memory that returns bursts out of order at the stated
   latency ([runs/window_parity.rst](runs/window_parity.rst)).
 
