@@ -59,8 +59,11 @@ again from scan stitching on, and the late I/O change was stopped in its first r
 have been built on a base that changes.
 
 By 10:41 these checks had passed: lock, design, bench, size, structure, placement, antenna, crossings,
-grid, equiv, coverage, parasitics, corners, slack (39 of 39) and macros. The rest of the run was still
-going when this record was written, and its figures are not in it.
+grid, equiv, coverage, parasitics, corners, slack (39 of 39) and macros. The sign-off was then stopped,
+since its verdict could no longer pass, to leave the machine to run 33 and CI, so gatesim, rtl, mutants,
+routing, power, IR drop, clocks, DRC, LVS and the rest were not run on this base. Of the base's own
+checks beside it, the window parity check, the throughput sweep and the floorplan check (utilization
+54.8%, 18,263 flops on eight chains, 177 spare groups) passed; the others were stopped unfinished.
 
 Run 33 is ``make -j2 final eco_io THREADS=14`` on a clean clone of f18eae5, with run 32's stages up to
 global placement copied into its build folder, so that it starts at scan stitching. It was started at
