@@ -68,6 +68,8 @@ module axi_memory_model (
   int read_latency;                 // AR handshake to the first R beat, when not reordering
   int write_response;               // last W beat to the B handshake, when not reordering
   int write_response_delay;         // cycles added to every write response
+  bit bounded_reorder;              // out of order within read_latency and write_response
+  int unsigned random_state;        // the bounded mode's own generator
   bit trace;                        // print every burst
 
   // READ BURSTS BY ID
@@ -79,11 +81,16 @@ module axi_memory_model (
     int unsigned length;
     logic error;
     longint due;
+    longint latest;                 // the first beat's due time at fixed timing
+    longint requested;
+    logic alone;                    // no earlier burst open on its ID
+    logic held;                     // rready held a beat before its first beat was taken
   } read_burst_t;
 
   read_burst_t read_open [16][$];   // in AR order, the front one returns
   int read_order [$];               // one ID for each open burst, in AR order
   int read_current;
+  int read_unfinished;              // ID of the last beat's burst while it has beats left, or -1
 
   // WRITE BURSTS
   typedef struct packed {
@@ -98,12 +105,15 @@ module axi_memory_model (
     logic [3:0] id;
     logic [1:0] response;
     longint due;
+    longint latest;
+    longint finished;               // cycle of the last W beat
   } response_t;
 
   write_burst_t write_addresses [$];
   logic [128:0] write_beats [$];    // last flag, data
   response_t responses [$];
   int writes_outstanding;
+  longint response_finished;        // last W beat of the response on the bus
 
   int stall [3];
   longint cycle;
@@ -112,6 +122,13 @@ module axi_memory_model (
   int write_bursts;
   int read_faults;
   int write_faults;
+
+  // Figures of the bounded mode
+  int overtaken;                    // read bursts begun ahead of an earlier burst of another ID
+  int interleaved;                  // read beats taken while another burst had beats left
+  int timed_reads;                  // bursts alone on their ID and never held, whose latency is measured
+  int longest_read_latency;         // AR handshake to the first R beat of those bursts
+  int longest_write_response;       // last W beat to the B handshake
 
   int errors;
   string first_error;
@@ -124,8 +141,12 @@ module axi_memory_model (
     read_latency = 21;
     write_response = 21;
     if (!$value$plusargs("write_response_delay=%d", write_response_delay)) write_response_delay = 0;
+    random_state = 0;
+    bounded_reorder = $value$plusargs("bounded_reorder=%d", random_state);
+    if (random_state == 0) random_state = 32'h2545f491;
     trace = $test$plusargs("axi_trace");
     read_current = -1;
+    read_unfinished = -1;
     writes_outstanding = 0;
     cycle = 0;
     quiet_cycles = 0;
@@ -133,6 +154,11 @@ module axi_memory_model (
     write_bursts = 0;
     read_faults = 0;
     write_faults = 0;
+    overtaken = 0;
+    interleaved = 0;
+    longest_read_latency = 0;
+    timed_reads = 0;
+    longest_write_response = 0;
     errors = 0;
     first_error = "";
     first_error_time = 0.0;
@@ -312,9 +338,20 @@ module axi_memory_model (
     return $urandom_range(4) != 0;
   endfunction
 
+  // The bounded mode draws from a generator of its own, so that its seed gives the same bursts whatever
+  // else the bench draws from $urandom.
+  function automatic int unsigned random_range(input int unsigned high, input int unsigned low);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return low + random_state % (high - low + 1);
+  endfunction
+
   // A beat or response goes on the bus at the edge where it is due and is taken at the next one, so
-  // fixed timing makes it due one cycle before the figure.
+  // fixed timing makes it due one cycle before the figure. The bounded mode takes 2 cycles up to the
+  // figure.
   function automatic longint due_time(input int fixed_cycles);
+    if (bounded_reorder) return cycle + longint'(random_range(fixed_cycles, fixed_cycles < 2 ? fixed_cycles : 2)) - 1;
     if (reorder) return cycle + longint'($urandom_range(40, 2));
     return cycle + longint'(fixed_cycles) - 1;
   endfunction
@@ -353,14 +390,21 @@ module axi_memory_model (
   endfunction
 
   // Picks the ID that sends the next beat, or -1. Only the front burst of an ID may send, so the bursts
-  // of one ID return in AR order whatever their due times.
+  // of one ID return in AR order whatever their due times. In the bounded mode a burst whose first beat
+  // has reached its latest cycle goes first, one alone on its ID ahead of one that followed its ID's
+  // earlier burst. AR handshakes come one a cycle, so no two bursts reach it together, and the first beat
+  // of a burst alone on its ID is never late while rready is high.
   function automatic int next_read();
     int due [$];
     bit seen [16];
+    int late;
+    int late_alone;
 
     for (int i = 0; i < 16; i++) seen[i] = 1'b0;
+    late = -1;
+    late_alone = -1;
 
-    if (!reorder) begin
+    if (!reorder && !bounded_reorder) begin
       if (read_current >= 0) return read_current;
       if (read_order.size() != 0 && read_open[read_order[0]][0].due <= cycle) begin
         read_current = read_order[0];
@@ -369,38 +413,92 @@ module axi_memory_model (
       return -1;
     end
 
-    if ($urandom_range(4) == 0) return -1;
+    if (!bounded_reorder && $urandom_range(4) == 0) return -1;
     foreach (read_order[i]) begin
       if (!seen[read_order[i]]) begin
+        read_burst_t front;
+
         seen[read_order[i]] = 1'b1;
-        if (read_open[read_order[i]][0].due <= cycle) due.push_back(read_order[i]);
+        front = read_open[read_order[i]][0];
+        if (front.due <= cycle) due.push_back(read_order[i]);
+        if (bounded_reorder && front.left == front.length && front.latest <= cycle) begin
+          if (front.alone && late_alone < 0) late_alone = read_order[i];
+          if (late < 0) late = read_order[i];
+        end
       end
     end
+    if (late_alone >= 0) return late_alone;
+    if (late >= 0) return late;
     if (due.size() == 0) return -1;
+    if (bounded_reorder) return due[random_range(due.size() - 1, 0)];
     return due[$urandom_range(due.size() - 1)];
   endfunction
 
-  // Picks the next write response, keeping the order within an ID, or -1.
+  // Picks the next write response, keeping the order within an ID, or -1. The bounded mode sends a
+  // response that has reached its latest cycle first, as for reads.
   function automatic int next_response();
     int candidates [$];
     bit seen [16];
+    int late;
 
     for (int i = 0; i < 16; i++) seen[i] = 1'b0;
+    late = -1;
 
-    if (!reorder) begin
+    if (!reorder && !bounded_reorder) begin
       if (responses.size() != 0 && responses[0].due <= cycle) return 0;
       return -1;
     end
 
-    if ($urandom_range(3) == 0) return -1;
+    if (!bounded_reorder && $urandom_range(3) == 0) return -1;
     foreach (responses[i]) begin
       if (!seen[responses[i].id]) begin
         seen[responses[i].id] = 1'b1;
         if (responses[i].due <= cycle) candidates.push_back(i);
+        if (bounded_reorder && late < 0 && responses[i].latest <= cycle) late = i;
       end
     end
+    if (late >= 0) return late;
     if (candidates.size() == 0) return -1;
+    if (bounded_reorder) return candidates[random_range(candidates.size() - 1, 0)];
     return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  // Figures of a read beat in the bounded mode
+  function automatic void count_read_beat(input int id);
+    int position [16];
+    int latency;
+
+    if (read_unfinished >= 0 && read_unfinished != id) interleaved++;
+    if (read_open[id][0].left != read_open[id][0].length) return;
+
+    if (read_open[id][0].alone && !read_open[id][0].held) begin
+      timed_reads++;
+      latency = int'(cycle - read_open[id][0].requested);
+      if (latency > longest_read_latency) longest_read_latency = latency;
+    end
+
+    for (int i = 0; i < 16; i++) position[i] = 0;
+    foreach (read_order[i]) begin
+      int other;
+
+      other = read_order[i];
+      if (other == id) break;
+      if (read_open[other][position[other]].left == read_open[other][position[other]].length) begin
+        overtaken++;
+        break;
+      end
+      position[other]++;
+    end
+  endfunction
+
+  // A beat held by rready low can delay every burst that has not begun, and those cycles are the master's.
+  // The bounded mode's latency figure therefore leaves such bursts out.
+  function automatic void mark_held();
+    for (int id = 0; id < 16; id++) begin
+      foreach (read_open[id][k]) begin
+        if (read_open[id][k].left == read_open[id][k].length) read_open[id][k].held = 1'b1;
+      end
+    end
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
@@ -409,6 +507,7 @@ module axi_memory_model (
       for (int i = 0; i < 16; i++) read_open[i].delete();
       read_order.delete();
       read_current = -1;
+      read_unfinished = -1;
       write_addresses.delete();
       write_beats.delete();
       responses.delete();
@@ -427,6 +526,7 @@ module axi_memory_model (
       cycle++;
       active = axi_arvalid || axi_rvalid || axi_awvalid || axi_wvalid || axi_bvalid;
       quiet_cycles = active ? 0 : quiet_cycles + 1;
+      if (bounded_reorder && axi_rvalid && !axi_rready) mark_held();
 
       // READ ADDRESS
       if (axi_arvalid && axi_arready) begin
@@ -449,6 +549,10 @@ module axi_memory_model (
           burst.length = int'(axi_arlen) + 1;
           burst.error = fault_in(FAULT_READ, 32'(axi_araddr[31:4]), int'(axi_arlen) + 1);
           burst.due = due_time(read_latency);
+          burst.latest = cycle + longint'(read_latency) - 1;
+          burst.requested = cycle;
+          burst.alone = read_open[id].size() == 0;
+          burst.held = 1'b0;
           read_open[id].push_back(burst);
           read_order.push_back(id);
           if (burst.error) read_faults++;
@@ -460,8 +564,10 @@ module axi_memory_model (
         int id;
 
         id = int'(axi_rid);
+        if (bounded_reorder) count_read_beat(id);
         read_open[id][0].beat++;
         read_open[id][0].left--;
+        read_unfinished = read_open[id][0].left == 0 ? -1 : id;
         if (read_open[id][0].left == 0) begin
           void'(read_open[id].pop_front());
           foreach (read_order[i]) begin
@@ -545,6 +651,8 @@ module axi_memory_model (
           response.id = write_addresses[0].id;
           response.response = write_addresses[0].error ? SLVERR : OKAY;
           response.due = due_time(write_response) + longint'(write_response_delay);
+          response.latest = cycle + longint'(write_response + write_response_delay) - 1;
+          response.finished = cycle;
           responses.push_back(response);
           void'(write_addresses.pop_front());
         end
@@ -553,6 +661,9 @@ module axi_memory_model (
       // WRITE RESPONSE
       if (axi_bvalid && axi_bready) begin
         writes_outstanding--;
+        if (bounded_reorder && int'(cycle - response_finished) > longest_write_response) begin
+          longest_write_response = int'(cycle - response_finished);
+        end
       end
 
       if (!(axi_bvalid && !axi_bready)) begin
@@ -561,6 +672,7 @@ module axi_memory_model (
           axi_bvalid <= 1'b1;
           axi_bid <= responses[chosen].id;
           axi_bresp <= responses[chosen].response;
+          response_finished = responses[chosen].finished;
           responses.delete(chosen);
         end else begin
           axi_bvalid <= 1'b0;
@@ -571,6 +683,18 @@ module axi_memory_model (
       axi_arready <= next_ready(CHANNEL_AR);
       axi_awready <= next_ready(CHANNEL_AW);
       axi_wready <= next_ready(CHANNEL_W) && write_beats.size() < WRITE_BUFFER;
+    end
+  end
+
+  // BOUNDED MODE FIGURES
+  final begin
+    if (bounded_reorder) begin
+      $write("AXI memory bounded reorder: %0d read bursts begun out of AR order, %0d beats interleaved, ", overtaken,
+             interleaved);
+      $write("first beat after %0d cycles at most in %0d bursts that rready did not hold (bound %0d), ",
+             longest_read_latency, timed_reads, read_latency);
+      $display("write response after %0d cycles at most (bound %0d)", longest_write_response,
+               write_response + write_response_delay);
     end
   end
 
