@@ -71,8 +71,8 @@ $(ECO_DIR)/reports/scan_chains.rpt: $(ECO_DIR)/4_chains.stamp
 	@grep '^CHAINS' $(ECO_LOGS)/4_chains.log
 
 # CI
-# The bench, the placement, the IEEE 1180 run, the window parity check and the throughput sweep on the RTL share two jobs under make -j2.
-ci: ci_placement ci_bench ieee1180_rtl window_parity throughput
+# The bench, the placement, the IEEE 1180 run, the window parity check and both throughput sweeps on the RTL share two jobs under make -j2.
+ci: ci_placement ci_bench ieee1180_rtl window_parity throughput throughput_reorder
 
 ci_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
@@ -136,6 +136,13 @@ scan_shift: $(RUN_DIR)/5_1_scan_chains.odb
 throughput:
 	python3 scripts/check_throughput.py --build build/throughput
 
+# The same pictures with a memory that returns bursts of different IDs out of order and interleaved, each within the
+# case's read latency and write response, seeded by the picture's seed.
+.PHONY: throughput_reorder
+
+throughput_reorder:
+	python3 scripts/check_throughput.py --build build/throughput_reorder --reorder
+
 # IEEE 1180 ON THE RTL
 .PHONY: ieee1180_rtl
 
@@ -184,7 +191,7 @@ signoff_verdict:
 	  *) echo "signoff: $(VERDICT_NAME) not signed off, $(VERDICT_LOG) ends with '$$verdict'"; exit 1 ;; \
 	esac
 
-own_checks: latency ieee1180 ieee1180_rtl reset_x netlist_bench scan_shift_final floorplan_check throughput window_parity
+own_checks: latency ieee1180 ieee1180_rtl reset_x netlist_bench scan_shift_final floorplan_check throughput throughput_reorder window_parity
 
 latency:
 	python3 scripts/check_latency.py --build build/check_latency

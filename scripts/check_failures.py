@@ -595,6 +595,17 @@ def throughput(work, folder):
                    r"^FAIL throughput: 2 of 2 pictures: frame_8_field_even: .*more than 400")
 
 
+# The same fill order, on two pictures that the RTL as built holds within the budget with the reordering memory.
+@case("throughput_reorder", "scripts/check_throughput.py", "sustained B-picture rate, bursts out of order")
+def throughput_reorder(work, folder):
+    rtl = fill_copy(folder, r"assign part = \{~part_step\[1\], .*;", "assign part = part_step;",
+                    "derives part from part_step")
+    code, text = work.run(["python3", "scripts/check_throughput.py", "--build", folder / "build", "--rtl", rtl,
+                           "--reorder", "--cases", "frame_8_field_even", "field_12_even"], folder / "check.log")
+    return Outcome(code, text, "window fill parts in the order luma even, luma odd, chroma in a copy of the RTL",
+                   r"^FAIL throughput_reorder: 2 of 2 pictures: frame_8_field_even: .*more than 400")
+
+
 @case("ieee1180_rtl", "scripts/check_ieee1180_rtl.py", "RTL against the model, zero input")
 def ieee1180_rtl(work, folder):
     code, text = work.run(["python3", "scripts/check_ieee1180_rtl.py", "--build", folder / "build", "--inject-block", "0"],

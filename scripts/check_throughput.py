@@ -15,6 +15,8 @@ from model.generate_cases import Case, Profile, make_macroblock, write_case  # n
 from model.words import PICTURE_B, PICTURE_I, PICTURE_P, STRUCTURE_FRAME, STRUCTURE_TOP  # noqa: E402
 
 BUDGET = 400
+READ_LATENCY = 30
+WRITE_RESPONSE = 10
 
 # name, seed, structure, width, height, share of field motion, field selects, the two vectors' field selects
 # forced in every macroblock (or None), field DCT forced (or None), offset of both reference frames
@@ -45,8 +47,11 @@ FORWARD_FRAME = 0x030000
 BACKWARD_FRAME = 0x070000
 
 
+CHECK = "throughput"
+
+
 def fail(message):
-    print(f"FAIL throughput: {message}")
+    print(f"FAIL {CHECK}: {message}")
     sys.exit(1)
 
 
@@ -66,7 +71,7 @@ def forced_macroblock(selects, field_dct):
 
 def make_case(name, seed, structure, width, height, field_motion, field_select, selects, field_dct, offset):
     case = Case("workload", seed, name)
-    case.memory_timing = (30, 10)
+    case.memory_timing = (READ_LATENCY, WRITE_RESPONSE)
     forward = FORWARD_FRAME + offset
     backward = BACKWARD_FRAME + offset
     case.reference_frame(forward, width, height)
@@ -90,13 +95,45 @@ def make_case(name, seed, structure, width, height, field_motion, field_select, 
     return case
 
 
+# The memory model's line in the bounded mode: bursts begun out of AR order, beats interleaved, longest first
+# beat, bursts timed and the bound, longest write response and its bound
+REORDER_LINE = re.compile(r"^AXI memory bounded reorder: (\d+) read bursts begun out of AR order, (\d+) beats "
+                          r"interleaved, first beat after (\d+) cycles at most in (\d+) bursts that rready did not "
+                          r"hold \(bound (\d+)\), write response after (\d+) cycles at most \(bound (\d+)\)$",
+                          re.MULTILINE)
+
+
+# A run in the bounded mode must have reordered and interleaved, and kept the case's timing.
+def reorder_figures(seed, text, log):
+    found = REORDER_LINE.search(text)
+    if not found:
+        return "", [f"no line from the memory model's bounded mode, see {log}"]
+    overtaken, interleaved, read, timed, read_bound, write, write_bound = (int(value) for value in found.groups())
+    problems = []
+    if (read_bound, write_bound) != (READ_LATENCY, WRITE_RESPONSE):
+        problems.append(f"memory bounds {read_bound} and {write_bound}, not {READ_LATENCY} and {WRITE_RESPONSE}")
+    if read > read_bound or write > write_bound:
+        problems.append(f"first beat after {read} and write response after {write} cycles, over the bounds")
+    if overtaken == 0 or interleaved == 0 or timed == 0:
+        problems.append(f"{overtaken} bursts out of AR order, {interleaved} beats interleaved, {timed} bursts timed")
+    summary = (f", memory seed {seed}, {overtaken} bursts out of AR order, {interleaved} beats interleaved, "
+               f"first beat within {read} in {timed} bursts, write response within {write}")
+    return summary, problems
+
+
 def main():
+    global CHECK
     parser = argparse.ArgumentParser(description="Sustained B-picture throughput of the RTL bench over a sweep of pictures.")
     parser.add_argument("--build", default="build/throughput")
     parser.add_argument("--rtl", help="folder whose .sv files replace rtl/ of design.json (a changed RTL)")
     parser.add_argument("--cases", nargs="+", help="names from the sweep; all by default")
+    parser.add_argument("--reorder", action="store_true",
+                        help="memory returns bursts out of order within the read latency and write response, "
+                             "seeded by each picture's seed")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the compile and for each run")
     args = parser.parse_args()
+    if args.reorder:
+        CHECK = "throughput_reorder"
 
     sweep = [entry for entry in SWEEP if not args.cases or entry[0] in args.cases]
     if args.cases and len(sweep) != len(args.cases):
@@ -122,9 +159,12 @@ def main():
 
     # RUNS
     misses = []
-    for name, _, structure, width, height, *_ in sweep:
+    for name, seed, structure, width, height, *_ in sweep:
         log = build / f"{name}.log"
-        status, seconds = run([binary, "+test=workload", f"+cases={build / 'cases' / name}"], log, args.timeout)
+        command = [binary, "+test=workload", f"+cases={build / 'cases' / name}"]
+        if args.reorder:
+            command.append(f"+bounded_reorder={seed}")
+        status, seconds = run(command, log, args.timeout)
         text = log.read_text(errors="replace")
         inner = re.search(r"^inner rows .*, (\d+)\.(\d) cycles a macroblock$", text, re.MULTILINE)
         verdict = re.findall(r"^BENCH (PASS|FAIL.*)$", text, re.MULTILINE)
@@ -137,16 +177,19 @@ def main():
             misses.append(f"{name}: no inner-row figure, see {log}")
         else:
             cycles = float(f"{inner.group(1)}.{inner.group(2)}")
-            print(f"case {name}: B {kind} picture {width} x {height}, {cycles:.1f} cycles a macroblock, "
+            summary, problems = reorder_figures(seed, text, log) if args.reorder else ("", [])
+            print(f"case {name}: B {kind} picture {width} x {height}, {cycles:.1f} cycles a macroblock{summary}, "
                   f"BENCH {verdict[-1]}, {seconds:.0f} s")
             if verdict[-1] != "PASS":
-                misses.append(f"{name}: BENCH {verdict[-1]}")
+                problems.append(f"BENCH {verdict[-1]}")
             elif cycles > BUDGET:
-                misses.append(f"{name}: {cycles:.1f} cycles a macroblock, more than {BUDGET}")
+                problems.append(f"{cycles:.1f} cycles a macroblock, more than {BUDGET}")
+            if problems:
+                misses.append(f"{name}: {', '.join(problems)}")
 
     if misses:
         fail(f"{len(misses)} of {len(sweep)} pictures: {'; '.join(misses)}")
-    print(f"PASS throughput: {len(sweep)} B pictures within {BUDGET} cycles a macroblock")
+    print(f"PASS {CHECK}: {len(sweep)} B pictures within {BUDGET} cycles a macroblock")
 
 
 if __name__ == "__main__":
