@@ -650,6 +650,9 @@ runs are:
 
 The AXI memory model returns bursts of different IDs out of order and interleaved, can hold write
 responses back, checks the protocol, and fails on a write to any beat that the case does not expect.
+``make throughput_reorder`` runs the pictures of ``make throughput`` with the model in its bounded mode
+(``+bounded_reorder``), which reorders and interleaves bursts while every first read beat comes within 30
+cycles of its AR handshake and every write response within 10 cycles of the last W beat.
 ``core_reset`` also replays its last part after core resets released on clock edges of both
 parities and compares every core output cycle by cycle, and every run clears the four counts over the
 ring at its end and reads them back as 0. A reset that the case marks as inside bursts fails the run when no

@@ -817,6 +817,22 @@ The netlist case took 617 s with the first two, which took 95 s alone on the RTL
 every line, in all four of its runs, and on a missing netlist, a missing RTL folder and an unset
 ``PDK_ROOT``. The other 79 cases were not run again for this change.
 
+The throughput check with bursts out of order
+---------------------------------------------
+
+``make throughput_reorder`` runs ``scripts/check_throughput.py --reorder``, a check of its own, so it has
+its own case, which brings the list to 83. The bad input is the fill order of the ``throughput`` case
+(luma even, luma odd, chroma) in a copy of the RTL, run on the two pictures that the RTL as built keeps
+within the budget with the reordering memory (399.7 and 396.5 cycles a macroblock). We ran the case alone
+on 771a31f::
+
+    python3 scripts/check_failures.py --build build/check_failures --only throughput_reorder
+
+It failed as it should in 69 s, with ``FAIL throughput_reorder: 2 of 2 pictures``, at 403.0 and 405.9
+cycles a macroblock. The check also fails on the RTL as built, on seven of its 14 pictures (run record
+"Window luma split by line parity", section "Bursts out of order"). The other 82 cases were not run again
+for this change.
+
 Not shown
 ---------
 

@@ -134,10 +134,146 @@ The cells and macros filled 55.199% of the 5,537,148 um2 of core left beside the
 the chroma flags, 63.5 um2 each after scan replacement). The same check on the next layout's detailed
 placement gives 54.804% (1,961,060 um2 of cells).
 
+Bursts out of order
+-------------------
+
+The specification holds the budget (section "Pipeline and cycle budgets") for a first read beat up to
+30 cycles after the AR handshake and a write response up to 10 cycles after the last W beat, and AXI4
+lets bursts of different IDs return in any order, interleaved. ``make throughput`` runs a memory that
+answers in order at exactly those figures. We gave the
+bench's memory model a bounded reordering mode (``+bounded_reorder=SEED``, 8802ee3):
+
+- a read burst's first beat is due 2 to 30 cycles after its AR handshake, and a write response 2 to 10
+  cycles after the last W beat, each drawn at random
+- every cycle, the next beat comes from an ID whose front burst is due, chosen at random, so beats of
+  different bursts interleave
+- a first beat that reaches its 30th cycle goes ahead of the others, and bursts of one ID stay in order
+- at the end of a run the model prints how many bursts began ahead of an earlier one, how many beats
+  interleaved, and the longest first-beat and write response latencies
+
+With no plusarg the model is unchanged. The twelve sign-off runs, and three seeded runs with
+``+axi_trace``, gave the same logs with the model before and after the change.
+
+``make throughput_reorder`` (771a31f) runs the 14 pictures of ``make throughput`` in that mode, each seeded
+with its sweep seed, in 128 s alone on two cores. We ran it on the RTL of c48f1aa, which no later
+commit changes, and it fails: seven pictures take more than 400 cycles a macroblock. In every picture the model kept its bounds
+(first beats within 30 cycles in the bursts that ``axi_rready`` did not hold back, write responses within
+10), and between 351 and 1,050 bursts began ahead of an earlier one::
+
+    case frame_8_field_odd: B frame picture 22 x 8, 401.8 cycles a macroblock, memory seed 202, 445 bursts out of AR order, 13025 beats interleaved, first beat within 29 in 362 bursts, write response within 10, BENCH FAIL workload: 1 errors, first: 402 cycles a macroblock, more than 400, 2 s
+
+The last column below comes from one run of a scratch copy of the model that sent each burst whole, in
+random order within the same bounds. That copy is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B picture
+     - in order
+     - out of order, interleaved
+     - out of order, whole bursts
+   * - frame 22 x 8, field motion on the top field
+     - 388.0
+     - 399.7
+     - 388.1
+   * - frame 22 x 8, field motion on the bottom field
+     - 388.0
+     - 401.8
+     - 388.0
+   * - frame 22 x 8, frame motion
+     - 388.0
+     - 400.0
+     - 388.0
+   * - frame 22 x 8, field DCT, top then bottom field
+     - 388.0
+     - 400.7
+     - 388.0
+   * - frame 22 x 8, field DCT, bottom then top field
+     - 388.0
+     - 401.2
+     - 388.0
+   * - frame 22 x 10, field DCT, bursts split at 4 KB
+     - 388.0
+     - 398.6
+     - 391.0
+   * - frame 22 x 12, mixed motion
+     - 388.0
+     - 401.0
+     - 390.0
+   * - frame 22 x 18, field motion on the top field
+     - 388.0
+     - 400.5
+     - 391.6
+   * - field 22 x 12, 16 x 16 on the top field
+     - 388.0
+     - 396.5
+     - 395.0
+   * - field 22 x 12, 16 x 16 on the bottom field
+     - 388.0
+     - 399.7
+     - 390.3
+   * - field 22 x 12, mixed
+     - 388.0
+     - 398.0
+     - 393.3
+   * - field 22 x 12, 16 x 8, bottom then top field
+     - 388.0
+     - 401.1
+     - 394.5
+   * - field 22 x 12, 16 x 8, bursts split at 4 KB
+     - 388.0
+     - 397.1
+     - 393.2
+   * - field 22 x 24, 16 x 16 on the top field
+     - 388.0
+     - 400.4
+     - 392.3
+
+Where the cycles go
+-------------------
+
+We bound a scratch probe (not committed) into the window fill and compensation and ran the worst picture,
+frame 22 x 8 with field motion on the bottom field, with seed 202. In the middle of a row every
+macroblock still takes 388 cycles. The loss is at the second and third macroblock of a row, where
+compensation waits 146 to 202 cycles for its window, so an inner row of 22 macroblocks takes 177 to 374
+cycles more than in order.
+
+In the middle of a row the fill may not request the next column before compensation moves on, so the
+last field of the column in hand, requested at compensation's row 28, has the read data channel to
+itself and is written about 40 cycles before the next macroblock starts. A row start moves the window's
+first column on by five, to column 0 of the new row, so the fill may fetch up to column 9 while
+compensation works on column 0. It requests the next column's six chroma and first-field bursts right
+behind the last field's two. In order, the last field's 48 beats
+return first. The bounded mode interleaves them with the next column's 144 beats, and the fill's single
+window write register takes one beat in two cycles. The next column's chroma writes also wait in that
+register on compensation's chroma reads (20 and 27 cycles, forward and backward, in the first macroblock
+of row 1), and the last field's writes queue behind them. The trace of the fill at the start of row 1
+(cycle, read ID, column in picture order, part step) shows the odd field of column 27 answered 344 and
+460 cycles after its requests, while compensation of the next macroblock waits for it from cycle
+15024::
+
+    FILL 14864 request id 1 fetch 27 step 3
+    FILL 14868 request id 5 fetch 27 step 3
+    FILL 14873 request id 2 fetch 28 step 0
+    FILL 14893 request id 4 fetch 28 step 2
+    FILL 15024 accept: fetch 28 complete 27 low 22 high 27 state 6 step 3 dir 0
+    FILL 15208 last beat id 1
+    FILL 15328 last beat id 5
+
+In order, the same two bursts end at cycles 14835 and 14883, 81 and 125 cycles after their requests.
+While compensation waits, the write register holds a write in every cycle, so the write port, not a
+read of the window macros, sets the pace then. In the macroblock after the wait, the forward odd luma
+writes wait 48 cycles on compensation's reads of the odd field and the chroma writes 20 and 23 cycles on
+its chroma reads, close to the 40, 20 and 15 cycles of the same macroblock in order.
+
+The RTL is unchanged. Holding the next column's requests at a row start until the last field has been
+answered, or giving that field's beats the write register first, would remove the wait, but neither
+was tried.
+
 Not shown
 ---------
 
-- No run uses a memory that returns bursts out of order at the stated latency: the bench's reordering
-  memory has random latency, which the throughput runs refuse. Holding the last field's bursts until
-  the last four luma rows is meant for that case, and ``make throughput`` shows that it costs no cycles
-  in order, but its effect with reordering rests on the review's count.
+- Each picture ran with one memory seed, its sweep seed. Other seeds were not run.
+- The model's latency figure counts only bursts alone on their ID that ``axi_rready`` never held back.
+  The second burst of a split part follows the first on its ID and is not timed.
+- The whole-burst figures come from an uncommitted copy of the model, run once.
