@@ -169,7 +169,7 @@ report_port_margin $run/reports/eco_port_margin_moved.rpt
 # The ready nets reach the hold enables of their channel's output registers in the same cycle. The resizer rebuffers and sizes them, and the port registers stay where they are. Hold keeps the flow's margin.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 report_port_margin $run/reports/eco_port_margin_repaired.rpt
 
 # PLACEMENT
@@ -267,7 +267,7 @@ estimate_parasitics -placement
 read_corner_spefs $run/eco_round1.spef
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 report_port_margin $run/reports/eco_port_margin_round2_repaired.rpt
 hold_unchanged detailed_placement
 check_placement -verbose

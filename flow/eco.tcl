@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Clock pins that the routing left over the slew limit get a buffer beside them first (flow/clock_slew.tcl), and SRAM inputs near their slew limit after the electrical repair get one too, as do SRAM read data nets near their capacitance limit (flow/sram_slew.tcl). Repair works on the extracted parasitics of the routed nets, and incremental routing follows every net that it changes. Setup is repaired against the tighter port budgets of the late I/O change, as at global routing, with 0.1 ns of margin, since in run 13 each round's rerouting took 0.10 and 0.08 ns from paths repaired to 0.05 ns; hold keeps a margin, since 0.03 ns had left nothing at sign-off.
+# Hold has 0.08 ns, as at the clock tree and global routing, because the resizer re-estimates from placement the driver net of each endpoint it works on. That estimate can overstate the extracted wire capacitance by 40% and hide about 0.04 ns, so a path just under 0.05 ns counted as repaired with no cell added.
 global_route -start_incremental
 repair_clock_pin_slew
 repair_design -slew_margin 10 -cap_margin 10
@@ -43,7 +44,7 @@ repair_sram_output_cap
 read_built_constraints
 set_revised_port_budgets
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 check_placement -verbose
 
