@@ -253,7 +253,11 @@ module window_fill
 
   assign fetch_picture_end = fetch_row == rows;
   assign fetch_behind = fetch_sequence < window_low;
-  assign fetch_allowed = (fetch_sequence - window_low < 13'd10) & (fetch_sequence - complete_sequence < 13'd10);
+
+  // A column is allocated only when every column before it has been answered. At a row start the window
+  // leaves room for five columns ahead, and a memory that interleaves bursts of different IDs would mix
+  // the next column's beats into the last luma field of the column that compensation needs next.
+  assign fetch_allowed = (fetch_sequence - window_low < 13'd10) & (fetch_sequence == complete_sequence);
   assign fetch_skip = fetch_state == FETCH_COLUMN && !fetch_picture_end && fetch_behind;
   assign fetch_allocate = fetch_state == FETCH_COLUMN && !fetch_picture_end && !fetch_behind && fetch_allowed;
   assign drain_done = fetch_state == FETCH_DRAIN && !multiplier_busy && skipped_releases == 3'd0
