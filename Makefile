@@ -71,9 +71,8 @@ $(ECO_DIR)/reports/scan_chains.rpt: $(ECO_DIR)/4_chains.stamp
 	@grep '^CHAINS' $(ECO_LOGS)/4_chains.log
 
 # CI
-# The bench, the placement, the IEEE 1180 run, the window parity check and the in-order throughput sweep on the RTL share two jobs under make -j2.
-# The sweep with bursts out of order fails on the RTL as built and stands in signoff/pending, so it runs in own_checks only.
-ci: ci_placement ci_bench ieee1180_rtl window_parity throughput
+# The bench, the placement, the IEEE 1180 run, the window parity check and both throughput sweeps on the RTL share two jobs under make -j2.
+ci: ci_placement ci_bench ieee1180_rtl window_parity throughput throughput_reorder
 
 ci_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
