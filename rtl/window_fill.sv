@@ -239,6 +239,7 @@ module window_fill
   logic fetch_picture_end;
   logic fetch_behind;
   logic fetch_allowed;
+  logic [2:0] head_offset;                    // head's distance from window_low, at most 4
   logic fetch_skip;
   logic fetch_allocate;
   logic fetch_next_column;
@@ -254,10 +255,13 @@ module window_fill
   assign fetch_picture_end = fetch_row == rows;
   assign fetch_behind = fetch_sequence < window_low;
 
-  // A column is allocated only when every column before it has been answered. At a row start the window
-  // leaves room for five columns ahead, and a memory that interleaves bursts of different IDs would mix
-  // the next column's beats into the last luma field of the column that compensation needs next.
-  assign fetch_allowed = (fetch_sequence - window_low < 13'd10) & (fetch_sequence == complete_sequence);
+  // A column is allocated only when every column before it has been answered, and at most five columns
+  // past the head. At a row start window_low stays at the row's first column while the head moves on,
+  // and a fill that ran further ahead would let an out-of-order memory mix the next columns' beats, last
+  // luma field included, into the writes and reads of the column that compensation needs next.
+  assign head_offset = (head_column >= 7'd4) ? 3'd4 : head_column[2:0];
+  assign fetch_allowed = (fetch_sequence - window_low <= 13'(head_offset) + 13'd5)
+                       & (fetch_sequence == complete_sequence);
   assign fetch_skip = fetch_state == FETCH_COLUMN && !fetch_picture_end && fetch_behind;
   assign fetch_allocate = fetch_state == FETCH_COLUMN && !fetch_picture_end && !fetch_behind && fetch_allowed;
   assign drain_done = fetch_state == FETCH_DRAIN && !multiplier_busy && skipped_releases == 3'd0
