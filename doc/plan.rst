@@ -285,13 +285,15 @@ The last field's bursts are not requested before compensation reaches its last f
 about one read latency before it leaves the luma macros, so that a memory that returns bursts out of
 order cannot bring that field's writes forward into compensation's reads.
 
-A column is requested only when every burst of the columns before it has been answered. Within a row
-a slot for the next column is freed only by a release, but at a row start the window's first column
-moves on by five and leaves room for five more. Without the rule the fill would request the next
-column's chroma and first field right behind the last field of the column in hand, and a memory that
-interleaves bursts of different IDs would mix their beats into the last field's, so that the next
-macroblock waits for its window. The columns of a picture's first window are also requested one after
-the other, which costs about one read latency a column before the picture's first macroblock.
+A column is requested only when every burst of the columns before it has been answered, and at most
+five columns past the macroblock in compensation, which is the column that the next macroblock's window
+adds. In the middle of a row the window's slots allow no more. At a row start the window keeps the
+row's first column for four macroblocks while compensation moves on. A fill that ran further ahead
+there would request the next columns right behind the last field of the column in hand, each of them
+whole while compensation is in its last rows. A memory that returns bursts out of order could then mix
+their beats into that field's, or bring their own last field forward into the next macroblock's reads,
+and a later macroblock would wait for its window. The columns of a picture's first window are also requested one after the other,
+which costs about one read latency a column before the picture's first macroblock.
 
 ``make throughput`` measures the sustained rate of B frame and field pictures of 8 to 24 macroblock rows at 30 cycles of read latency, with frame motion, field motion on one
 field and on both, field DCT, 16 x 16 and 16 x 8 prediction in field pictures, and reference frames that
