@@ -266,14 +266,194 @@ read of the window macros, sets the pace then. In the macroblock after the wait,
 writes wait 48 cycles on compensation's reads of the odd field and the chroma writes 20 and 23 cycles on
 its chroma reads, close to the 40, 20 and 15 cycles of the same macroblock in order.
 
-The RTL is unchanged. Holding the next column's requests at a row start until the last field has been
-answered, or giving that field's beats the write register first, would remove the wait, but neither
-was tried.
+The RTL was not changed for that run. Holding the next column's requests at a row start until the last
+field has been answered, or giving that field's beats the write register first, would remove the wait.
+We made the first change, which needs no storage.
+
+Holding the next column
+-----------------------
+
+Two changes to the window fill, neither with a register of its own, remove the wait:
+
+- 35597b2 allocates a column only when every burst of the columns before it has been answered. The
+  condition takes the place of the fill's limit of ten columns past the last answered one.
+- e672328 allocates a column at most five columns past the head. In the middle of a row window_low
+  already kept the fill there, but for the first four macroblocks of a row window_low stays at the
+  row's first column, so the fill could run up to column 9.
+
+With the first change alone, at a row start the next column waits for the last field of the column in
+hand, which then has the read data channel to itself as it has in the middle of a row. The fill still
+ran one column further ahead there, and requested that column whole while compensation was in its last
+rows, last field included. The second change makes every column of a row wait for the release before
+it, as in the middle of a row. In order, the column in hand is answered before that release, so in the
+middle of a row the fill requests its bursts as before.
+
+The columns of a picture's first window are now fetched one after the other as well. In order, each
+sweep run takes 268 to 273 cycles more in all, over the two picture starts that fetch a window (the
+4 x 1 P picture and the B picture), which is about one read latency a column. The sustained figure
+does not count picture starts.
+
+We ran ``make throughput``, ``make throughput_reorder`` and ``make window_parity`` on the RTL of each
+change, and every sweep picture gave 388.0 cycles a macroblock. On e672328 the reordering sweep printed::
+
+    case frame_8_field_odd: B frame picture 22 x 8, 388.0 cycles a macroblock, memory seed 202, 426 bursts out of AR order, 12344 beats interleaved, first beat within 30 in 442 bursts, write response within 10, BENCH PASS, 3 s
+    PASS throughput_reorder: 14 B pictures within 400 cycles a macroblock
+
+The memory reordered as much as before (345 to 1,051 bursts out of AR order a picture, against 351 to
+1,050), since the bursts of one column still overtake each other. We also ran each picture with three other memory seeds (its
+sweep seed plus 1,000, 2,000 and 3,000) in scratch runs of the same bench, on 09aad25, 35597b2 and
+e672328. Both changes gave 388.0 in all 42 runs, while 09aad25 gave 396.2 to 402.7 and went over 400 in
+13 of them. The scratch probe, bound into the fill of e672328 for these runs and for the runs in order
+and with the sweep seeds (70 in all), found no macroblock that waited for its window. At each release
+the next window had been complete for at least 20 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B picture
+     - in order, 09aad25
+     - in order, e672328
+     - out of order, 09aad25
+     - out of order, e672328
+     - worst of three other seeds, 09aad25
+     - worst of three other seeds, e672328
+   * - frame 22 x 8, field motion on the top field
+     - 388.0
+     - 388.0
+     - 399.7
+     - 388.0
+     - 401.5
+     - 388.0
+   * - frame 22 x 8, field motion on the bottom field
+     - 388.0
+     - 388.0
+     - 401.8
+     - 388.0
+     - 401.5
+     - 388.0
+   * - frame 22 x 8, frame motion
+     - 388.0
+     - 388.0
+     - 400.0
+     - 388.0
+     - 401.6
+     - 388.0
+   * - frame 22 x 8, field DCT, top then bottom field
+     - 388.0
+     - 388.0
+     - 400.7
+     - 388.0
+     - 401.4
+     - 388.0
+   * - frame 22 x 8, field DCT, bottom then top field
+     - 388.0
+     - 388.0
+     - 401.2
+     - 388.0
+     - 402.7
+     - 388.0
+   * - frame 22 x 10, field DCT, bursts split at 4 KB
+     - 388.0
+     - 388.0
+     - 398.6
+     - 388.0
+     - 400.2
+     - 388.0
+   * - frame 22 x 12, mixed motion
+     - 388.0
+     - 388.0
+     - 401.0
+     - 388.0
+     - 400.5
+     - 388.0
+   * - frame 22 x 18, field motion on the top field
+     - 388.0
+     - 388.0
+     - 400.5
+     - 388.0
+     - 401.0
+     - 388.0
+   * - field 22 x 12, 16 x 16 on the top field
+     - 388.0
+     - 388.0
+     - 396.5
+     - 388.0
+     - 401.5
+     - 388.0
+   * - field 22 x 12, 16 x 16 on the bottom field
+     - 388.0
+     - 388.0
+     - 399.7
+     - 388.0
+     - 402.1
+     - 388.0
+   * - field 22 x 12, mixed
+     - 388.0
+     - 388.0
+     - 398.0
+     - 388.0
+     - 399.9
+     - 388.0
+   * - field 22 x 12, 16 x 8, bottom then top field
+     - 388.0
+     - 388.0
+     - 401.1
+     - 388.0
+     - 399.9
+     - 388.0
+   * - field 22 x 12, 16 x 8, bursts split at 4 KB
+     - 388.0
+     - 388.0
+     - 397.1
+     - 388.0
+     - 398.4
+     - 388.0
+   * - field 22 x 24, 16 x 16 on the top field
+     - 388.0
+     - 388.0
+     - 400.4
+     - 388.0
+     - 400.1
+     - 388.0
+
+Two scratch copies of the memory model (not committed) stood in for a less friendly memory within the
+same bounds. One gave every first read beat and write response at exactly 30 and 10 cycles and
+interleaved at random. It gave 388.0 on every picture, on 35597b2 with the sweep seeds and one other
+and on e672328 with the sweep seeds and two others. The other sent the newest due burst in every cycle.
+With it, 35597b2 took up to 391.1 cycles a macroblock (frame 22 x 8, field motion on the bottom field)
+with the sweep seeds and one other. The probe showed why. The column that the fill fetched ahead at a
+row start had its last field written into the reads of the macroblock before the one that needed it,
+and in the two pictures probed that lost most, the third and fifth macroblocks of every row waited
+30 to 42 cycles. On e672328 the same memory gave 388.0 to 388.5 with the sweep seeds and two others. Its waits, of up to 16 cycles, came only in
+pictures whose macroblocks read one luma field in their first rows and the other in their last (field
+DCT, 16 x 8 prediction and mixed motion), and we did not trace them further.
+
+Synthesis (``make synth THREADS=3``) counts 90,782 logic cells and 18,263 flops on e672328, against
+91,265 and 18,263 on 09aad25 (the same flow run again on 09aad25's RTL gave the same figures) and
+90,805 and 18,263 on 35597b2. The logic cells of e672328 take 1,559,427 um2, 1,073 um2 more than those
+of 09aad25. The buffers that ABC inserts and the floorplan removes are left out of both figures.
+
+The sign-off bench run on e672328 took 680 s at three jobs::
+
+    signoff run signoff/helvetios_rq.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/function
+
+It passed lock, design, bench (16 of 16), coverage (2,577 of 2,577 lines, 1,069 of 1,069 branches) and
+mutants (29 of 30, and 17 of 20 in control logic), with the four survivors that the RTL had before:
+the count crossing's held data and the requantizer's coefficient tag without reset, the ring-side
+count copy loaded every cycle, and ``fill.column[0].valid`` stuck at 1.
+
+The ``throughput`` and ``throughput_reorder`` cases of ``make check_failures`` failed as they should on
+e672328 (125 s), at 444 cycles a macroblock in order and 405 and 406 with bursts out of order.
 
 Not shown
 ---------
 
-- Each picture ran with one memory seed, its sweep seed. Other seeds were not run.
+- The runs before the change used one memory seed for each picture, its sweep seed.
 - The model's latency figure counts only bursts alone on their ID that ``axi_rready`` never held back.
   The second burst of a split part follows the first on its ID and is not timed.
-- The whole-burst figures come from an uncommitted copy of the model, run once.
+- The whole-burst figures come from an uncommitted copy of the model, run once, before the change.
+- The bounded mode and the two scratch memories choose beats at random or by a fixed rule. A memory that
+  chose them to delay the last field on purpose, or one that left gaps within a burst, was not
+  modelled, and the budget does not cover gaps.
+- Neither change was laid out, so the effect on utilization rests on synthesis alone. The bench on
+  the synthesized netlist and the other cases of ``make check_failures`` were not run again.
