@@ -275,9 +275,9 @@ Holding the next column
 
 Two changes to the window fill, neither with a register of its own, remove the wait:
 
-- 35597b2 allocates a column only when every burst of the columns before it has been answered. The
+- 7bd1ac0 allocates a column only when every burst of the columns before it has been answered. The
   condition takes the place of the fill's limit of ten columns past the last answered one.
-- e672328 allocates a column at most five columns past the head. In the middle of a row window_low
+- 5a13be9 allocates a column at most five columns past the head. In the middle of a row window_low
   already kept the fill there, but for the first four macroblocks of a row window_low stays at the
   row's first column, so the fill could run up to column 9.
 
@@ -294,16 +294,16 @@ sweep run takes 268 to 273 cycles more in all, over the two picture starts that 
 does not count picture starts.
 
 We ran ``make throughput``, ``make throughput_reorder`` and ``make window_parity`` on the RTL of each
-change, and every sweep picture gave 388.0 cycles a macroblock. On e672328 the reordering sweep printed::
+change, and every sweep picture gave 388.0 cycles a macroblock. On 5a13be9 the reordering sweep printed::
 
     case frame_8_field_odd: B frame picture 22 x 8, 388.0 cycles a macroblock, memory seed 202, 426 bursts out of AR order, 12344 beats interleaved, first beat within 30 in 442 bursts, write response within 10, BENCH PASS, 3 s
     PASS throughput_reorder: 14 B pictures within 400 cycles a macroblock
 
 The memory reordered as much as before (345 to 1,051 bursts out of AR order a picture, against 351 to
 1,050), since the bursts of one column still overtake each other. We also ran each picture with three other memory seeds (its
-sweep seed plus 1,000, 2,000 and 3,000) in scratch runs of the same bench, on 09aad25, 35597b2 and
-e672328. Both changes gave 388.0 in all 42 runs, while 09aad25 gave 396.2 to 402.7 and went over 400 in
-13 of them. The scratch probe, bound into the fill of e672328 for these runs and for the runs in order
+sweep seed plus 1,000, 2,000 and 3,000) in scratch runs of the same bench, on 09aad25, 7bd1ac0 and
+5a13be9. Both changes gave 388.0 in all 42 runs, while 09aad25 gave 396.2 to 402.7 and went over 400 in
+13 of them. The scratch probe, bound into the fill of 5a13be9 for these runs and for the runs in order
 and with the sweep seeds (70 in all), found no macroblock that waited for its window. At each release
 the next window had been complete for at least 20 cycles.
 
@@ -312,11 +312,11 @@ the next window had been complete for at least 20 cycles.
 
    * - B picture
      - in order, 09aad25
-     - in order, e672328
+     - in order, 5a13be9
      - out of order, 09aad25
-     - out of order, e672328
+     - out of order, 5a13be9
      - worst of three other seeds, 09aad25
-     - worst of three other seeds, e672328
+     - worst of three other seeds, 5a13be9
    * - frame 22 x 8, field motion on the top field
      - 388.0
      - 388.0
@@ -418,22 +418,22 @@ the next window had been complete for at least 20 cycles.
 
 Two scratch copies of the memory model (not committed) stood in for a less friendly memory within the
 same bounds. One gave every first read beat and write response at exactly 30 and 10 cycles and
-interleaved at random. It gave 388.0 on every picture, on 35597b2 with the sweep seeds and one other
-and on e672328 with the sweep seeds and two others. The other sent the newest due burst in every cycle.
-With it, 35597b2 took up to 391.1 cycles a macroblock (frame 22 x 8, field motion on the bottom field)
+interleaved at random. It gave 388.0 on every picture, on 7bd1ac0 with the sweep seeds and one other
+and on 5a13be9 with the sweep seeds and two others. The other sent the newest due burst in every cycle.
+With it, 7bd1ac0 took up to 391.1 cycles a macroblock (frame 22 x 8, field motion on the bottom field)
 with the sweep seeds and one other. The probe showed why. The column that the fill fetched ahead at a
 row start had its last field written into the reads of the macroblock before the one that needed it,
 and in the two pictures probed that lost most, the third and fifth macroblocks of every row waited
-30 to 42 cycles. On e672328 the same memory gave 388.0 to 388.5 with the sweep seeds and two others. Its waits, of up to 16 cycles, came only in
+30 to 42 cycles. On 5a13be9 the same memory gave 388.0 to 388.5 with the sweep seeds and two others. Its waits, of up to 16 cycles, came only in
 pictures whose macroblocks read one luma field in their first rows and the other in their last (field
 DCT, 16 x 8 prediction and mixed motion), and we did not trace them further.
 
-Synthesis (``make synth THREADS=3``) counts 90,782 logic cells and 18,263 flops on e672328, against
+Synthesis (``make synth THREADS=3``) counts 90,782 logic cells and 18,263 flops on 5a13be9, against
 91,265 and 18,263 on 09aad25 (the same flow run again on 09aad25's RTL gave the same figures) and
-90,805 and 18,263 on 35597b2. The logic cells of e672328 take 1,559,427 um2, 1,073 um2 more than those
+90,805 and 18,263 on 7bd1ac0. The logic cells of 5a13be9 take 1,559,427 um2, 1,073 um2 more than those
 of 09aad25. The buffers that ABC inserts and the floorplan removes are left out of both figures.
 
-The sign-off bench run on e672328 took 680 s at three jobs::
+The sign-off bench run on 5a13be9 took 680 s at three jobs::
 
     signoff run signoff/helvetios_rq.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/function
 
@@ -443,7 +443,7 @@ the count crossing's held data and the requantizer's coefficient tag without res
 count copy loaded every cycle, and ``fill.column[0].valid`` stuck at 1.
 
 The ``throughput`` and ``throughput_reorder`` cases of ``make check_failures`` failed as they should on
-e672328 (125 s), at 444 cycles a macroblock in order and 405 and 406 with bursts out of order.
+5a13be9 (125 s), at 444 cycles a macroblock in order and 405 and 406 with bursts out of order.
 
 Not shown
 ---------
