@@ -833,6 +833,18 @@ cycles a macroblock. The check also fails on the RTL as built, on seven of its 1
 "Window luma split by line parity", section "Bursts out of order"). The other 82 cases were not run again
 for this change.
 
+That bad input is also caught in order, so it does not show what the reordering sweep adds. A second
+case, ``throughput_reorder_lookahead``, brings the list to 84. Its bad input is the fill's lookahead
+before the mend for bursts out of order (ten columns past the window's first column and past the last
+answered one) in a copy of the RTL, which keeps every picture at 388.0 cycles a macroblock in order. We
+ran it alone on the RTL of 5a13be9::
+
+    python3 scripts/check_failures.py --build build/check_failures --only throughput_reorder_lookahead
+
+It failed as it should in 76 s, with ``FAIL throughput_reorder: 2 of 2 pictures`` on
+``frame_8_field_odd`` and ``frame_8_field_dct_bottom_top``, each at 402 cycles a macroblock. The other 83
+cases were not run again for it.
+
 Not shown
 ---------
 

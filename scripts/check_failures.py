@@ -606,6 +606,19 @@ def throughput_reorder(work, folder):
                    r"^FAIL throughput_reorder: 2 of 2 pictures: frame_8_field_even: .*more than 400")
 
 
+# The fill's earlier lookahead, ten columns past the window's first and past the last answered column, which keeps
+# every picture at 388.0 cycles a macroblock in order.
+@case("throughput_reorder_lookahead", "scripts/check_throughput.py", "sustained B-picture rate, bursts out of order")
+def throughput_reorder_lookahead(work, folder):
+    rtl = fill_copy(folder, r"assign fetch_allowed = [^;]*;",
+                    "assign fetch_allowed = (fetch_sequence - window_low < 13'd10) & (fetch_sequence - complete_sequence < 13'd10);",
+                    "sets fetch_allowed in one assignment")
+    code, text = work.run(["python3", "scripts/check_throughput.py", "--build", folder / "build", "--rtl", rtl,
+                           "--reorder", "--cases", "frame_8_field_odd", "frame_8_field_dct_bottom_top"], folder / "check.log")
+    return Outcome(code, text, "window fill allowed ten columns ahead in a copy of the RTL",
+                   r"^FAIL throughput_reorder: 2 of 2 pictures: frame_8_field_odd: .*more than 400")
+
+
 @case("ieee1180_rtl", "scripts/check_ieee1180_rtl.py", "RTL against the model, zero input")
 def ieee1180_rtl(work, folder):
     code, text = work.run(["python3", "scripts/check_ieee1180_rtl.py", "--build", folder / "build", "--inject-block", "0"],
