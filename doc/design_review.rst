@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed four times by reading the requirements and the plan and working failing cases
-through them, the third time for the matrix change of release 1.1 and the fourth for the window write
-path that keeps the luma of each window split by line parity. Each row gives the case, its
-severity, what was changed, and the bench run or flow step that covers it. The coverage column names
-the run. Its result is in the README's results table and in runs/.
+The plan was reviewed five times by reading the requirements and the plan and working failing cases
+through them. The third review was for the matrix change of release 1.1, the fourth for the window write
+path that keeps the luma of each window split by line parity, and the fifth for the rule by which the
+window fill requests its columns, changed after the throughput run with bursts out of order. Each row
+gives the case, its severity, what was changed, and the bench run or flow step that covers it. The
+coverage column names the run. Its result is in the README's results table and in runs/.
 
 First review
 ------------
@@ -294,9 +295,12 @@ the review's own, from the plan's figures.
      - high
      - The last field's bursts wait for ``window_late_rows``, which compensation raises at its last four
        luma rows and between macroblocks, so no order of return brings them before then.
-     - not run with a reordering memory: the bench's memory reorders only with random latency, which the
-       throughput runs do not accept, so the fix rests on the review's count; ``make throughput`` (in
-       order) shows the hold-back costs no cycles
+     - ``make throughput_reorder`` runs the 14 B pictures of ``make throughput`` with bursts returned out
+       of order and interleaved, each first read beat within 30 cycles and each write response within 10.
+       The hold alone did not suffice there (396.5 to 401.8 cycles a macroblock on the RTL of 09aad25,
+       seven pictures over 400). With the request rule of the fifth review every picture takes 388.0 from
+       5a13be9 on (run record "Window luma split by line parity", section "Holding the next column").
+       ``make throughput`` (in order) shows the hold-back costs no cycles
    * - Chroma even and odd lines share read ID {0, d, 2}, so the odd part waits for the even one to be
        answered, twice a B macroblock, and a split chroma part chains three bursts on one ID.
      - medium
@@ -334,3 +338,106 @@ the review's own, from the plan's figures.
        interface note, and note in the Pipeline section that the fill's part order follows the motion.
      - ``make window_parity`` (every luma half written into the macro of its line's parity, the two halves
        of a line at words ``2 k`` and ``2 k + 1``); bench runs
+
+Fifth review
+------------
+
+The fifth review read the requirements, the plan and the interface note's AXI4 master section after the
+window fill's request rule was changed (7bd1ac0 and 5a13be9). A column is now requested only when every
+burst of the columns before it has been answered, and at most five columns past the macroblock in
+compensation. We worked these cases through the plan and ran each one on the bench:
+
+- picture starts, whose first window is now fetched one column after the other, in streams of short and
+  narrow pictures and in 576i field pictures
+- row starts in pictures of one to six macroblocks across, where ``head_offset`` is the head's column
+- P pictures, field pictures and parts split at a 4 KB boundary
+- error responses on the last field of a column, and read beats held by ``axi_rready`` while a window
+  write waits for compensation
+- whether the rule can deadlock with the last field held until compensation's row 28
+
+The bench was built from the RTL of 03cb7d1, which is that of 5a13be9, and for comparison from the same
+RTL with the window fill of 833f7d8, the last commit before the change. The cases were made with the
+case generator in a scratch folder and are not committed. Every run used a read latency of 30 cycles and
+a write response of 10. We found no fault that we could show, so this review has no table of failing
+cases. The results of the runs are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Case
+     - Run on 03cb7d1
+     - Result
+   * - Row starts in narrow B pictures. Widths 1 to 6, as frame pictures of 8 rows (field motion on the
+       odd field, and frame motion) and as field pictures of 12 rows (16 x 8 prediction, bottom then top
+       field), each after an I and a P picture of 4 x 1
+     - the ``workload`` bench run on each of the 18 pictures, in order and with ``+bounded_reorder`` at
+       the seed of the matching sweep picture
+     - 388.0 cycles a macroblock on the inner rows in all 36 runs, all pass
+   * - Error responses on the last field. SLVERR on the last two odd luma lines of every fourth column of
+       each row's window in both reference frames, on the 22 x 8 B picture with field motion on the odd
+       field and on the 22 x 10 picture whose bursts split at 4 KB
+     - ``workload`` run on each, in order and with ``+bounded_reorder``
+     - 388.0 in all four runs, all pass (308 read bursts with SLVERR and 442 vectors out of window
+       counted as expected on the first picture)
+   * - Picture starts. Two B field pictures of 576i (45 x 36, top then bottom field, 810 macroblocks
+       each)
+     - mean cycles a macroblock from the first macroblock of the run to the last on the output, in order
+       and with ``+bounded_reorder``
+     - 390 in both (389 with the fill of 833f7d8)
+
+Picture starts in streams of short pictures cost more than before, as the plan states. The table gives
+the mean cycles a macroblock of each stream, from the first macroblock on the output to the last, in
+order. The only error in these runs was the bench's limit of 400 on that mean, and the data matched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Pictures, back to back
+     - Fill of 833f7d8
+     - 03cb7d1
+   * - eight B frame pictures of 1 x 1
+     - 860
+     - 860
+   * - eight B frame pictures of 2 x 2
+     - 560
+     - 569
+   * - eight B frame pictures of 5 x 1
+     - 542
+     - 571
+   * - eight B frame pictures of 5 x 2
+     - 507
+     - 521
+   * - ten B frame pictures, widths 1 to 5, heights 1 and 2
+     - 561
+     - 580
+   * - eight P frame pictures of 5 x 1
+     - 530
+     - 556
+   * - four B frame pictures of 22 x 2
+     - 411
+     - 414
+
+A first window of five columns takes 160 cycles more than before in each B stream (148 in the P
+stream), two columns take 40 more and one column takes no more. That is about 40 cycles a column after
+the first, one read latency and the request and port registers, as the plan says. The requirements set
+the sustained rate for one 1080i program or six 576i ones, whose pictures are 45 to 120 macroblocks
+wide, and the 576i pair above stays at 390 with the second picture's start counted. Streams of pictures
+of a few macroblocks exceed 400 with the earlier fill as well, because each picture start waits for the
+previous picture's compensation and then for a whole first window. The plan does not count picture
+starts, and no requirement names such pictures.
+
+Counted from the plan's figures, the middle of a row keeps its margin. The column that the next
+macroblock adds is requested at the release of the macroblock before, and its last field at row 28,
+about cycle 234 of 388. In a B picture that field's 48 beats then need a read latency of 30, about 10
+cycles of request and port registers, and 96 writes, which meet no compensation read because
+compensation has moved on to chroma. They end near cycle 370, so about 18 cycles remain before the next
+window is needed. A part split at 4 KB adds one request cycle. The rule cannot deadlock with the hold.
+``window_late_rows`` is low only in the first 28 luma rows of a macroblock, and compensation starts a
+macroblock only when its whole window has been answered, so it never waits for the fill while the
+signal is low. While compensation waits for a window the signal is high and the column in hand is
+requested whole.
+
+We did not run P pictures taller than two rows with the reordering memory, read latencies above 30
+cycles, pictures of six programs of different sizes interleaved, or the netlist.
