@@ -43,7 +43,8 @@ repair_sram_output_cap
 # Buffers on clock pins move the register mean, so the SDC is read again before the setup repair.
 read_built_constraints
 set_revised_port_budgets
-repair_timing -setup -setup_margin 0.1
+# Setup is repaired by sizing, pin swaps and cloning only. Rebuffering reads the incremental global routes, which can reach only some pins of a net that the round before rerouted, and the resizer then stops with RSZ-0074.
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 check_placement -verbose
