@@ -509,6 +509,22 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run32
+   * - 33
+     - c48f1aa's RTL, f18eae5's scan stitching, from run 32's global placement; ``make -j3 signoff
+       THREADS=14`` from the clock tree, closure rounds at 833f7d8
+     - 2,890 x 1,930
+     - stopped in the second closure round (``RSZ-0074`` in the setup repair)
+     - 91,265
+     - 1.96
+     - +0.007
+     - 0.000
+     - -0.146
+     - +0.231 routed, -0.315 after the first closure round
+     - not run
+     - +0.063 (fast) after the first closure round
+     - none
+     - 0
+     - run33
 
 Notes that span several runs:
 
@@ -527,3 +543,4 @@ Notes that span several runs:
 - `Run 30, the late I/O change on run 29's base and both revisions signed off <run30.rst>`__
 - `Run 31, the window luma split by line parity with deferred burst entries, stopped on utilization <window_parity.rst>`__
 - `Run 32, the base laid out from the RTL with the luma split by line parity, failed on an unbuffered scan input <run32.rst>`__
+- `Run 33, the base laid out again with every scan input buffered, stopped in its second closure round <run33.rst>`__
