@@ -70,4 +70,5 @@ What was not run
 Run 33 was not taken further: its RTL predates the window fill's mend for bursts out of order
 (run record "Window luma split by line parity", section "Holding the next column"), and run 34 lays out the mended RTL with both closure changes. So there is
 no final database, sign-off or late I/O change of run 33, and the floorplan check was not run on its
-detailed placement. The scratch round was not extracted into a record.
+detailed placement. The scratch round was stopped in its detailed routing, to leave the machine to run
+34 and CI, so its routed and extracted figures were not measured.
