@@ -525,6 +525,22 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run33
+   * - 34
+     - 03cb7d1's RTL (5a13be9's window fill), ``make final THREADS=14`` on a clean clone from an empty
+       build folder, closure rounds at 3ee119c, then ``make signoff_base THREADS=14``
+     - 2,890 x 1,930
+     - base GDS; sign-off failed electrical (slew on one net) and rtl
+     - 90,782
+     - 1.96
+     - +0.060
+     - 0.000
+     - -0.003
+     - -0.270 routed, +0.188 after the closure rounds
+     - +0.188
+     - +0.072 (fast)
+     - none
+     - 0
+     - run34
 
 Notes that span several runs:
 
@@ -544,3 +560,4 @@ Notes that span several runs:
 - `Run 31, the window luma split by line parity with deferred burst entries, stopped on utilization <window_parity.rst>`__
 - `Run 32, the base laid out from the RTL with the luma split by line parity, failed on an unbuffered scan input <run32.rst>`__
 - `Run 33, the base laid out again with every scan input buffered, stopped in its second closure round <run33.rst>`__
+- `Run 34, the base laid out from the RTL with the window fill mended for bursts out of order <run34.rst>`__

@@ -4,9 +4,9 @@ Helvetios-RQ is the drift-compensated requantizer of an MPEG-2 statistical-multi
 built flat as `helvetios_rq` in IHP SG13G2 at 117.5 MHz, with eight SRAM macros, and the ECO revision
 `helvetios_rq_eco` moves the AXI pins to the east edge with revised I/O budgets.
 
-![Routed base of run 32](doc/images/routed.png)
+![Routed base of run 34](doc/images/routed.png)
 
-The picture is the routed base of run 32 (e3bdf4c's RTL), with the six window macros in two rows at the
+The picture is the routed base of run 34 (03cb7d1's RTL), with the six window macros in two rows at the
 north, the level and write-back buffers at the south-west, and the keep-out at the south-east corner.
 `doc/images/` also holds the routed ECO revision of run 30 (`doc/images/routed_eco.png`), with the AXI
 pins on the east edge, and release 1.1's detailed placement of run 24.
@@ -26,13 +26,20 @@ of both passed ([runs/run30.rst](runs/run30.rst)). **Release 1.1 is commit 1f6a7
 
 Release 1.1 shared every luma line between the two luma macros of a window, against the requirements'
 split by line parity. The RTL now keeps the even lines in one macro and the odd lines in the other, and
-holds B pictures within 400 cycles a macroblock with a new order of the window fill
-([runs/window_parity.rst](runs/window_parity.rst)). Run 32 laid out the base from this RTL with the same
-floorplan scripts ([runs/run32.rst](runs/run32.rst)). **Neither revision of the current RTL is signed
-off**: run 32's base failed sign-off's electrical check on one port, `scan_in[0]`, which met a flop
-with no buffer between. The scan stitching now buffers every scan input (f18eae5), and run 33, the base
-laid out again from scan stitching on, had not finished when this README was written. The table's
-column for the current RTL gives run 32's figures.
+holds B pictures within 400 cycles a macroblock with a new order of the window fill, with bursts
+returned in order and also out of order and interleaved
+([runs/window_parity.rst](runs/window_parity.rst)). Run 32 laid out the split and failed sign-off on an
+unbuffered scan input ([runs/run32.rst](runs/run32.rst)), and run 33, laid out again with every scan
+input buffered, stopped in its second closure round on a resizer error, which led to the closure
+rounds' present settings ([runs/run33.rst](runs/run33.rst)). Run 34 laid out the current RTL from an
+empty build folder with the same floorplan scripts ([runs/run34.rst](runs/run34.rst)). **Neither revision of the current RTL is signed off**: run 34's base
+ended SIGNOFF FAIL with 27 checks passed. Its electrical check failed on one net, whose slew at the slow
+corner is 2.534 ns against the library's 2.507 ns, and its RTL comparison failed with 2,118 registers
+differing and 335 unpaired, although the equivalence with the synthesized netlist, the gate-level bench
+and the bench on the synthesized netlist pass.
+The late I/O change has not been built on run 34's base, so the ECO revision of the current RTL is not
+signed off, and release 1.1's layout, which does not have the split, is the last one with both
+revisions signed off. The table's column for the current RTL gives run 34's sign-off figures at 3ee119c.
 
 ## Targets and results
 
@@ -53,35 +60,35 @@ mended: the base column comes from the base's sign-offs in run 29 (beed367) and 
 gave the same figures, and the ECO column from run 30's ([runs/run29.rst](runs/run29.rst),
 [runs/run30.rst](runs/run30.rst)). `runs/signoff.csv` holds both since 1f6a7ee.
 
-| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Base, split restored, run 32 (flow figures) | Measured by |
+| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Base, current RTL, run 34 | Measured by |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | FAIL at 40e32ce: electrical 18 of 19 (`scan_in[0]` unbuffered); lock to slack and macros passed | `signoff` |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | FAIL at 3ee119c: 27 passed; electrical 17 of 19 (slew on one net, 2.534 ns against 2.507 ns) and rtl 3 of 6 (2,118 registers differ, 335 unpaired) failed | `signoff` |
 | core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
-| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | +0.137 ns (flow, final extraction) | `signoff` slack |
-| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | +0.016 ns (flow; matrix store path, [runs/run32.rst](runs/run32.rst)) | `signoff` slack |
-| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 91,265 at synthesis | synthesis, `signoff` size |
+| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | +0.188 ns (compensation lane macro select) | `signoff` slack |
+| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | +0.072 ns | `signoff` slack |
+| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 90,782 at synthesis, 90,774 by sign-off's count | synthesis, `signoff` size |
 | die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | `signoff` goals |
 | utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | 54.8% | `scripts/check_floorplan.py` |
 | keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | empty | `scripts/check_floorplan.py` |
-| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | 388 (inner rows of the 22 x 6 B picture, 388.0); 388.0 on each of 14 B pictures of `make throughput` | `signoff` goals |
+| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | 388 (inner rows of the 22 x 6 B picture); 388.0 on each of 14 B pictures of `make throughput` and of `make throughput_reorder` | `signoff` goals |
 | coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | same RTL | 14 | `make latency` |
-| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | pass | `signoff` coverage |
+| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | pass, 100% and 100% | `signoff` coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | same RTL | pass, 4 survivors | `signoff` mutants |
-| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | not yet signed off | `signoff` gatesim, `make netlist_bench` |
-| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | not yet signed off | `signoff` rtl |
-| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | not yet signed off | `signoff` equiv |
-| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | 0 markers (router) | `signoff` drc |
-| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | not yet signed off | `signoff` lvs |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | not yet signed off | `signoff` ir |
+| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | gate-level 24 of 24; 2 of 2 on the synthesized netlist | `signoff` gatesim, `make netlist_bench` |
+| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | fail: 2,118 of 18,577 registers differ, 335 of the RTL unpaired | `signoff` rtl |
+| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | `signoff` equiv |
+| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | 0 markers, 3 of 3 | `signoff` drc |
+| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | `signoff` lvs |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | 0.074% (VSS), 0.047% (VDD) | `signoff` ir |
 | instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | not yet built | `signoff` frozen, goals |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | not yet signed off | `signoff` clocks |
-| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | not yet signed off | `signoff` electrical |
-| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | not yet signed off | `signoff` electrical |
-| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | not yet signed off | `signoff` clocks |
-| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | not yet signed off | `signoff` slack |
-| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | 18,263 flops on eight chains | `make scan_shift_final` |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | 93.3 ps | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | 0.474 ns (flow); sign-off electrical failed on a logic net | `signoff` electrical |
+| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | 56.3 fF | `signoff` electrical |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | within 0.241 ns | `signoff` clocks |
+| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | +3.114 ns (`axi_araddr[10]`) | `signoff` slack |
+| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | 18,263 flops, shift passes on the final netlist | `make scan_shift_final` |
 | IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | same RTL | same inverse DCT | `make ieee1180`, `make ieee1180_rtl` |
-| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | not yet signed off | `signoff` power |
+| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | 122.71 mW (clock 38.44 mW) | `signoff` power |
 
 The transform parameter is 4, since three multipliers miss the throughput target (`doc/plan.rst`,
 section "Size and the transform parameter"). The flow's own port margins of release 1.0 are in
@@ -150,17 +157,39 @@ Closed since release 1.1:
   a macroblock on each of 14 B frame and field pictures and failed on a copy that fetches luma first
   ([runs/window_parity.rst](runs/window_parity.rst)). Bench, coverage and mutants pass on it through
   `signoff`.
+- B pictures within 400 cycles a macroblock with a memory that returns bursts of different IDs out of
+  order and interleaved, each first read beat within 30 cycles and each write response within 10.
+  `make throughput_reorder` runs the 14 pictures with the memory model's bounded reordering. It gave
+  396.5 to 401.8 cycles a macroblock, seven pictures over 400, before the window fill was mended, and
+  gives 388.0 on each since the fill requests a column only when every earlier column has been answered
+  and at most five columns past the head (5a13be9). Three more memory seeds a picture gave 388.0 in all
+  42 runs. A fifth design review of the request rule found no fault that it could show. The check runs
+  in CI and failed on a copy with the earlier lookahead, which passes in order
+  ([runs/window_parity.rst](runs/window_parity.rst), [runs/check_failures.rst](runs/check_failures.rst)).
+- The closure rounds repair hold to 0.08 ns, since at 0.05 ns the resizer's placement estimate of a
+  driver net hid a scan hold path in run 32 (+0.016 ns), and repair setup by sizing only, since
+  rebuffering stopped run 33's second round on a partial global route ([runs/run33.rst](runs/run33.rst)).
+  Run 34's final database has setup +0.188 ns at slow and hold +0.072 ns at fast in the flow's own
+  timing, above runs 29 and 30 (+0.123 ns and +0.063 ns) ([runs/run34.rst](runs/run34.rst)).
 
 Open since release 1.1:
 
-- The base laid out again with every scan input buffered (run 33, from scan stitching on), the late I/O
-  change on it, and both sign-offs by `make signoff` from a clean checkout. Until both pass, release
-  1.1's layout, which does not have the split, is the last one signed off.
-- Run 32's flow gives hold +0.016 ns at fast, below runs 29 and 30 (+0.063 ns), on a path into the
-  matrix store, whose gated clock arrives 0.30 ns after the launch clock there
-  ([runs/run32.rst](runs/run32.rst)). Run 33 will place and time the design again.
-- No run measures the sustained rate with a memory that returns bursts out of order at the stated
-  latency ([runs/window_parity.rst](runs/window_parity.rst)).
+- The base's sign-off. In run 34 it failed electrical on the net `_049915_`, a `sg13g2_nand3_1` driving
+  741 um of wire (0.165 pF) to one load, at 2.534 ns of slew against 2.507 ns. The net has had that load
+  since detailed routing, and the closure rounds' design repair left it. The next layout needs a repair
+  of slew against the extracted routes in the closure rounds, and then `make signoff` of both revisions
+  from a clean checkout ([runs/run34.rst](runs/run34.rst)).
+- The RTL comparison of run 34's final netlist: `signoff` rtl paired all but 335 RTL registers and 96
+  netlist registers and found 2,118 registers' next states, 80 macro inputs and `axi_awlen[1]` differing,
+  while gatesim (24 of 24), equiv (6 of 6) and `make netlist_bench` pass. The cause was not looked into
+  in this run, so it is not known whether the netlist or the comparison is wrong
+  ([runs/run34.rst](runs/run34.rst)).
+- The late I/O change on the base of the current RTL, and its sign-off. Until both revisions pass,
+  release 1.1's layout, which does not have the split, is the last one signed off.
+- Picture starts cost about one read latency a window column more than before the fill's mend, since
+  the first window is fetched one column after another. The sustained rate does not count them, and
+  streams of pictures of one or two macroblock rows were above 400 cycles a macroblock before and after
+  it ([doc/design_review.rst](doc/design_review.rst), fifth review).
 
 Open since release 1.0:
 
@@ -169,8 +198,8 @@ Open since release 1.0:
   column at its own word.
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
-  20 minutes aimed at, and 784 to 1,589 s since. Global placement is its longest stage, at
-  four threads and at eight alike.
+  20 minutes aimed at, and 784 to 2,109 s since (the last beside run 34's routing, with the reordering
+  sweep added). Global placement is its longest stage, at four threads and at eight alike.
 
 `signoff/pending` is empty. Its one row, the RTL comparison's 'tool:' row of runs 24 to 28, was removed
 when the comparison passed on the mended RTL, alone and in run 29's sign-off.
@@ -186,7 +215,7 @@ PASS counts as signed off.
 `make signoff THREADS=10` rebuilds every stage of the base whose inputs changed, up to `final.gds`, and
 then the ECO revision on that base as `make eco_io` does. It signs off each revision with `signoff run
 --record` beside its own checks. Those of the base are `make own_checks`, which include the bench on the
-synthesized netlist (`make netlist_bench`), the window parity check and the throughput sweep. Those of the ECO revision, `make own_checks_eco`, are the
+synthesized netlist (`make netlist_bench`), the window parity check and both throughput sweeps. Those of the ECO revision, `make own_checks_eco`, are the
 floorplan check under the ECO's pin rule on its final database and the scan shift on its final netlist,
 with the chain report that `make eco_io` traces from that database. The target fails at the end unless
 both verdicts are SIGNOFF PASS and every own check passed. Under `make -j2 signoff` the base's sign-off
@@ -220,7 +249,7 @@ bash .ci/run
 
 This runs `make ci`: the bench, coverage and the mutant check through `signoff`, the IEEE 1180 test of
 the RTL inverse DCT, the window parity check (`make window_parity`), the sustained throughput of 14 B
-pictures (`make throughput`), synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
+pictures with bursts in order and out of order (`make throughput`, `make throughput_reorder`), synthesis and the flow through scan stitching (which fail on an unconstrained endpoint, an unmatched
 constraint, an illegal macro, an unconnected supply or a tie cell over its fanout), `signoff run
 --early` on the placed database, and the floorplan check. Its whole output goes to `build/ci.log`, and the run prints one line
 a check and closes on the count, `N passed, N failed`. On the machine that replaced the earlier one on
@@ -229,7 +258,8 @@ a check and closes on the count, `N passed, N failed`. On the machine that repla
 1,029 s (ffc9e1f, alone), 931 s (cc522bf, beside run 28's routing), 1,189 s (2e9cd39, alone) and
 1,346 s (beed367, beside run 29's placement), 1,187 s (03cc4d2) and 1,376 s (88c2a55, beside the ECO
 revision's release run), and with 19 checks passed, the window parity check and the throughput sweep
-among them, in 1,589 s (e3bdf4c, beside run 32's routing); on
+among them, in 1,589 s (e3bdf4c, beside run 32's routing), and with 20 checks passed, the reordering
+sweep added, in 2,109 s (3ee119c, beside run 34's routing); on
 the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
