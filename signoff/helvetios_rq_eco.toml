@@ -160,7 +160,7 @@ reason = "every write part starts on a multiple of its own length in beats (8 or
 [[coverage.exclude]]
 module = "motion_compensation"
 text = ["default: write_target_busy = 1'b0;"]
-reason = "window_write_macro is loaded from the RID of a read beat, and every read burst is issued with a macro field of 0 to 2, so an AXI4 interconnect never returns macro 3"
+reason = "window_write_macro is {RID[1], RID[0] and not RID[1]} of a read beat, so it is never 3"
 
 [[coverage.exclude]]
 module = "reset_synchronizer"
