@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/parasitics.tcl
 source flow/clock_slew.tcl
 source flow/sram_slew.tcl
+source flow/signal_slew.tcl
 load_corners $run/9_detail_route.odb
 set_corner_rc
 # Nets that the repair builds or changes are estimated from their placement with the fitted layer figures, and every other net keeps its extraction with sign-off's factor at each corner. Without the first line the resizer sizes new buffers for no wire at all.
@@ -38,6 +39,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_clock_pin_slew
 repair_design -slew_margin 10 -cap_margin 10
+# Signal nets near the cells' slew limit on their extracted routes, which repair_design judges on placement estimates, get a buffer beside the driver (flow/signal_slew.tcl).
+repair_signal_slew
 repair_sram_input_slew
 repair_sram_output_cap
 # Buffers on clock pins move the register mean, so the SDC is read again before the setup repair.
@@ -123,6 +126,7 @@ foreach {check corner} {max slow min fast} {
 }
 close $report
 report_sram_input_slew $run/reports/9_1_eco_sram_slew.rpt
+report_signal_slew $run/reports/9_1_eco_signal_slew.rpt
 report_corners $run/reports/9_1_eco_clock.rpt
 check_clock_pin_slew $run/reports/9_1_eco_clock_slew.rpt
 source flow/report_timing.tcl

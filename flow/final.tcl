@@ -2,6 +2,7 @@ source flow/corners.tcl
 source flow/parasitics.tcl
 source flow/clock_slew.tcl
 source flow/sram_slew.tcl
+source flow/signal_slew.tcl
 load_corners $run/9_2_eco.odb
 set_corner_rc
 # Read for the checks only. Ports are timed on the extraction, after the SDC is read again.
@@ -44,5 +45,6 @@ read_built_constraints
 report_corners $run/reports/10_final_clock.rpt
 check_clock_pin_slew $run/reports/10_final_clock_slew.rpt
 report_sram_input_slew $run/reports/10_final_sram_slew.rpt
+report_signal_slew $run/reports/10_final_signal_slew.rpt
 source flow/report_timing.tcl
 report_groups $run/reports/10_final_timing.rpt

@@ -101,7 +101,7 @@ $(RUN_DIR)/9_detail_route.odb: $(RUN_DIR)/9_detail_route.stamp
 
 # TIMING ECO
 $(RUN_DIR)/9_1_eco.stamp: $(RUN_DIR)/9_detail_route.odb FORCE
-	$(call stamp,$< $(RUN_DIR)/9_detail_route.spef $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/sram_slew.tcl flow/eco.tcl,$(THREADS))
+	$(call stamp,$< $(RUN_DIR)/9_detail_route.spef $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/sram_slew.tcl flow/signal_slew.tcl flow/eco.tcl,$(THREADS))
 
 $(RUN_DIR)/9_1_eco.odb: $(RUN_DIR)/9_1_eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/9_1_eco.log 2>&1 || { tail -20 $(LOGS)/9_1_eco.log; exit 1; }
@@ -111,7 +111,7 @@ $(RUN_DIR)/9_1_eco.odb: $(RUN_DIR)/9_1_eco.stamp
 ROUND2 = $(RUN_DIR)/eco_round2
 
 $(RUN_DIR)/9_2_eco.stamp: $(RUN_DIR)/9_1_eco.odb FORCE
-	$(call stamp,$< $(RUN_DIR)/9_1_eco.spef $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/sram_slew.tcl flow/eco.tcl,$(THREADS))
+	$(call stamp,$< $(RUN_DIR)/9_1_eco.spef $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/sram_slew.tcl flow/signal_slew.tcl flow/eco.tcl,$(THREADS))
 
 $(RUN_DIR)/9_2_eco.odb: $(RUN_DIR)/9_2_eco.stamp
 	rm -rf $(ROUND2)
@@ -125,7 +125,7 @@ $(RUN_DIR)/9_2_eco.odb: $(RUN_DIR)/9_2_eco.stamp
 
 # FILL AND FINAL DATABASE
 $(RUN_DIR)/10_final.stamp: $(RUN_DIR)/9_2_eco.odb FORCE
-	$(call stamp,$< $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/sram_slew.tcl flow/final.tcl,$(THREADS))
+	$(call stamp,$< $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/sram_slew.tcl flow/signal_slew.tcl flow/final.tcl,$(THREADS))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/10_final.stamp
 	$(OPENROAD) flow/final.tcl > $(LOGS)/10_final.log 2>&1 || { tail -20 $(LOGS)/10_final.log; exit 1; }
