@@ -34,13 +34,36 @@ yosys setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
 
 # COARSE SYNTHESIS
 synth -flatten -top $top -run :fine
-# Adders are mapped in the fine step, so the parallel-prefix map goes with it.
-synth -top $top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -purge
 
-# Registers are named after their output wires, so that equivalence and scan reports match the RTL.
-splitnets
+# FINE SYNTHESIS
+# synth's fine step runs here command by command, so that the registers are named where they are single-bit flip-flops and the RTL's logic is still whole. Adders are mapped in it, so the parallel-prefix map goes with it.
+yosys opt -fast -full
+yosys memory_map
+yosys opt -full
+yosys techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# REGISTER NAMES
+# Each register is named after its output wire here, before ABC and the later passes leave it another of the wire's aliases (a submodule's port, or the alias that sorts first), so that the netlist's registers carry the RTL's names for sign-off's RTL comparison, equivalence and the scan reports.
+yosys splitnets
+yosys opt_clean
 yosys rename -wire t:*DFF*
+
+# REGISTERS KEPT APART
+# From here on the flip-flops of motion compensation and the window fill are not merged, even where two of them are found equal: sign-off's RTL comparison could not pair the registers that this late merging folded together there, and failed on every register that depends on them (run record 35). Other flip-flops, and all other cells, merge as in opt. Each pass is opt -fast's, with opt_merge's selection narrowed; the first leaves multiplexers unmerged, as opt does.
+proc opt_keeping_registers {{clean_args {}}} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    yosys opt_expr
+    yosys opt_merge {*}[expr {$pass ? {} : {-nomux}}] */compensation.* */fill.* %u t:*DFF* %i %n
+    yosys opt_dff
+    yosys opt_clean {*}$clean_args
+  }
+}
+opt_keeping_registers
+yosys abc
+opt_keeping_registers
+yosys hierarchy -check
+yosys check
+opt_keeping_registers -purge
 
 # FLOPS
 set dont_use_args {}

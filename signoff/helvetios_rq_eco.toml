@@ -99,8 +99,8 @@ reason = "the handshake toggles of the write and count crossings, each into a bi
 
 [[crossing]]
 scheme = "qualified"
-from = ["*_crossing.destination_data"]
-reason = "the source register, named after the destination_data wire that it drives, holds the word until the acknowledge returns, and the other domain loads it on the synchronized request"
+from = ["*_crossing.held_data"]
+reason = "the source register held_data, which drives destination_data, holds the word until the acknowledge returns, and the other domain loads it on the synchronized request"
 
 # SCAN
 [[inserted]]
