@@ -541,6 +541,22 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run34
+   * - 35
+     - 276b5a7, ``make -j3 signoff THREADS=14`` on a clean clone holding run 34's stages up to detailed
+       routing; closure rounds with the slew repair on extracted routes
+     - 2,890 x 1,930
+     - base and ECO revision built; base sign-off failed rtl alone (28 passed); ECO sign-off failed rtl alone (29 passed, frozen 7 of 7, 0.46% changed)
+     - 90,782 (run 34's netlist)
+     - 1.96
+     - run 34's
+     - run 34's
+     - run 34's
+     - -0.270 routed, +0.196 after the closure rounds; ECO revision +0.196
+     - +0.196 (base)
+     - +0.063 (fast, base); ECO revision +0.070 in the flow
+     - none
+     - 0
+     - run35
 
 Notes that span several runs:
 
@@ -561,3 +577,4 @@ Notes that span several runs:
 - `Run 32, the base laid out from the RTL with the luma split by line parity, failed on an unbuffered scan input <run32.rst>`__
 - `Run 33, the base laid out again with every scan input buffered, stopped in its second closure round <run33.rst>`__
 - `Run 34, the base laid out from the RTL with the window fill mended for bursts out of order <run34.rst>`__
+- `Run 35, closure rounds with a slew repair on extracted routes, the late I/O change, and the RTL comparison traced to late register merging <run35.rst>`__

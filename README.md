@@ -4,12 +4,13 @@ Helvetios-RQ is the drift-compensated requantizer of an MPEG-2 statistical-multi
 built flat as `helvetios_rq` in IHP SG13G2 at 117.5 MHz, with eight SRAM macros, and the ECO revision
 `helvetios_rq_eco` moves the AXI pins to the east edge with revised I/O budgets.
 
-![Routed base of run 34](doc/images/routed.png)
+![Routed base of run 35](doc/images/routed.png)
 
-The picture is the routed base of run 34 (03cb7d1's RTL), with the six window macros in two rows at the
-north, the level and write-back buffers at the south-west, and the keep-out at the south-east corner.
-`doc/images/` also holds the routed ECO revision of run 30 (`doc/images/routed_eco.png`), with the AXI
-pins on the east edge, and release 1.1's detailed placement of run 24.
+The picture is the routed base of run 35 (run 34's netlist of 5a13be9's RTL, closed at 276b5a7), with
+the six window macros in two rows at the north, the level and write-back buffers at the south-west, and
+the keep-out at the south-east corner. `doc/images/` also holds the routed ECO revision of run 35
+(`doc/images/routed_eco.png`), with the AXI pins on the east edge, and release 1.1's detailed placement
+of run 24.
 
 **Release 1.0 is commit 4d26d37, and both revisions are signed off in it.** Release 1.1 takes each
 program's weight matrices as matrix words on the input link into two matrix sets, so that programs with
@@ -32,14 +33,17 @@ returned in order and also out of order and interleaved
 unbuffered scan input ([runs/run32.rst](runs/run32.rst)), and run 33, laid out again with every scan
 input buffered, stopped in its second closure round on a resizer error, which led to the closure
 rounds' present settings ([runs/run33.rst](runs/run33.rst)). Run 34 laid out the current RTL from an
-empty build folder with the same floorplan scripts ([runs/run34.rst](runs/run34.rst)). **Neither revision of the current RTL is signed off**: run 34's base
-ended SIGNOFF FAIL with 27 checks passed. Its electrical check failed on one net, whose slew at the slow
-corner is 2.534 ns against the library's 2.507 ns, and its RTL comparison failed with 2,118 registers
-differing and 335 unpaired, although the equivalence with the synthesized netlist, the gate-level bench
-and the bench on the synthesized netlist pass.
-The late I/O change has not been built on run 34's base, so the ECO revision of the current RTL is not
-signed off, and release 1.1's layout, which does not have the split, is the last one with both
-revisions signed off. The table's column for the current RTL gives run 34's sign-off figures at 3ee119c.
+empty build folder with the same floorplan scripts ([runs/run34.rst](runs/run34.rst)), and run 35 took
+its routed database through closure rounds that now also repair slew on the extracted routes, then
+built the late I/O change on it ([runs/run35.rst](runs/run35.rst)). **Neither revision of the current
+RTL is signed off.** Run 35's base ended SIGNOFF FAIL with 28 checks passed and only the RTL comparison
+failed (2,118 registers differing, 335 unpaired); its ECO revision ended SIGNOFF FAIL with 29 checks passed, `frozen` 7 of 7 against it and 0.46% of instances changed, and again only the RTL comparison failed. Among the registers that the comparison left
+unpaired were flip-flops that synthesis had merged late. Synthesis now names the registers earlier and
+merges no flip-flop of motion compensation or the window fill after that (20b0e55), and the comparison
+passes 6 of 6 on that synthesized netlist, which a layout started at 20b0e55 has placed but not yet
+routed. Release 1.1's layout, which does not have the split,
+is the last one with both revisions signed off. The table's columns for the current RTL give run 35's
+sign-off figures at 276b5a7.
 
 ## Targets and results
 
@@ -60,35 +64,35 @@ mended: the base column comes from the base's sign-offs in run 29 (beed367) and 
 gave the same figures, and the ECO column from run 30's ([runs/run29.rst](runs/run29.rst),
 [runs/run30.rst](runs/run30.rst)). `runs/signoff.csv` holds both since 1f6a7ee.
 
-| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Base, current RTL, run 34 | Measured by |
-|---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | FAIL at 3ee119c: 27 passed; electrical 17 of 19 (slew on one net, 2.534 ns against 2.507 ns) and rtl 3 of 6 (2,118 registers differ, 335 unpaired) failed | `signoff` |
-| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
-| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | +0.188 ns (compensation lane macro select) | `signoff` slack |
-| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | +0.072 ns | `signoff` slack |
-| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 90,782 at synthesis, 90,774 by sign-off's count | synthesis, `signoff` size |
-| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | `signoff` goals |
-| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | 54.8% | `scripts/check_floorplan.py` |
-| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | empty | `scripts/check_floorplan.py` |
-| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | 388 (inner rows of the 22 x 6 B picture); 388.0 on each of 14 B pictures of `make throughput` and of `make throughput_reorder` | `signoff` goals |
-| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | same RTL | 14 | `make latency` |
-| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | pass, 100% and 100% | `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | same RTL | pass, 4 survivors | `signoff` mutants |
-| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | gate-level 24 of 24; 2 of 2 on the synthesized netlist | `signoff` gatesim, `make netlist_bench` |
-| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | fail: 2,118 of 18,577 registers differ, 335 of the RTL unpaired | `signoff` rtl |
-| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | `signoff` equiv |
-| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | 0 markers, 3 of 3 | `signoff` drc |
-| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | `signoff` lvs |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | 0.074% (VSS), 0.047% (VDD) | `signoff` ir |
-| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | not yet built | `signoff` frozen, goals |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | 93.3 ps | `signoff` clocks |
-| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | 0.474 ns (flow); sign-off electrical failed on a logic net | `signoff` electrical |
-| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | 56.3 fF | `signoff` electrical |
-| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | within 0.241 ns | `signoff` clocks |
-| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | +3.114 ns (`axi_araddr[10]`) | `signoff` slack |
-| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | 18,263 flops, shift passes on the final netlist | `make scan_shift_final` |
-| IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | same RTL | same inverse DCT | `make ieee1180`, `make ieee1180_rtl` |
-| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | 122.71 mW (clock 38.44 mW) | `signoff` power |
+| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Base, run 35 (276b5a7) | ECO, run 35 | Measured by |
+|---|---|---|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | FAIL: 28 passed; rtl 3 of 6 (2,118 registers differ, 335 unpaired), on run 34's netlist; 20b0e55's synthesis passes rtl alone | FAIL: 29 passed; rtl 3 of 6 (the base's netlist); frozen 7 of 7 | `signoff` |
+| core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
+| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | +0.196 ns (compensation lane macro select) | +0.196 ns (the base's compensation lane path) | `signoff` slack |
+| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | +0.063 ns (window write data into a window macro) | +0.070 ns | `signoff` slack |
+| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 90,782 at synthesis, 90,774 by sign-off's count (91,324 at 20b0e55) | same netlist | synthesis, `signoff` size |
+| die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | `signoff` goals |
+| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | 54.8% | frozen | `scripts/check_floorplan.py` |
+| keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | empty | frozen | `scripts/check_floorplan.py` |
+| throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | 388 (inner rows of the 22 x 6 B picture); 388.0 on each of 14 B pictures of `make throughput` and of `make throughput_reorder` | 388 | `signoff` goals |
+| coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | same RTL | 14 | same RTL | `make latency` |
+| coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | pass, 100% and 100% | same RTL | `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | same RTL | pass, 4 survivors | same RTL | `signoff` mutants |
+| bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | gate-level 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | `signoff` gatesim, `make netlist_bench` |
+| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | fail: 2,118 of 18,577 registers differ, 335 of the RTL unpaired; pass, 6 of 6, on 20b0e55's synthesized netlist | fail, as the base | `signoff` rtl |
+| equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | `signoff` equiv |
+| DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | 0 markers, 3 of 3 | pass | `signoff` drc |
+| LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | `signoff` lvs |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | 0.074% (VSS), 0.047% (VDD) | 0.074% (VSS), 0.052% (VDD) | `signoff` ir |
+| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | not applicable | 0.46% (5 added, 2 resized, 525 moved; its count leaves out the antenna diodes) | `signoff` frozen, goals |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | 93.3 ps | 93.3 ps | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | 0.475 ns | 0.475 ns | `signoff` electrical |
+| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | 56.3 fF | 56.3 fF | `signoff` electrical |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | within 0.241 ns | within 0.234 ns | `signoff` clocks |
+| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | +3.113 ns (`axi_araddr[10]`) | +2.093 ns (`axi_awid[0]`) | `signoff` slack |
+| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | 18,263 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | `make scan_shift_final` |
+| IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | same RTL | same inverse DCT | same RTL | `make ieee1180`, `make ieee1180_rtl` |
+| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | 122.71 mW (clock 38.43 mW) | 122.81 mW (clock 38.46 mW) | `signoff` power |
 
 The transform parameter is 4, since three multipliers miss the throughput target (`doc/plan.rst`,
 section "Size and the transform parameter"). The flow's own port margins of release 1.0 are in
@@ -171,21 +175,27 @@ Closed since release 1.1:
   rebuffering stopped run 33's second round on a partial global route ([runs/run33.rst](runs/run33.rst)).
   Run 34's final database has setup +0.188 ns at slow and hold +0.072 ns at fast in the flow's own
   timing, above runs 29 and 30 (+0.123 ns and +0.063 ns) ([runs/run34.rst](runs/run34.rst)).
+- Slew on extracted routes: the closure rounds buffer, beside its driver, every signal net whose worst
+  pin at slow is over 85% of the cells' 2.5074 ns limit on its extraction (`flow/signal_slew.tcl`),
+  since `repair_design` judged run 34's `_049915_` (2.534 ns) on a placement estimate and left it. In
+  run 35 the rounds buffered it and eight other nets, and sign-off's electrical check passed 19 of 19,
+  with setup +0.196 ns and hold +0.063 ns, no lower than runs 29 and 30 ([runs/run35.rst](runs/run35.rst)).
+- The RTL comparison's failure traced: it came with the window split's RTL (54d75e9 fails, beed367
+  passes, same flow and machine), and goes when synthesis names the registers right after techmap and
+  merges no flip-flop of motion compensation or the window fill after that (20b0e55): `signoff run
+  --only rtl` passed 6 of 6 on that synthesized netlist, for 542 more logic cells (91,324) and 67 more
+  flops. Leaving every flip-flop unmerged also passes, but adds more cell area than the 55% utilization
+  bound leaves ([runs/run35.rst](runs/run35.rst)).
 
 Open since release 1.1:
 
-- The base's sign-off. In run 34 it failed electrical on the net `_049915_`, a `sg13g2_nand3_1` driving
-  741 um of wire (0.165 pF) to one load, at 2.534 ns of slew against 2.507 ns. The net has had that load
-  since detailed routing, and the closure rounds' design repair left it. The next layout needs a repair
-  of slew against the extracted routes in the closure rounds, and then `make signoff` of both revisions
-  from a clean checkout ([runs/run34.rst](runs/run34.rst)).
-- The RTL comparison of run 34's final netlist: `signoff` rtl paired all but 335 RTL registers and 96
-  netlist registers and found 2,118 registers' next states, 80 macro inputs and `axi_awlen[1]` differing,
-  while gatesim (24 of 24), equiv (6 of 6) and `make netlist_bench` pass. The cause was not looked into
-  in this run, so it is not known whether the netlist or the comparison is wrong
-  ([runs/run34.rst](runs/run34.rst)).
-- The late I/O change on the base of the current RTL, and its sign-off. Until both revisions pass,
-  release 1.1's layout, which does not have the split, is the last one signed off.
+- Both revisions laid out from 20b0e55's synthesis and signed off: `make signoff` from a clean
+  checkout, SIGNOFF PASS of both with `--record`. Run 35's layouts keep the earlier netlist, so their
+  RTL comparison fails; every other check of the base passed ([runs/run35.rst](runs/run35.rst)). A start of
+  that layout (`make final THREADS=14` on a clean clone of 20b0e55) placed the new netlist at 54.86%
+  utilization at detailed placement (1,964,246 um2 of cells), under the 55% bound; it was not taken
+  further before this README's commit. Until both revisions pass, release 1.1's layout, which does not have
+  the split, is the last one signed off.
 - Picture starts cost about one read latency a window column more than before the fill's mend, since
   the first window is fetched one column after another. The sustained rate does not count them, and
   streams of pictures of one or two macroblock rows were above 400 cycles a macroblock before and after
@@ -198,8 +208,8 @@ Open since release 1.0:
   column at its own word.
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
-  20 minutes aimed at, and 784 to 2,109 s since (the last beside run 34's routing, with the reordering
-  sweep added). Global placement is its longest stage, at four threads and at eight alike.
+  20 minutes aimed at, and 784 to 2,109 s since (2,109 s beside run 34's routing, with the reordering
+  sweep added; 1,841 s at 20b0e55 beside run 35's late I/O change and a layout start). Global placement is its longest stage, at four threads and at eight alike.
 
 `signoff/pending` is empty. Its one row, the RTL comparison's 'tool:' row of runs 24 to 28, was removed
 when the comparison passed on the mended RTL, alone and in run 29's sign-off.
@@ -228,7 +238,7 @@ revision) writes the views that chip integration takes ([doc/integration.rst](do
 and rebuild nothing.
 
 | Folder | Content |
-|---|---|---|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|---|---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model, the reciprocal proof, the IEEE 1180 test and the case generator |
@@ -259,7 +269,8 @@ a check and closes on the count, `N passed, N failed`. On the machine that repla
 1,346 s (beed367, beside run 29's placement), 1,187 s (03cc4d2) and 1,376 s (88c2a55, beside the ECO
 revision's release run), and with 19 checks passed, the window parity check and the throughput sweep
 among them, in 1,589 s (e3bdf4c, beside run 32's routing), and with 20 checks passed, the reordering
-sweep added, in 2,109 s (3ee119c, beside run 34's routing); on
+sweep added, in 2,109 s (3ee119c, beside run 34's routing) and 1,841 s (20b0e55, beside run 35's late
+I/O change and a layout start); on
 the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
