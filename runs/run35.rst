@@ -20,7 +20,10 @@ The closure rounds now scan every signal net at the slow corner after ``repair_d
 whose worst pin is over 85% of the limit on its extracted route (``flow/signal_slew.tcl``, 276b5a7): a
 ``sg13g2_buf_4`` beside the driver takes over all the loads. The scan was first run on run 34's final
 database alone, where it took 27 s and listed ``_049915_`` at 2.534 ns and seven more nets between 2.140
-and 2.296 ns. The rounds and the final stage report the nets over 85%.
+and 2.296 ns. The rounds and the final stage report the nets over 85%. The scan stops when it finds
+fewer than 50,000 driver pins, so that a query that reads nothing cannot pass as a clean design; on a
+copy of 20b0e55's scan-inserted database with two instances in three deleted it stopped with
+``signal_slew_nets: only 30442 driver pins found``.
 
 ==============================  =============  =============  ======================================
 Stage                           Setup (ns)     Hold (ns)      Notes
