@@ -160,8 +160,9 @@ the flow, do not yet join (8 constant ``scan_out``, 8 unread ``scan_in``, 18,330
 detailed placement has 54.86% utilization (1,964,246 um2 of cells against run 34's 1,959,202 um2), under
 the 55% bound, and -0.420 ns of setup with ideal clocks (run 34: -0.723 ns). By the time this record was
 written it had passed the clock tree (setup +0.058 ns, hold +0.078 ns) and global routing (setup +0.064
-ns, hold +0.072 ns, against run 34's -0.003 ns and -0.082 ns there) and was in detailed routing; it is
-not a finished layout.
+ns, hold +0.072 ns, against run 34's -0.003 ns and -0.082 ns there) and detailed routing (0 violations; setup
++0.195 ns and hold +0.048 ns on the extraction, against run 34's -0.270 ns and -0.097 ns), and was in
+its first closure round; it is not a finished layout.
 
 Run 35's layouts keep the old netlist, so their RTL comparison fails; the base must be laid out again
 from 20b0e55's synthesis, and the late I/O change built on that.

@@ -193,9 +193,9 @@ Open since release 1.1:
   checkout, SIGNOFF PASS of both with `--record`. Run 35's layouts keep the earlier netlist, so their
   RTL comparison fails; every other check of the base passed ([runs/run35.rst](runs/run35.rst)). A start of
   that layout (`make final THREADS=14` on a clean clone of 20b0e55) placed the new netlist at 54.86%
-  utilization at detailed placement (1,964,246 um2 of cells), under the 55% bound, and reached
-  detailed routing with setup +0.064 ns and hold +0.072 ns at global routing; it is not a finished
-  layout. Until both revisions pass, release 1.1's layout, which does not have
+  utilization at detailed placement (1,964,246 um2 of cells), under the 55% bound, and was routed
+  with 0 violations, setup +0.195 ns and hold +0.048 ns on the extraction before the closure rounds;
+  it is not a finished layout. Until both revisions pass, release 1.1's layout, which does not have
   the split, is the last one signed off.
 - Picture starts cost about one read latency a window column more than before the fill's mend, since
   the first window is fetched one column after another. The sustained rate does not count them, and
