@@ -8,7 +8,7 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 include flow/flow.mk
 
-.PHONY: synth floorplan scan grid global_place scan_chains spare_cells detail_place place cts global_route detail_route eco final image image_routed ci ci_bench ci_placement clean
+.PHONY: synth floorplan scan grid global_place scan_chains spare_cells detail_place place cts global_route detail_route eco margin final image image_routed ci ci_bench ci_placement clean
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/2_floorplan.odb
@@ -23,6 +23,7 @@ cts: $(RUN_DIR)/7_cts.odb
 global_route: $(RUN_DIR)/8_global_route.odb
 detail_route: $(RUN_DIR)/9_detail_route.odb
 eco: $(RUN_DIR)/9_2_eco.odb
+margin: $(RUN_DIR)/9_3_margin.odb
 final: $(RUN_DIR)/final.odb $(RUN_DIR)/final.gds
 
 # LATE I/O CHANGE

@@ -3,7 +3,7 @@ source flow/parasitics.tcl
 source flow/clock_slew.tcl
 source flow/sram_slew.tcl
 source flow/signal_slew.tcl
-load_corners $run/9_2_eco.odb
+load_corners $run/9_3_margin.odb
 set_corner_rc
 # Read for the checks only. Ports are timed on the extraction, after the SDC is read again.
 read_built_constraints

@@ -123,8 +123,16 @@ $(RUN_DIR)/9_2_eco.odb: $(RUN_DIR)/9_2_eco.stamp
 	for report in $(ROUND2)/reports/9_1_eco_*; do cp $$report $(RUN_DIR)/reports/9_2_eco_$${report##*/9_1_eco_} || exit 1; done
 	cp $(ROUND2)/9_1_eco.odb $@
 
+# MARGIN ECO
+# Endpoints that the rounds' extraction leaves under the stage's setup and hold targets each get one resized or added cell, judged on the extraction (flow/margin.tcl).
+$(RUN_DIR)/9_3_margin.stamp: $(RUN_DIR)/9_2_eco.odb FORCE
+	$(call stamp,$< $(RUN_DIR)/9_2_eco.spef $(ROUTE_COMMON) flow/parasitics.tcl flow/margin.tcl,$(THREADS))
+
+$(RUN_DIR)/9_3_margin.odb: $(RUN_DIR)/9_3_margin.stamp
+	$(OPENROAD) flow/margin.tcl > $(LOGS)/9_3_margin.log 2>&1 || { tail -20 $(LOGS)/9_3_margin.log; exit 1; }
+
 # FILL AND FINAL DATABASE
-$(RUN_DIR)/10_final.stamp: $(RUN_DIR)/9_2_eco.odb FORCE
+$(RUN_DIR)/10_final.stamp: $(RUN_DIR)/9_3_margin.odb FORCE
 	$(call stamp,$< $(ROUTE_COMMON) flow/parasitics.tcl flow/clock_slew.tcl flow/sram_slew.tcl flow/signal_slew.tcl flow/final.tcl,$(THREADS))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/10_final.stamp
