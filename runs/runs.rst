@@ -557,6 +557,23 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run35
+   * - 36
+     - 20b0e55, ``make final THREADS=14`` on a clean clone from an empty build folder, then ``make -j3
+       signoff THREADS=14 SIGNOFF_JOBS=10`` at 739d7ac from the second closure round
+     - 2,890 x 1,930
+     - base signed off (SIGNOFF PASS, 29 passed); ECO revision built, its sign-off killed for memory
+       after 27 checks passed
+     - 91,324
+     - 1.96
+     - -0.420 placed, +0.058 after the tree
+     - -15.9 placed, 0.000 after the tree
+     - +0.064
+     - +0.195 routed, +0.121 after the closure rounds
+     - +0.121 (base)
+     - +0.055 (fast, base); ECO revision +0.080 in the flow
+     - none
+     - 0
+     - run36
 
 Notes that span several runs:
 
@@ -578,3 +595,4 @@ Notes that span several runs:
 - `Run 33, the base laid out again with every scan input buffered, stopped in its second closure round <run33.rst>`__
 - `Run 34, the base laid out from the RTL with the window fill mended for bursts out of order <run34.rst>`__
 - `Run 35, closure rounds with a slew repair on extracted routes, the late I/O change, and the RTL comparison traced to late register merging <run35.rst>`__
+- `Run 36, the base laid out from 20b0e55's synthesis, signed off with margins under release 1.1's <run36.rst>`__
