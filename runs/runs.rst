@@ -574,6 +574,22 @@ runs 11 and earlier are at nominal capacitance, and those of run 13 with sign-of
      - none
      - 0
      - run36
+   * - 37
+     - 7134503, ``make -j3 signoff THREADS=14 SIGNOFF_JOBS=10`` on a clean clone holding run 36's stages
+       up to the second closure round; margin stage added
+     - 2,890 x 1,930
+     - base and ECO revision signed off (SIGNOFF PASS, 29 and 30 passed; frozen 7 of 7, 0.46% changed)
+     - 91,324 (run 36's netlist)
+     - 1.96
+     - run 36's
+     - run 36's
+     - run 36's
+     - +0.161 after the margin stage; ECO revision +0.161 in the flow
+     - +0.161 (base and ECO revision)
+     - +0.072 (fast, base); ECO revision +0.080
+     - none
+     - 0
+     - run37
 
 Notes that span several runs:
 
@@ -596,3 +612,4 @@ Notes that span several runs:
 - `Run 34, the base laid out from the RTL with the window fill mended for bursts out of order <run34.rst>`__
 - `Run 35, closure rounds with a slew repair on extracted routes, the late I/O change, and the RTL comparison traced to late register merging <run35.rst>`__
 - `Run 36, the base laid out from 20b0e55's synthesis, signed off with margins under release 1.1's <run36.rst>`__
+- `Run 37, a margin stage after the closure rounds, and both revisions signed off <run37.rst>`__

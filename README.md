@@ -4,11 +4,11 @@ Helvetios-RQ is the drift-compensated requantizer of an MPEG-2 statistical-multi
 built flat as `helvetios_rq` in IHP SG13G2 at 117.5 MHz, with eight SRAM macros, and the ECO revision
 `helvetios_rq_eco` moves the AXI pins to the east edge with revised I/O budgets.
 
-![Routed base of run 35](doc/images/routed.png)
+![Routed base of run 37](doc/images/routed.png)
 
-The picture is the routed base of run 35 (run 34's netlist of 5a13be9's RTL, closed at 276b5a7), with
+The picture is the routed base of run 37 (20b0e55's synthesis, closed at 7134503), with
 the six window macros in two rows at the north, the level and write-back buffers at the south-west, and
-the keep-out at the south-east corner. `doc/images/` also holds the routed ECO revision of run 35
+the keep-out at the south-east corner. `doc/images/` also holds the routed ECO revision of run 37
 (`doc/images/routed_eco.png`), with the AXI pins on the east edge, and release 1.1's detailed placement
 of run 24.
 
@@ -32,18 +32,19 @@ returned in order and also out of order and interleaved
 ([runs/window_parity.rst](runs/window_parity.rst)). Run 32 laid out the split and failed sign-off on an
 unbuffered scan input ([runs/run32.rst](runs/run32.rst)), and run 33, laid out again with every scan
 input buffered, stopped in its second closure round on a resizer error, which led to the closure
-rounds' present settings ([runs/run33.rst](runs/run33.rst)). Run 34 laid out the current RTL from an
-empty build folder with the same floorplan scripts ([runs/run34.rst](runs/run34.rst)), and run 35 took
-its routed database through closure rounds that now also repair slew on the extracted routes, then
-built the late I/O change on it ([runs/run35.rst](runs/run35.rst)). **Neither revision of the current
-RTL is signed off.** Run 35's base ended SIGNOFF FAIL with 28 checks passed and only the RTL comparison
-failed (2,118 registers differing, 335 unpaired); its ECO revision ended SIGNOFF FAIL with 29 checks passed, `frozen` 7 of 7 against it and 0.46% of instances changed, and again only the RTL comparison failed. Among the registers that the comparison left
-unpaired were flip-flops that synthesis had merged late. Synthesis now names the registers earlier and
-merges no flip-flop of motion compensation or the window fill after that (20b0e55), and the comparison
-passes 6 of 6 on that synthesized netlist, which a layout started at 20b0e55 has placed but not yet
-routed. Release 1.1's layout, which does not have the split,
-is the last one with both revisions signed off. The table's columns for the current RTL give run 35's
-sign-off figures at 276b5a7.
+rounds' present settings ([runs/run33.rst](runs/run33.rst)). Run 34 laid out the current RTL
+([runs/run34.rst](runs/run34.rst)), and run 35 took it through closure rounds that also repair slew on
+the extracted routes; both its sign-offs failed only the RTL comparison, which passes since synthesis
+names the registers right after techmap and merges no flip-flop of motion compensation or the window
+fill after that (20b0e55, [runs/run35.rst](runs/run35.rst)). Run 36 laid out that synthesis from an
+empty build folder, and its base reached SIGNOFF PASS with setup +0.121 ns and hold +0.055 ns, a few ps
+under release 1.1's ([runs/run36.rst](runs/run36.rst)). Run 37 put run 36's closure rounds through a new
+margin stage (7134503), which resized one register and added two delay cells, and built the late I/O
+change on that base. **Both revisions of the current RTL are signed off: SIGNOFF PASS of `helvetios_rq` and of
+`helvetios_rq_eco` with `--record`**, the RTL comparison passing 6 of 6 in each, the ECO revision
+`frozen` 7 of 7 against the base with 0.46% of instances changed, and every own check of both passed.
+Setup is +0.161 ns in both and hold +0.072 ns in the base and +0.080 ns in the ECO revision, above runs
+29 and 30 (+0.123 ns and +0.063 ns) ([runs/run37.rst](runs/run37.rst)). The table's columns for the current RTL give run 37's figures.
 
 ## Targets and results
 
@@ -62,37 +63,39 @@ at cc522bf, with the flow's slew lists read after a full delay update; every dat
 to run 27's, with the same sign-off figures ([runs/run28.rst](runs/run28.rst)). Release 1.1 as
 mended: the base column comes from the base's sign-offs in run 29 (beed367) and run 30 (03cc4d2), which
 gave the same figures, and the ECO column from run 30's ([runs/run29.rst](runs/run29.rst),
-[runs/run30.rst](runs/run30.rst)). `runs/signoff.csv` holds both since 1f6a7ee.
+[runs/run30.rst](runs/run30.rst)). `runs/signoff.csv` held both from 1f6a7ee. The columns of the
+current RTL come from run 37 (`make -j3 signoff THREADS=14 SIGNOFF_JOBS=10` on a clean clone of 7134503
+that held run 36's stages up to the closure rounds, [runs/run37.rst](runs/run37.rst)), and `runs/signoff.csv` holds the records that its `--record` wrote.
 
-| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Base, run 35 (276b5a7) | ECO, run 35 | Measured by |
+| Target | Limit | Base 1.0, run 20 | ECO 1.0, run 21 | Base 1.1 first layout, run 24 | ECO 1.1 first layout, run 25 | Base 1.1, runs 29 and 30 | ECO 1.1, run 30 | Base, run 37 (7134503) | ECO, run 37 | Measured by |
 |---|---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | FAIL: 28 passed; rtl 3 of 6 (2,118 registers differ, 335 unpaired), on run 34's netlist; 20b0e55's synthesis passes rtl alone | FAIL: 29 passed; rtl 3 of 6 (the base's netlist); frozen 7 of 7 | `signoff` |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN: 28 passed, rtl open | OPEN: 29 passed, rtl open | PASS: 29 passed, in both runs | PASS: 30 passed | PASS: 29 passed | PASS: 30 passed; frozen 7 of 7 | `signoff` |
 | core clock | 117.5 MHz (8.51 ns) | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | 8.51 ns | `signoff` slack |
-| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | +0.196 ns (compensation lane macro select) | +0.196 ns (the base's compensation lane path) | `signoff` slack |
-| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | +0.063 ns (window write data into a window macro) | +0.070 ns | `signoff` slack |
-| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 90,782 at synthesis, 90,774 by sign-off's count (91,324 at 20b0e55) | same netlist | synthesis, `signoff` size |
+| setup margin, slow corner | 0 or more, 250 ps uncertainty; release 1.1 at least +0.080 ns | +0.191 ns | +0.080 ns (AXI ready path) | +0.287 ns | +0.143 ns | +0.123 ns (drift store read select, [runs/run29.rst](runs/run29.rst)) | +0.123 ns (the same drift store path; AXI ports +0.202 ns) | +0.161 ns (drift transpose occupancy into a compensation lane filter) | +0.161 ns (the base's drift transpose path) | `signoff` slack |
+| hold margin, fast corner | 0 or more, 50 ps uncertainty; release 1.1 at least +0.038 ns | +0.038 ns | +0.038 ns | +0.052 ns | +0.052 ns | +0.063 ns | +0.063 ns | +0.072 ns (`in_scale[7]` into its port register) | +0.080 ns (a scan data path of the error transform's transpose) | `signoff` slack |
+| logic cells, buffers and ties aside | 93,000 (sign-off's size limit, 1.5 times the locked 62,000); estimate 31,000 | 87,644 | same netlist | 91,235 at synthesis, 91,227 by sign-off's count | same netlist | 91,484 at synthesis | same netlist | 91,324 at synthesis, 91,316 by sign-off's count | same netlist | synthesis, `signoff` size |
 | die area | 5,772,100 um2 (2,930 x 1,970 um, 3:2) | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | 5,772,100 um2 | frozen | `signoff` goals |
-| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | 54.8% | frozen | `scripts/check_floorplan.py` |
+| utilization | 52% less the keep-out, within 3 points | 54.2% | frozen | 54.8% | frozen | 55.0% | frozen | 54.9% | frozen | `scripts/check_floorplan.py` |
 | keep-out | 150 x 150 um at the south-east, empty | empty | frozen | empty | frozen | empty | frozen | empty | frozen | `scripts/check_floorplan.py` |
 | throughput (`bench_mb_cycles`) | 400 cycles a macroblock | 388 (P picture) | 388 | 388 for each of I, P and B | 388 | 390 (inner rows of a 22 x 6 B picture at 30-cycle reads); I and P 388 | 390 | 388 (inner rows of the 22 x 6 B picture); 388.0 on each of 14 B pictures of `make throughput` and of `make throughput_reorder` | 388 | `signoff` goals |
 | coefficient-buffer read to output port | 14 cycles | 14 | same RTL | 14 | same RTL | 14 | same RTL | 14 | same RTL | `make latency` |
 | coverage | 90% of lines and branches | 100% and 100%, 19 points excluded | same RTL | 100% and 100% (2,564 lines, 1,060 branches), 29 of 1,365 points excluded | same RTL | pass, 28 of 1,373 points left out | same RTL | pass, 100% and 100% | same RTL | `signoff` coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | same RTL | 29 of 30, 17 of 20 | same RTL | pass, 3 survivors | same RTL | pass, 4 survivors | same RTL | `signoff` mutants |
 | bench on the netlists | every case | gate-level 24 of 24 | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | gate-level 24 of 24; 2 of 2 on the synthesized netlist | 24 of 24 | `signoff` gatesim, `make netlist_bench` |
-| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | fail: 2,118 of 18,577 registers differ, 335 of the RTL unpaired; pass, 6 of 6, on 20b0e55's synthesized netlist | fail, as the base | `signoff` rtl |
+| final netlist against the RTL | every register | pass | pass | open: 332 of 18,910 transform registers unpaired or differing (tool row) | open, the same 332 registers (tool row) | pass, 6 of 6 | pass, 6 of 6 | pass, 6 of 6 | pass, 6 of 6 | `signoff` rtl |
 | equivalence with the synthesized netlist | every register | pass | pass | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | 6 of 6 | `signoff` equiv |
 | DRC | the kit's main rules, no waiver | 0 markers | pass | 0 markers | 0 markers | pass | pass | 0 markers, 3 of 3 | pass | `signoff` drc |
 | LVS | match | 12 of 12 | pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | `signoff` lvs |
-| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | 0.074% (VSS), 0.047% (VDD) | 0.074% (VSS), 0.052% (VDD) | `signoff` ir |
-| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | not applicable | 0.46% (5 added, 2 resized, 525 moved; its count leaves out the antenna diodes) | `signoff` frozen, goals |
-| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | 93.3 ps | 93.3 ps | `signoff` clocks |
-| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | 0.475 ns | 0.475 ns | `signoff` electrical |
-| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | 56.3 fF | 56.3 fF | `signoff` electrical |
-| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | within 0.241 ns | within 0.234 ns | `signoff` clocks |
-| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | +3.113 ns (`axi_araddr[10]`) | +2.093 ns (`axi_awid[0]`) | `signoff` slack |
-| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | 18,263 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | `make scan_shift_final` |
+| static IR drop | 3% a rail | 0.095% (VSS), 0.062% (VDD) | 0.095% | 0.056% (VSS), 0.052% (VDD) | 0.056% (VSS), 0.052% (VDD) | 0.088% (VSS), 0.077% (VDD) | 0.087% (VSS), 0.077% (VDD) | 0.0745% (VSS), 0.0735% (VDD) | 0.0745% (VSS), 0.0735% (VDD) | `signoff` ir |
+| instances changed by the ECO | 6% | not applicable | 0.44% (0 added, 0 resized, 527 moved) | not applicable | 0.45% (0 added, 1 resized, 522 moved) | not applicable | 0.45% (1 resized, 527 moved; its count leaves out the 53 antenna diodes) | not applicable | 0.46% (5 added, 3 resized, 519 moved; its count leaves out the antenna diodes) | `signoff` frozen, goals |
+| clock pin slew, typical corner | 150 ps | 89.5 ps | 89.5 ps | 99.7 ps | 99.7 ps | 96.5 ps | 96.5 ps | 99.4 ps | 99.4 ps | `signoff` clocks |
+| SRAM input slew, slow corner | 0.5952 ns | 0.469 ns | 0.469 ns | 0.466 ns | 0.466 ns | 0.476 ns | 0.476 ns | 0.474 ns | 0.471 ns | `signoff` electrical |
+| SRAM read data capacitance, slow corner | 64 fF | 55 fF | not recorded | 56.3 fF | 56.3 fF | 56.2 fF | 56.2 fF | 54.6 fF | 54.6 fF | `signoff` electrical |
+| port registers from the register mean | 500 ps | within 0.264 ns | within 0.265 ns | within 0.278 ns | within 0.278 ns | within 0.346 ns | within 0.346 ns | within 0.372 ns | within 0.374 ns | `signoff` clocks |
+| AXI output budget | base 3.8 ns, ECO 4.6 ns | +2.611 ns (`axi_bready`) | +1.807 ns (`axi_bready`) | +2.194 ns (`axi_bready`) | +1.557 ns (`axi_bready`) | +2.539 ns (`axi_bready`) | +1.693 ns (`axi_bready`) | +2.453 ns (`axi_bready`) | +1.759 ns (`axi_bready`) | `signoff` slack |
+| scan | full scan, eight chains | 17,162 flops, shift passes | shift passes | 18,244 flops, shift passes on the final netlist | shift passes on run 25's netlist | 18,316 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | 18,330 flops, shift passes on the final netlist | shift passes on its own netlist and chain report | `make scan_shift_final` |
 | IDCT accuracy | IEEE 1180 | model passes, RTL equals the model on 3,840,064 samples | same RTL | the same | same RTL | the same | same RTL | same inverse DCT | same RTL | `make ieee1180`, `make ieee1180_rtl` |
-| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | 122.71 mW (clock 38.43 mW) | 122.81 mW (clock 38.46 mW) | `signoff` power |
+| power | none | 120.13 mW (clock 38.27 mW), P pictures | 120.21 mW | 115.30 mW (clock 39.07 mW), I, P and B pictures | 115.37 mW (clock 39.10 mW) | 123.16 mW (clock 38.87 mW), with the 22 x 6 B picture | 123.23 mW (clock 38.89 mW) | 123.06 mW (clock 38.56 mW) | 123.16 mW (clock 38.58 mW) | `signoff` power |
 
 The transform parameter is 4, since three multipliers miss the throughput target (`doc/plan.rst`,
 section "Size and the transform parameter"). The flow's own port margins of release 1.0 are in
@@ -187,16 +190,24 @@ Closed since release 1.1:
   flops. Leaving every flip-flop unmerged also passes, but adds more cell area than the 55% utilization
   bound leaves ([runs/run35.rst](runs/run35.rst)).
 
+- Both revisions of the current RTL laid out from 20b0e55's synthesis with the same floorplan scripts
+  and signed off by `make signoff` from a clean checkout (run 37, 7134503, on run 36's stages up to the
+  closure rounds): SIGNOFF PASS
+  of both with `--record`, the RTL comparison 6 of 6 in each, `frozen` 7 of 7 with 0.46% of instances
+  changed, and every own check of both passed. Setup and hold (base +0.161 ns and +0.072 ns, ECO
+  revision +0.161 ns and +0.080 ns) are above runs 29 and 30 ([runs/run37.rst](runs/run37.rst)).
+- A margin stage after the closure rounds (`flow/margin.tcl`): on the extraction it resizes or adds one
+  cell at a time at the worst endpoint under 0.15 ns of setup or 0.07 ns of hold, and more than 20
+  changes stop it; it stopped so on run 36's routed database before the closure rounds. Like the two
+  closure rounds and the late I/O change, it works from the design's timing, not from named cells of
+  one layout, so every ECO script in the tree runs in `make signoff` on the new layout and none was
+  left behind ([runs/run37.rst](runs/run37.rst)).
+
 Open since release 1.1:
 
-- Both revisions laid out from 20b0e55's synthesis and signed off: `make signoff` from a clean
-  checkout, SIGNOFF PASS of both with `--record`. Run 35's layouts keep the earlier netlist, so their
-  RTL comparison fails; every other check of the base passed ([runs/run35.rst](runs/run35.rst)). A start of
-  that layout (`make final THREADS=14` on a clean clone of 20b0e55) placed the new netlist at 54.86%
-  utilization at detailed placement (1,964,246 um2 of cells), under the 55% bound, and was routed
-  with 0 violations, setup +0.195 ns and hold +0.048 ns on the extraction before the closure rounds;
-  it is not a finished layout. Until both revisions pass, release 1.1's layout, which does not have
-  the split, is the last one signed off.
+- The release runs (`signoff run --release`) and the hand-off views (`make handoff`) of run 37's
+  revisions; the integration notes ([doc/integration.rst](doc/integration.rst)) still describe those of
+  runs 29 and 30.
 - Picture starts cost about one read latency a window column more than before the fill's mend, since
   the first window is fetched one column after another. The sustained rate does not count them, and
   streams of pictures of one or two macroblock rows were above 400 cycles a macroblock before and after
@@ -210,7 +221,9 @@ Open since release 1.0:
 - Field pictures beyond 4 field lines.
 - CI time depends on the machine: 1,502 to 1,545 s on the build machine before 23 December, above the
   20 minutes aimed at, and 784 to 2,109 s since (2,109 s beside run 34's routing, with the reordering
-  sweep added; 1,841 s at 20b0e55 beside run 35's late I/O change and a layout start). Global placement is its longest stage, at four threads and at eight alike.
+  sweep added; 1,841 s at 20b0e55 beside run 35's late I/O change and a layout start; 4,062 s at 7134503,
+  run at lower priority beside run 37's base sign-off and late I/O change). Global placement is its
+  longest stage, at four threads and at eight alike.
 
 `signoff/pending` is empty. Its one row, the RTL comparison's 'tool:' row of runs 24 to 28, was removed
 when the comparison passed on the mended RTL, alone and in run 29's sign-off.
@@ -270,8 +283,9 @@ a check and closes on the count, `N passed, N failed`. On the machine that repla
 1,346 s (beed367, beside run 29's placement), 1,187 s (03cc4d2) and 1,376 s (88c2a55, beside the ECO
 revision's release run), and with 19 checks passed, the window parity check and the throughput sweep
 among them, in 1,589 s (e3bdf4c, beside run 32's routing), and with 20 checks passed, the reordering
-sweep added, in 2,109 s (3ee119c, beside run 34's routing) and 1,841 s (20b0e55, beside run 35's late
-I/O change and a layout start); on
+sweep added, in 2,109 s (3ee119c, beside run 34's routing), 1,841 s (20b0e55, beside run 35's late
+I/O change and a layout start) and 4,062 s (7134503, at lower priority beside run 37's base sign-off
+and late I/O change); on
 the earlier machine a clean clone of bc9ebe9 had taken 1,545 s.
 
 ## Limits of the function
@@ -306,8 +320,8 @@ those found in release 1.1 in [runs/matrix_sets.rst](runs/matrix_sets.rst) and t
 - The faults of the third review's row 3 (a set freed or selected one position early) pass the bench's
   data checks, because an output stall always holds an even position in the reciprocal. Only a
   simulation assertion in `helvetios_rq` catches them.
-- Utilization is 55.0% (run 29), inside the floorplan check's 3 points but near its edge, since the outline is
-  fixed and release 1.1 added a matrix set and spare cells.
+- Utilization is 54.9% (runs 36 and 37), inside the floorplan check's 3 points but near its edge, since
+  the outline is fixed and release 1.1 added a matrix set and spare cells.
 - The constraint check passes a clock pin tied low only on the spare flops, by name.
 - The global-route estimate gives about 0.9 times sign-off's capacitance on long nets, so the ECO stage
   is left a few repairs (run 11, [runs/correlation.rst](runs/correlation.rst)).
